@@ -1,0 +1,252 @@
+Vanderhoof-TXM interface
+========================
+
+This note gives what is seen at the ports of ``vanderhoof_txm``. The packet
+format, the numeric processing and the schedule are in the plan and
+specification (Vanderhoof-TXM plan and specification, sections Stream format,
+Grid mapping, Processing of one carrier-symbol and Schedule), and together the
+two are enough to verify the block from its ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - 79.2 MHz core clock
+   * - ``coder_clk``
+     - in
+     - 1
+     -
+     - west
+     - 50 MHz clock of the input stream, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``coder_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - coder reset, active low
+   * - ``cin_valid``
+     - in
+     - 1
+     - ``coder_clk``
+     - north
+     - stream word offered
+   * - ``cin_data``
+     - in
+     - 32
+     - ``coder_clk``
+     - north
+     - stream word
+   * - ``cin_ready``
+     - out
+     - 1
+     - ``coder_clk``
+     - north
+     - stream word taken when ``cin_valid`` and ``cin_ready`` are both 1 at a rising edge
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - symbol strobe, a rising level starts a schedule
+   * - ``smp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - output sample valid
+   * - ``smp_first``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - first sample of a burst
+   * - ``smp_underrun``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - burst made without its grid
+   * - ``smp_carrier``
+     - out
+     - 3
+     - ``core_clk``
+     - south
+     - carrier of the burst
+   * - ``smp_i``, ``smp_q``
+     - out
+     - 16 each
+     - ``core_clk``
+     - south
+     - sample, two's complement
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - bypasses the reset synchronizers, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - west
+     - scan chain outputs, 0 in the RTL and stitched in the layout
+
+All outputs come from registers. In ``func`` the inputs ``scan_en``,
+``test_mode`` and ``scan_in`` are held at 0.
+
+Stream handshake
+----------------
+
+A word is transferred at a rising edge of ``coder_clk`` where ``cin_valid`` and
+``cin_ready`` are both 1. The coder keeps ``cin_valid`` and ``cin_data`` until
+the word is taken. ``cin_ready`` is 0 while either reset or either flush is
+active, while the FIFO is full, and so for as long as the stream waits at a
+header (a grid for a full ring, or carrier settings whose pending bank holds
+another tag). Once the block is out of reset and nothing waits, the FIFO empties
+faster than the coder can fill it, so ``cin_ready`` stays 1.
+
+Registers reached through the stream
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - per
+     - width
+     - written by
+     - takes effect
+     - after core reset
+   * - clip threshold ``T``
+     - carrier
+     - 16
+     - carrier settings word 0
+     - load at or after its tag
+     - 0
+   * - width
+     - carrier
+     - 2
+     - carrier settings word 1
+     - load at or after its tag
+     - 0 (8 tones)
+   * - modulation
+     - carrier
+     - 2
+     - carrier settings word 1
+     - load at or after its tag
+     - 0 (4-QAM)
+   * - reserved tones ``R``
+     - carrier
+     - 3
+     - carrier settings word 1
+     - load at or after its tag
+     - 0
+   * - enable
+     - carrier
+     - 1
+     - carrier settings word 1
+     - load at or after its tag
+     - 0
+   * - EVM radius
+     - modulation
+     - 16
+     - global settings words 0 to 2
+     - next carrier load
+     - 0
+   * - output offset ``O``
+     - block
+     - 10
+     - global settings word 3
+     - next accepted strobe
+     - 0
+   * - prototype taps ``h``
+     - block
+     - 432 x 16
+     - coefficient packet
+     - next processed slot after the last tap
+     - not valid
+   * - symbol count ``S``
+     - block
+     - 6
+     - release
+     - at once
+     - 0
+
+Output timing
+-------------
+
+A strobe event accepted at edge ``E`` gives the burst of carrier ``c``, if its
+slot is processed, with ``smp_first`` = 1 at edge ``E + 4000 + O + 3888c`` and
+the 143 further samples at the following edges. Bursts of consecutive carriers
+are 3,888 cycles apart. A grid or settings packet counts for the load of carrier
+``c`` if its last word is taken on ``cin`` at least 100 ``core_clk`` cycles
+before the load's decision at edge ``E + 96 + O + 3888c``, and does not count if
+it is taken after that edge. Between the two either outcome is allowed.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - grid write and mapper read of one slot-grid word
+     - cannot meet: a grid for the symbol being played is dropped once its load is decided, and a position is rewritten only after its release
+   * - two grid packets for one carrier and count
+     - the later one replaces the earlier
+   * - grid packet for a full ring (distance 10 to 31)
+     - the stream waits at its header until a release
+   * - late grid packet (distance 32 to 63, or 0 after its load)
+     - dropped whole
+   * - filter-state write and read of one address
+     - never in one cycle: each address is written after its last read in the pass
+   * - coefficient packet while a carrier is enabled or has tails left
+     - dropped whole, the old set stays in use
+   * - coefficient write and filter pass
+     - cannot meet, since an accepted packet needs every carrier idle
+   * - carrier settings packet during its carrier's processing
+     - goes to the pending bank; the active bank changes only at a load, so the carrier-symbol in progress keeps its settings
+   * - two settings packets for one carrier with one tag
+     - the later one replaces the earlier in the pending bank
+   * - settings packet whose pending bank holds another tag
+     - the stream waits at its header until that bank is taken into use
+   * - global settings during a schedule
+     - radii apply from the next carrier load, the offset from the next accepted strobe
+   * - strobe during a running schedule
+     - ignored
+   * - missing strobe
+     - no schedule, no bursts, ``S`` does not step, the ring fills and the stream waits
+   * - reset during a transfer between the clocks
+     - the FIFO contents are lost, the packet in progress is dropped whole, and the stream resumes at the next valid header

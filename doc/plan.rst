@@ -1,0 +1,793 @@
+Vanderhoof-TXM plan and specification
+=====================================
+
+Vanderhoof-TXM is the transmit modulator of our TETRA base-station modem. It
+serves up to eight TEDS carriers. The channel coder sends it slot-grid words
+and configuration packets on one 32-bit valid/ready stream. For every
+carrier-symbol the block maps the grid onto 128 tones, synthesizes it with an
+inverse transform, reduces its crest factor with three clip-and-filter
+iterations and sends the block through a three-tap polyphase filter to the
+up-converter, as a burst of 144 samples.
+
+The block is built flat on sky130hd at 79.2 MHz with nine SRAM macros. The one
+sign-off level is ``vanderhoof_txm``. The kit-update ECO is signed off as
+``vanderhoof_txm_eco``.
+
+This document is the specification. The ports and the registers that can be
+reached through the stream are tabulated in the interface document
+(Vanderhoof-TXM interface, all sections). Where the two disagree, this document
+wins and the other is corrected.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock
+     - 79.2 MHz, 12.626 ns
+     - specification
+   * - symbol rate
+     - 2,400 symbols/s
+     - TEDS
+   * - cycles per symbol
+     - 33,000
+     - 79.2 MHz / 2,400
+   * - carriers
+     - ``NUM_CARRIERS`` = 8
+     - sizing rule below
+   * - cycles per carrier-symbol available
+     - 4,125
+     - 33,000 / 8
+   * - carrier slot length (used)
+     - 3,888
+     - pass table below
+   * - transform size
+     - 128 points
+     - 345.6 kS/s / 2.7 kHz
+   * - output samples per carrier-symbol
+     - 144
+     - 345.6 kS/s / 2,400
+   * - data-capable tones
+     - 48 at most, 12 grid words
+     - 150 kHz carrier, four points a word
+
+The throughput target is 4,000 cycles per carrier-symbol. The slot of 3,888
+cycles leaves 112 cycles under it and 237 under the share of 4,125.
+
+Each carrier's 345.6 kS/s is met on average over the symbol. A carrier-symbol
+leaves as a burst of 144 samples on consecutive cycles, and the up-converter
+buffers the burst.
+
+``NUM_CARRIERS`` sets the number of configuration banks and carrier slots. The
+filter-state memory is sized for eight carriers (four macros) at any setting, so
+the nine macros stay. It is set once, after the first synthesis, to 7 or 8, and
+a cell difference under 2% between the two keeps 8. The counts are kept in the
+run records.
+
+Stream format
+-------------
+
+Every stream word is 32 bits. Bit 31 marks a header word (1) or a payload word
+(0). A packet is one header word followed by exactly the number of payload
+words that its length field gives.
+
+Header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31
+     - mark
+     - 1
+   * - 30:28
+     - sync
+     - 3'b101
+   * - 27:26
+     - type
+     - 0 grid, 1 carrier settings, 2 global settings, 3 coefficients
+   * - 25:23
+     - carrier
+     - grid and carrier settings, else 0
+   * - 22:17
+     - symbol count
+     - grid and carrier settings, else 0
+   * - 16:15
+     - burst type
+     - grid, else 0
+   * - 14:4
+     - length
+     - 12 grid, 2 carrier settings, 4 global settings, 432 coefficients
+   * - 3:0
+     - check
+     - XOR of the seven nibbles in bits 31:4
+
+A header is valid when its mark, sync, check and length are right for its type,
+and the fields that its type does not use are zero. Words that are not a valid
+header are dropped one by one until a valid header arrives. A payload word with
+bit 31 set ends the packet early. The packet is then dropped whole and that word
+is examined as a header. Because payload words never carry bit 31, no payload
+word can be taken for a header, whatever packet it came from.
+
+A packet takes effect only when its last payload word has been accepted. A
+packet that is cut short, by a header or by a reset, has no effect, with the one
+exception of coefficient packets (see Coefficients).
+
+Grid packets
+~~~~~~~~~~~~
+
+A grid packet carries the points of one carrier-symbol. Payload word ``w`` (0 to
+11) holds the points of positions ``4w`` to ``4w+3``, point ``f`` of the word in
+bits ``8f+5:8f``. Bits ``8f+7:8f+6`` are ignored. The header gives the carrier,
+the burst type and the symbol count (modulo 64) of the symbol that plays it.
+
+Carrier settings packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 15:0
+     - clip threshold ``T``, unsigned
+   * - 1
+     - 1:0
+     - width: 0 for 8 tones (25 kHz), 1 for 16 (50 kHz), 2 for 32 (100 kHz), 3 for 48 (150 kHz)
+   * - 1
+     - 3:2
+     - modulation: 0 for 4-QAM, 1 for 16-QAM, 2 for 64-QAM; 3 makes the packet invalid, and it is dropped
+   * - 1
+     - 6:4
+     - reserved tones ``R`` at each edge, 0 to 7
+   * - 1
+     - 7
+     - enable
+
+The symbol count in the header is the tag: the settings apply from the first
+load of that carrier for a symbol whose count is at or after the tag (see
+Configuration banks).
+
+Global settings packets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 15:0
+     - EVM radius for 4-QAM, unsigned
+   * - 1
+     - 15:0
+     - EVM radius for 16-QAM
+   * - 2
+     - 15:0
+     - EVM radius for 64-QAM
+   * - 3
+     - 9:0
+     - output offset, 0 to 1,023 core cycles
+
+Coefficient packets
+~~~~~~~~~~~~~~~~~~~
+
+Payload word ``j`` (0 to 431) holds prototype tap ``h[j]`` in bits 15:0, signed,
+with 32,768 standing for 1.0. One tap is sent per word so that bit 31 stays
+free.
+
+Configuration banks
+-------------------
+
+Each carrier has a pending and an active settings bank. A carrier settings
+packet is written to the pending bank with its tag. If the pending bank already
+holds settings with the same tag, the new packet replaces them. If it holds a
+different tag, the stream waits at the header until that bank has been taken
+into use, so settings are never lost and never applied early.
+
+At the load of carrier ``c`` for symbol ``S`` (see Schedule), a pending bank
+whose tag ``t`` satisfies ``(S - t) mod 64 < 32`` is copied into the active bank
+and emptied. The active bank holds until the next such copy, so the settings of
+a carrier-symbol are fixed from its load to the end of its filter pass. A tag in
+the past therefore takes effect at the next load.
+
+The EVM radii take effect at the next carrier load after the packet. The output
+offset is held as pending and becomes active at the next accepted strobe.
+
+After a core reset every active and pending bank is empty: every carrier is
+disabled with width 0, modulation 0, ``T`` = 0 and ``R`` = 0, the radii and the
+offset are 0, and the coefficient set is not valid.
+
+Coefficients
+------------
+
+A coefficient packet is accepted only while every carrier is idle: disabled in
+its active bank, with no tail slot left (see Enable and disable). Otherwise the
+whole packet is read and dropped. Once accepted, the set is marked not valid at
+the header, each tap is written as it arrives, and the set is valid again after
+the last tap. A set cut by a reset or a header stays not valid. No carrier-symbol
+is processed while the set is not valid, so every burst uses one complete set.
+Because an accepted packet needs every carrier idle, a coefficient write never
+meets a filter pass.
+
+Slot-grid ring and symbol count
+-------------------------------
+
+The block counts symbols with a 6-bit symbol count ``S``, which is 0 after a
+core reset and steps at each release (see Schedule). The ring has ten positions.
+A grid packet for carrier ``c`` with count ``k`` has the distance
+``d = (k - S) mod 64``, decided when its header is read:
+
+* ``d`` from 1 to 9: it is written to the ring.
+* ``d`` = 0: it is written if the load of carrier ``c`` for symbol ``S`` has not
+  yet been decided, and dropped otherwise.
+* ``d`` from 10 to 31: the ring is full for it. The stream waits at the header
+  until a release brings ``d`` under 10.
+* ``d`` from 32 to 63: the grid is late and dropped.
+
+A second packet for the same carrier and count replaces the first. A grid is
+present for a load when all 12 of its words have been written. The ring keeps a
+symbol until its release, which follows the last constraint pass of the last
+carrier slot, so the mapper never reads a released position. A grid write and a
+mapper read never meet on one word, because a grid for the symbol being played
+is dropped once its load has been decided.
+
+Grid mapping
+------------
+
+Tones and classes
+~~~~~~~~~~~~~~~~~
+
+The width gives ``W`` tones (8, 16, 32 or 48) and ``H = W/2``. Position ``p``
+(0 to ``W``-1) lies on bin ``p - H`` if ``p < H`` and on bin ``p - H + 1``
+otherwise, so the carrier occupies bins -``H`` to -1 and 1 to ``H``. Bins run
+from -64 to 63, and bin ``k`` is stored in entry ``k mod 128`` of the spectrum.
+Points of positions ``W`` to 47 are ignored.
+
+Each bin has one class:
+
+* occupied bins (-``H`` to -1 and 1 to ``H``) are data, pilot or sync tones,
+  by position and burst type,
+* reserved bins are the ``R`` bins on each side just outside the occupied band
+  (-``H-R`` to -``H``-1 and ``H``+1 to ``H+R``),
+* every other bin, DC included, is unused.
+
+Burst types set the tone of each occupied position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst type
+     - name
+     - pilot positions
+     - sync positions
+     - data positions
+   * - 0
+     - normal
+     - ``p mod 8 = 0``
+     - none
+     - the rest
+   * - 1
+     - sync
+     - ``p mod 8 = 0``
+     - ``p`` odd
+     - the rest
+   * - 2
+     - dense
+     - ``p mod 4 = 0``
+     - none
+     - the rest
+   * - 3
+     - training
+     - every position
+     - none
+     - none
+
+The coder knows where a symbol sits in the slot and chooses its burst type.
+
+Values
+~~~~~~
+
+A pilot is ``(2346, 2346)`` if the number of ones in ``p`` is even and
+``(-2346, -2346)`` otherwise. A sync tone is ``(3318, 0)`` if bit ``p >> 1`` of
+the constant 24'hB38E5D is 0 and ``(-3318, 0)`` otherwise.
+
+A data point ``v`` (6 bits) is Gray-coded per axis. Gray code ``g`` of ``n``
+bits decodes to ``b = g ^ (g >> 1) ^ (g >> 2)`` and the level is
+``2b - (2^n - 1)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - I code
+     - Q code
+     - step ``A``
+   * - 4-QAM
+     - ``v[1]``
+     - ``v[0]``
+     - 2,346
+   * - 16-QAM
+     - ``v[3:2]``
+     - ``v[1:0]``
+     - 1,049
+   * - 64-QAM
+     - ``v[5:3]``
+     - ``v[2:0]``
+     - 512
+
+The value is ``(A * levelI, A * levelQ)``. The steps give the three modulations
+nearly equal mean power.
+
+The loaded grid ``X0`` holds these values on occupied bins and zero on reserved
+and unused bins. A grid that is absent at its load, and every tail slot, loads
+``X0`` = 0 on every bin and takes burst type 0 for the classes.
+
+Processing of one carrier-symbol
+--------------------------------
+
+All samples are complex with 16-bit signed parts. ``sat16`` clamps to -32,768 to
+32,767. ``>>`` is an arithmetic shift, so it rounds towards minus infinity, and
+every rounding adds half an output step first.
+
+The chain is: load ``X0``, inverse transform, then three times clip, forward
+transform, constrain and inverse transform, then the polyphase filter.
+
+Twiddles
+~~~~~~~~
+
+For ``t`` = 0 to 63, ``C[t] = floor(16384 cos(2 pi t / 128) + 0.5)`` and
+``S[t] = floor(16384 sin(2 pi t / 128) + 0.5)``.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+Decimation in time, with the spectrum in bit-reversed order in and the time
+block in natural order out. The input entry ``i`` holds bin ``bitrev7(i)``. For
+stage ``s`` = 0 to 6, ``h = 2^s``, and butterfly ``b`` = 0 to 63 pairs
+``i = ((b >> s) << (s+1)) | (b & (h-1))`` with ``j = i + h`` and uses
+``t = (b & (h-1)) << (6-s)``. With ``a = x[i]`` and ``b = x[j]``::
+
+    pr = br*C[t] - bi*S[t]          pi = br*S[t] + bi*C[t]
+    x[i] = sat16(((a << 14) + p + 2^(13+q)) >> (14+q))
+    x[j] = sat16(((a << 14) - p + 2^(13+q)) >> (14+q))
+
+per part, where ``q`` is 0 for stages 0 to 2 and 1 for stages 3 to 6. The
+inverse transform therefore computes ``x[n] = (1/16) sum X[k] exp(+j 2 pi n k /
+128)``.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Decimation in frequency, natural order in and bit-reversed order out. For stage
+``s`` = 0 to 6, ``h = 64 >> s``, ``m = 6 - s``, and butterfly ``b`` pairs
+``i = ((b >> m) << (m+1)) | (b & (h-1))`` with ``j = i + h`` and uses
+``t = (b & (h-1)) << s``. With ``A = a + b`` and ``D = a - b`` per part (17
+bits)::
+
+    x[i] = sat16((A + q) >> q)
+    pr = Dr*C[t] + Di*S[t]          pi = Di*C[t] - Dr*S[t]
+    x[j] = sat16((p + 2^(13+q)) >> (14+q))
+
+where ``q`` is 1 for stages 0 to 2 and 0 for stages 3 to 6. The forward
+transform computes ``X[k] = (1/8) sum x[n] exp(-j 2 pi n k / 128)``, so a round
+trip has unit gain.
+
+Limiter
+~~~~~~~
+
+``limit(v, r)`` scales the vector ``v`` to magnitude ``r`` if it is longer::
+
+    M = vI*vI + vQ*vQ                      (unsigned, 32 bits)
+    if M <= r*r: return v
+    z = leading zeros of M in 32 bits;  e = z & ~1
+    N = (M << e) mod 2^32;  idx = N >> 26;  frac = (N >> 20) & 63
+    rs = RS[idx] - (((RS[idx] - RS[idx+1]) * frac) >> 6)
+    P = r * rs                             (unsigned, 32 bits)
+    n = 15 - e/2
+    g = (P + 2^(n-1)) >> n  if n > 0,  else P
+    g = min(g, 32767)
+    return (sat16((vI*g + 2^14) >> 15), sat16((vQ*g + 2^14) >> 15))
+
+``RS[i] = floor(16384 sqrt(64 / i) + 0.5)`` for ``i`` = 16 to 64, so
+``RS[16]`` = 32,768 and ``RS[64]`` = 16,384. ``g`` is the gain ``r/|v|`` with
+32,768 standing for 1.0.
+
+Clip pass
+~~~~~~~~~
+
+Every time sample becomes ``limit(x[n], T)`` with the carrier's clip threshold.
+
+Constraint pass
+~~~~~~~~~~~~~~~
+
+Every bin of the spectrum ``X`` becomes, by its class:
+
+* data: ``sat16(X0 + limit(sat16(X - X0), r))``, part by part around the
+  original point, with ``r`` the EVM radius of the carrier's modulation,
+* pilot or sync: ``X0``,
+* reserved: ``X``, unchanged,
+* unused: 0.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+Let ``x_m`` be the time block after the last inverse transform of carrier-symbol
+``m`` of a carrier, and ``h`` the prototype. Output ``n`` (0 to 143) of the
+burst is, per part::
+
+    acc = sum over k = 0, 1, 2 of h[144k + n] * x_(m-k)[(n + 16k) mod 128]
+    y[n] = sat16((acc + 2^14) >> 15)
+
+``x_(m-1)`` and ``x_(m-2)`` are the blocks of this carrier's slot in the one and
+two schedules before. A past block counts as zero if it was cleared by a core
+reset, or if any slot of this carrier since that block was not processed.
+
+Schedule
+--------
+
+``sym_strobe`` is sampled on the rising edge of ``core_clk``. A strobe event is
+an edge ``E`` at which it is 1 after 0 at the edge before. The event is accepted
+when no schedule is running, and ignored otherwise. An accepted strobe makes the
+pending output offset ``O`` active and starts a schedule.
+
+The schedule runs ``NUM_CARRIERS`` carrier slots back to back, one per carrier
+in index order. Counted in edges of ``core_clk`` after ``E``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - load of carrier ``c`` decided
+     - ``E + 96 + O + 3888c``
+   * - slot of carrier ``c`` starts
+     - ``E + 256 + O + 3888c``
+   * - first sample of carrier ``c``'s burst (``smp_first`` = 1)
+     - ``E + 4000 + O + 3888c``
+   * - release of symbol ``S`` (``S`` steps)
+     - ``E + 31200 + O``
+   * - end of schedule
+     - ``E + 31360 + O``
+
+A sample "at edge ``n``" is the value that a register clocked by ``core_clk``
+sees at edge ``n``. A strobe event at an edge up to the end of the schedule is
+ignored. With ``O`` at most 1,023 a schedule ends within 32,383 cycles, under
+the symbol time of 33,000.
+
+At the load of carrier ``c`` the active bank is updated, and the slot is decided:
+
+* processed, if the carrier is enabled or has a tail slot left, and the
+  coefficient set is valid,
+* otherwise idle: no burst, the engine's clocks stay gated, and the carrier's
+  past blocks are cleared.
+
+A processed slot of an enabled carrier loads its grid if the grid is present and
+zeros otherwise, and in the second case its burst is marked underrun. A grid that
+arrives after the decision no longer counts for that symbol, so the zeros are
+used in every pass of the slot.
+
+Inside a slot the passes run at fixed times, so that every burst stands at a
+fixed offset from the strobe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - window (cycles)
+     - work
+   * - synthesis inverse transform
+     - 464
+     - 448 butterflies, 7-cycle loop
+   * - clip, three times
+     - 88
+     - 64 pairs, two limiter lanes
+   * - forward transform, three times
+     - 456
+     - 448 butterflies
+   * - constraint, three times
+     - 88
+     - 64 pairs, two limiter lanes
+   * - inverse transform, three times
+     - 456
+     - 448 butterflies
+   * - polyphase filter and output
+     - 160
+     - 144 samples
+   * - total
+     - 3,888
+     -
+
+The load of the next carrier runs during the filter window of the current one,
+on the other port of the working banks.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+A carrier whose active bank changes from enabled to disabled at a load gets two
+tail slots: that slot and the next are processed with ``X0`` = 0, so the tails
+of its last two blocks go out, and its slots are idle after that. Tail bursts
+are not marked underrun. A carrier enabled again during its tail slots keeps its
+past blocks. A carrier enabled after an idle slot starts with zero past blocks.
+
+Output
+~~~~~~
+
+During a burst ``smp_valid`` is 1 for 144 consecutive cycles, ``smp_first`` is 1
+on the first, ``smp_carrier`` gives the carrier, ``smp_underrun`` is 1 on every
+sample of an underrun burst, and ``smp_i`` and ``smp_q`` carry ``y[n]``. While
+``smp_valid`` is 0 every other ``smp_*`` output is 0.
+
+Resets
+------
+
+``core_rst_n`` and ``coder_rst_n`` are active low, asserted asynchronously and
+released through two-flop synchronizers in their own domains. Each also reaches
+the other domain through a synchronizer of the same kind, where it holds that
+side of the input FIFO (and, in the core domain, the parser) in a synchronous
+flush. ``cin_ready`` is 0 while either reset or either flush is active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - the schedule, ``S``, both settings banks of every carrier, radii, offset,
+       coefficient valid, the ring's present marks, every past block, the
+       parser, both sides of the FIFO (the coder side by its flush), all outputs
+     - memory contents (never read before rewritten)
+   * - ``coder_rst_n``
+     - both sides of the FIFO (the core side by its flush), the parser
+     - the schedule, ``S``, settings, coefficients, the ring, past blocks,
+       outputs
+   * - both
+     - everything that either clears
+     -
+
+A packet cut by either reset is lost whole, because the parser drops words up
+to the next valid header. A stale FIFO entry is never read after a coder reset:
+the core-side flush is asserted asynchronously with the reset, so reads stop at
+once, while the cleared write pointer needs two core edges to cross.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop that holds state clears asynchronously with its reset or flush,
+so a reset acts as soon as it is asserted. The length is set by the slowest
+clock that must see it: each synchronizer must take at least one edge with the
+reset low so that its chain is full when the reset is released, and the handshake
+on ``cin`` must be seen stalled by the coder. We therefore specify each reset at
+three cycles of the slower clock in the mode: 60 ns in ``func`` (``coder_clk``,
+20 ns) and 120 ns in ``shift``. The first transfer after a reset can be made on
+the third ``coder_clk`` edge after ``cin_ready`` rises, and a strobe on the third
+``core_clk`` edge after ``core_rst_n`` rises.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - use
+   * - ``core_clk``
+     - 12.626 ns
+     - 40 ns
+     - everything but the write side of the FIFO
+   * - ``coder_clk``
+     - 20 ns
+     - 40 ns
+     - the write side of the FIFO and its reset logic
+
+The clocks are asynchronous. The only crossings are the FIFO's Gray pointers,
+its words (read under a synchronized pointer) and the resets. There are two
+modes, ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1). Full
+scan has eight chains: chain 0 holds the ``coder_clk`` flip-flops and chains 1
+to 7 the ``core_clk`` flip-flops, balanced to within one. ``test_mode`` bypasses
+the reset synchronizers, and ``scan_en`` drives the test enable of every clock
+gate. There is no multicycle or false path inside a clock.
+
+Clock gates sit in front of every unit and of each carrier's settings banks.
+The engine's gates (transform, limiter, filter, mapper) open only for the passes
+of processed slots, so an idle carrier keeps its time with its gates closed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - job
+   * - input crossing
+     - ``txm_cdc_fifo``
+     - 8 x 32-bit asynchronous FIFO, Gray pointers
+   * - input parser
+     - ``txm_input_parser``
+     - headers, framing, routing of grid, settings and coefficient words
+   * - configuration
+     - ``txm_config``
+     - pending and active banks, radii, offset, coefficient writes and valid flag
+   * - slot grid
+     - ``txm_slot_grid``
+     - ring, symbol count, present marks, waits and drops
+   * - mapper
+     - ``txm_mapper``
+     - classes and values of every bin, grid load, ``X0`` for the constraint passes
+   * - scheduler
+     - ``txm_scheduler``
+     - strobe, slot timing, pass sequence, slot decision, tails, clock-gate enables
+   * - transform engine
+     - ``txm_transform``, ``txm_butterfly``, ``txm_twiddle_rom``
+     - working-bank ports, addresses of every pass, radix-2 lane
+   * - limiters
+     - ``txm_limiter``, ``txm_limiter_lane``, ``txm_clipper``, ``txm_tone_constrainer``, ``txm_rsqrt_rom``
+     - two lanes of magnitude, reciprocal square root and scale
+   * - polyphase filter and output
+     - ``txm_polyphase_filter``, ``txm_sample_output``
+     - three taps per branch, filter-state memory, output registers
+   * - wrappers
+     - ``txm_sram_512x32``, ``txm_sram_256x32``, ``txm_clock_gate``, ``txm_sync``, ``txm_reset_sync``
+     - macros with their pin buffers and read registers, clock gates, synchronizers
+
+Memories
+~~~~~~~~
+
+All nine macros are the kit's 1RW+1R SRAMs. Each sits behind a wrapper that
+drives its address and mask pins from a buf_8 beside the pins and registers its
+read data on the rising edge, since the macros give read data after the falling
+edge. An address presented in cycle ``t`` gives its read data from the wrapper's
+register in cycle ``t+2``. A write presented in cycle ``t`` is done by cycle
+``t+2``. A read and a write of one address in the same cycle are never issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instance
+     - macro
+     - port 0 (RW)
+     - port 1 (R)
+   * - slot grid
+     - ``u_slot_grid_ram0``, ``u_slot_grid_ram1``
+     - 32x512
+     - parser writes
+     - mapper reads
+   * - filter state
+     - ``u_filter_ram0`` to ``u_filter_ram3``
+     - 32x512
+     - new block written
+     - past block read
+   * - coefficients
+     - ``u_coef_ram``
+     - 32x256
+     - configuration writes, filter reads
+     - filter reads
+   * - working banks
+     - ``u_work_ram0``, ``u_work_ram1``
+     - 32x256
+     - engine and mapper write
+     - engine reads
+
+The ring holds ten positions of eight carriers of 12 words: entry
+``(position * 8 + carrier) * 12 + word``, the first 512 in ``u_slot_grid_ram0``.
+The working banks hold four frames of 128 entries. Entry ``i`` of frame ``f``
+lies in bank ``parity(i)`` (the XOR of its seven bits) at address
+``{f, i[6:1]}``, so the two entries of every butterfly, and the pair ``2j`` and
+``2j+1``, lie in different banks. Carrier ``c`` keeps its two past blocks in
+macros ``2(c/4)`` and ``2(c/4)+1`` at addresses ``128 (c mod 4)`` onwards, one
+block in each, so both are read in one cycle. Block ``m`` is stored rotated, with
+sample ``i`` at ``(i + 16m) mod 128``, so that all three taps of output ``n``
+read address ``(n + 16m) mod 128``. The new block overwrites the older past block
+on that macro's port 0. Its sample ``i`` is written at output ``i`` for ``i`` =
+16 to 127 and at output ``128 + i`` for ``i`` < 16, after the last read of that
+address. The coefficient memory holds ``{h[144+n], h[n]}`` at word ``n`` (0 to
+143) and ``{h[288+2u+1], h[288+2u]}`` at word ``144 + u`` (0 to 71), so one output
+reads one word on each port.
+
+Pipeline
+~~~~~~~~
+
+The butterfly loop is seven cycles from read address to write-back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - butterfly lane
+   * - 0
+     - read addresses registered in the engine
+   * - 1
+     - banks sample the addresses, data valid after the falling edge
+   * - 2
+     - data registered in the bank wrapper
+   * - 3
+     - add and subtract (forward) or first multiply stage (inverse)
+   * - 4
+     - complex multiply, partial products
+   * - 5
+     - complex multiply, final add, or add and subtract (inverse)
+   * - 6
+     - round, scale and write register
+   * - 7
+     - banks sample the write
+
+Butterflies issue one a cycle in the order given under Processing. The earliest
+read of an entry comes 32 cycles after the issue of the butterfly that writes it,
+so the seven-cycle loop needs no stall between stages. A limiter lane takes at
+most 16 stages from its input register to its output register. The filter takes
+eight.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every signal between units is driven by a register, and every unit has its
+clock from a ``txm_clock_gate``. The common constants are in ``txm_pkg``.
+
+Sweep passes (clip and constraint). Step ``j`` (0 to 63) reads both working
+banks at ``{frame, j}``. The engine hands the two words to the limiter with
+their entry indices ``i0`` (bank 0) and ``i1`` (bank 1), one pair a cycle. In the
+same cycle the mapper gives, for a constraint pass, ``X0`` and the class of
+``i0`` and ``i1``. The limiter returns each pair with its indices and a valid
+bit at most 16 cycles later, and the engine writes it back to the same
+addresses. The clip threshold and the radius are held for the slot.
+
+Filter pass. The engine streams ``x_m[n mod 128]`` for ``n`` = 0 to 143, one a
+cycle, starting four cycles after the filter's start pulse. The filter reads its
+past blocks and coefficients itself, and its output ``y[n]`` reaches the output
+registers eight cycles after stream sample ``n``.
+
+Floorplan
+---------
+
+The outline is a strip about five times as long as it is high, between the
+channel coder on the north edge and the up-converter on the south edge.
+
+* The macros stand in two rows along the long edges, with channels of about
+  40 um to the edge, at least 60 um apart, each oriented with its busiest port
+  towards the centre band.
+* North row: the two slot-grid macros towards the west, the two working banks
+  at the centre, with the transform engine and the limiter lanes below them.
+* South row: the four filter-state macros in pairs at the two ends and the
+  coefficient macro near the centre, beside the gap where the filter and output
+  stage sit over the ``smp_*`` pins.
+* ``cin_*`` on the north edge over a gap beside the slot-grid macros, with the
+  FIFO and parser under them. Clocks, resets, strobe and scan on the west edge.
+* Signals route on met1 to met4. Met5 belongs to the chip. The grid is met1
+  rails and met4 straps, which are the block's supply pins, and the macro rings
+  join it inside the block.
+
+The macros cover 2.28 mm2 (six at 683.1 x 416.54 um and three at 479.78 x 397.5
+um). At the starting utilization of 44%, which counts the macros, the core comes
+to about 5.2 mm2, roughly 5,570 x 1,114 um for a 5:1 strip, and the cells cover
+only about 12% of the core outside the macros. The outline is derived again from
+the measured cell area at RTL freeze.
+
+Limits and margins
+------------------
+
+The limits are the specification's and stand in
+``signoff/vanderhoof_txm.limits.toml``. The macros have typical views only, so
+their paths carry a 10% derate and figures that rest on them are estimates.
+Their address and mask pins carry a 0.04 ns slew limit that no cell meets at the
+slow corner. Each wrapper drives them from a buf_8 beside the pin, and they are
+listed under ``[[timing.macro_pin]]`` with that reason.
+
+The frozen design keeps room for the kit update: setup slack at the slow corner
+of 0.3 ns or more, slew and capacitance 10% under their limits, clock-pin slew
+at typical under 135 ps, and local density well under the legalizer's limit so
+a drive-1 cell can grow in place.

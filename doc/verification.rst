@@ -1,0 +1,124 @@
+Vanderhoof-TXM verification plan
+================================
+
+The block is verified at its ports against a bit-exact reference model. The
+model (``model/``) is written from the plan and specification and the interface
+note, and it produces the expected bursts of every testbench case. The
+testbench (``tb/``) reads a stimulus file and an expected file for each run,
+drives the ports, and compares every output in every cycle.
+
+Runs
+----
+
+The testbench has at most twelve runs, selected by ``+test=NAME``. Each ends in
+``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - eight carriers at 150 kHz in mixed modulations, at least three symbols of sustained traffic, every sample compared, all three filter taps non-zero; prints ``FIGURE carrier_symbol_cycles N``
+   * - ``settings``
+     - settings changes of one carrier (width, modulation, clip threshold, EVM radii, reserved tones) with the ring full, at several points of its processing, tags in the past and the future, a second packet with the same tag, a packet waiting on another tag
+   * - ``underrun``
+     - late grid words, words that arrive between the load and the constraint passes, a grid for a played symbol after its load, a full ring that makes the stream wait
+   * - ``enable``
+     - carriers disabled and enabled in traffic, tails, enabling during tails, enabling after idle slots
+   * - ``coefficients``
+     - a coefficient packet during traffic (dropped), a load while all carriers are idle, a load cut by a header
+   * - ``reset_core``
+     - ``core_rst_n`` alone in mid-packet and in mid-traffic, at the minimum length, a transfer in the first cycle after it ends
+   * - ``reset_coder``
+     - ``coder_rst_n`` alone in mid-packet, with the FIFO empty and full, at the minimum length, a reset in each cycle of a word's transfer between the clocks
+   * - ``reset_both``
+     - both resets together and overlapping, at the minimum length, a transfer in the first cycle after each ends
+   * - ``strobe``
+     - strobes early (during a schedule), late and missing, offset 0 and 1,023
+   * - ``malformed``
+     - bad sync, check, length, type fields and unused fields, payload words with bit 31 set, modulation code 3, stray payload words
+   * - ``narrow``
+     - widths of 8, 16 and 32 tones, 4-QAM, reserved tones 0 to 7, every burst type
+   * - ``limits``
+     - low clip thresholds and EVM radii, radius 0, saturation in the transforms and the filter
+
+Case files
+----------
+
+The cases are made by ``tests/cases/generate.py`` from the model and are
+committed with it. Each run ``NAME`` has ``tests/cases/NAME.stim`` and
+``tests/cases/NAME.expect``, read with ``$readmemh``. Times are counted in
+rising edges of ``core_clk`` from the start of the simulation (the first rising
+edge is edge 1). Core edge ``n`` is at ``n`` x 12.626 ns and coder edge ``k`` at ``k`` x 20 ns. The
+testbench asserts both resets at time 0 and releases them 1 ns after core edge
+8.
+
+``NAME.stim`` holds 96-bit records, one per line, ended by an ``END`` record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 95:88
+     - kind
+   * - 87:64
+     - argument
+   * - 63:32
+     - edge
+   * - 31:0
+     - data
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - meaning
+   * - 1
+     - ``WORD``
+     - offer ``data`` on ``cin`` at the first ``coder_clk`` edge after core edge ``edge``, and hold it until it is taken; words are offered in file order
+   * - 2
+     - ``STROBE``
+     - ``sym_strobe`` is 1 for the one cycle that ends at core edge ``edge``
+   * - 3
+     - ``CORE_RESET``
+     - ``core_rst_n`` falls ``argument`` ps after core edge ``edge`` and rises ``data`` ps later
+   * - 4
+     - ``CODER_RESET``
+     - the same for ``coder_rst_n``
+   * - 5
+     - ``BOTH_RESET``
+     - the same for both resets at once
+   * - 6
+     - ``FIGURE_WINDOW``
+     - the sustained window for the throughput figure runs from core edge ``edge`` to core edge ``data``
+   * - 255
+     - ``END``
+     - the run ends at core edge ``edge``
+
+``NAME.expect`` holds 32-bit words: the number of bursts, then for each burst
+the core edge at which ``smp_first`` is 1, a word ``{underrun, carrier[2:0]}``
+in its low four bits, and 144 words ``{smp_i, smp_q}``.
+
+Checks
+------
+
+At every core edge after reset the testbench checks the outputs against the
+expected bursts: inside a burst every field, outside one ``smp_valid`` = 0 and
+every other ``smp_*`` output 0. It fails on any mismatch, on a burst missing by
+the end, and on its watchdog. The throughput figure is the largest spacing
+between the ``smp_first`` edges of consecutive carriers' bursts in the sustained
+window.
+
+Assertions in the RTL cover the rules that the ports cannot show:
+
+* write-back exactly seven cycles after a butterfly's read address,
+* no bank port used twice in a cycle,
+* no filter-state address written before its last read in a pass,
+* no coefficient write during a filter pass,
+* no read of a released ring position.
+
+The butterfly latency is also measured by a short unit check of its own
+(``tests/unit``), since the testbench does not reach inside the block.
