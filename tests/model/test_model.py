@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+import cmath
+import math
+import os
+import random
+import sys
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import txm_dsp as dsp
+import txm_model as model
+import txm_packets as packets
+
+# Tolerances against floating point. The forward transform leaves its last four stages unscaled,
+# so the rounding of the first three is amplified up to sixteen times.
+INVERSE_MAX_ERROR = 3.0
+INVERSE_RMS_ERROR = 1.0
+FORWARD_MAX_ERROR = 28.0
+FORWARD_RMS_ERROR = 4.5
+ROUND_TRIP_GAIN_ERROR = 0.005
+LIMITER_RELATIVE_ERROR = 0.002
+LIMITER_ABSOLUTE_ERROR = 1.5
+
+
+def dft(values, sign, scale):
+    size = len(values)
+    return [scale * sum(values[n] * cmath.exp(sign * 2j * math.pi * n * k / size) for n in range(size))
+            for k in range(size)]
+
+
+def errors(measured, reference):
+    differences = [abs(a - b) for a, b in zip(measured, reference)]
+    return max(differences), math.sqrt(sum(d * d for d in differences) / len(differences))
+
+
+def bit_reversed(values):
+    return [values[dsp.BIT_REVERSE[entry]] for entry in range(dsp.POINTS)]
+
+
+class TransformTest(unittest.TestCase):
+    def setUp(self):
+        self.random = random.Random(11)
+
+    def test_inverse_against_float(self):
+        for _ in range(20):
+            spectrum = [complex(self.random.randint(-4000, 4000), self.random.randint(-4000, 4000))
+                        for _ in range(dsp.POINTS)]
+            real, imag = dsp.inverse_transform(bit_reversed([int(v.real) for v in spectrum]),
+                                               bit_reversed([int(v.imag) for v in spectrum]))
+            reference = dft(spectrum, +1, 1 / 16)
+            largest, rms = errors([complex(r, i) for r, i in zip(real, imag)], reference)
+            self.assertLessEqual(largest, INVERSE_MAX_ERROR)
+            self.assertLessEqual(rms, INVERSE_RMS_ERROR)
+
+    def test_forward_against_float(self):
+        for _ in range(20):
+            real = [self.random.randint(-8000, 8000) for _ in range(dsp.POINTS)]
+            imag = [self.random.randint(-8000, 8000) for _ in range(dsp.POINTS)]
+            out_real, out_imag = dsp.forward_transform(real, imag)
+            spectrum = [complex(out_real[dsp.BIT_REVERSE[k]], out_imag[dsp.BIT_REVERSE[k]]) for k in range(dsp.POINTS)]
+            reference = dft([complex(r, i) for r, i in zip(real, imag)], -1, 1 / 8)
+            largest, rms = errors(spectrum, reference)
+            self.assertLessEqual(largest, FORWARD_MAX_ERROR)
+            self.assertLessEqual(rms, FORWARD_RMS_ERROR)
+
+    def test_round_trip_gain(self):
+        for modulation in range(3):
+            points = [self.random.randrange(64) for _ in range(48)]
+            _, real, imag = dsp.map_grid(3, modulation, 0, 0, points)
+            time_real, time_imag = dsp.inverse_transform(bit_reversed(real), bit_reversed(imag))
+            out_real, out_imag = dsp.forward_transform(time_real, time_imag)
+            original = [complex(real[k], imag[k]) for k in range(dsp.POINTS)]
+            result = [complex(out_real[dsp.BIT_REVERSE[k]], out_imag[dsp.BIT_REVERSE[k]]) for k in range(dsp.POINTS)]
+            gain = sum((r * o.conjugate()).real for r, o in zip(result, original)) / sum(abs(o) ** 2 for o in original)
+            self.assertAlmostEqual(gain, 1.0, delta=ROUND_TRIP_GAIN_ERROR)
+
+    def test_twiddles(self):
+        self.assertEqual((dsp.COSINE[0], dsp.SINE[0]), (16384, 0))
+        self.assertEqual((dsp.COSINE[32], dsp.SINE[32]), (0, 16384))
+        self.assertEqual((dsp.COSINE[16], dsp.SINE[16]), (11585, 11585))
+
+    def test_saturation(self):
+        real, imag = dsp.forward_transform([30000] * dsp.POINTS, [-30000] * dsp.POINTS)
+        self.assertEqual((real[0], imag[0]), (32767, -32768))
+        self.assertTrue(all(value == 0 for value in real[1:] + imag[1:]))
+
+
+class LimiterTest(unittest.TestCase):
+    def setUp(self):
+        self.random = random.Random(12)
+
+    def test_table_ends(self):
+        self.assertEqual(dsp.RECIPROCAL_ROOT[16], 32768)
+        self.assertEqual(dsp.RECIPROCAL_ROOT[64], 16384)
+
+    def test_short_vectors_pass(self):
+        for _ in range(2000):
+            radius = self.random.randint(0, 65535)
+            value = (self.random.randint(-32768, 32767), self.random.randint(-32768, 32767))
+            if value[0] ** 2 + value[1] ** 2 <= radius ** 2:
+                self.assertEqual(dsp.limit(value[0], value[1], radius), value)
+
+    def test_magnitude_and_direction(self):
+        checked = 0
+        while checked < 5000:
+            value = (self.random.randint(-32768, 32767), self.random.randint(-32768, 32767))
+            magnitude = math.hypot(*value)
+            radius = self.random.randint(1, int(magnitude)) if magnitude >= 1 else 0
+            if value[0] ** 2 + value[1] ** 2 <= radius ** 2:
+                continue
+            checked += 1
+            out = dsp.limit(value[0], value[1], radius)
+            self.assertLessEqual(abs(math.hypot(*out) - radius), radius * LIMITER_RELATIVE_ERROR + LIMITER_ABSOLUTE_ERROR)
+            cross = (value[0] * out[1] - value[1] * out[0]) / magnitude
+            self.assertLessEqual(abs(cross), LIMITER_ABSOLUTE_ERROR)
+
+    def test_zero_radius(self):
+        self.assertEqual(dsp.limit(1234, -5678, 0), (0, 0))
+        self.assertEqual(dsp.limit(0, 0, 0), (0, 0))
+
+    def test_extremes(self):
+        out = dsp.limit(-32768, -32768, 46340)
+        self.assertLessEqual(abs(math.hypot(*out) - 46340), 46340 * LIMITER_RELATIVE_ERROR + LIMITER_ABSOLUTE_ERROR)
+        self.assertEqual(dsp.limit(3, 4, 5), (3, 4))
+        self.assertEqual(dsp.limit(1, 1, 1), (1, 1))
+
+
+class MappingTest(unittest.TestCase):
+    def test_levels(self):
+        for modulation, bits in enumerate(dsp.MODULATION_BITS):
+            levels = sorted({dsp.gray_level(code, bits) for code in range(1 << bits)})
+            self.assertEqual(levels, list(range(-(1 << bits) + 1, 1 << bits, 2)))
+
+    def test_gray_neighbours(self):
+        for bits in dsp.MODULATION_BITS:
+            by_level = {dsp.gray_level(code, bits): code for code in range(1 << bits)}
+            for level in range(-(1 << bits) + 1, (1 << bits) - 1, 2):
+                self.assertEqual(bin(by_level[level] ^ by_level[level + 2]).count("1"), 1)
+
+    def test_points(self):
+        self.assertEqual(dsp.data_value(0b10, 0), (2346, -2346))
+        self.assertEqual(dsp.data_value(0b1101, 1), (1049, -1049))
+        self.assertEqual(dsp.data_value(0b100011, 2), (3584, -1536))
+        self.assertEqual(dsp.pilot_value(0), (2346, 2346))
+        self.assertEqual(dsp.pilot_value(8), (-2346, -2346))
+        self.assertEqual(dsp.sync_value(1), (-3318, 0))
+        self.assertEqual(dsp.sync_value(3), (3318, 0))
+
+    def test_equal_power(self):
+        powers = []
+        for modulation in range(3):
+            values = [dsp.data_value(point, modulation) for point in range(64)]
+            powers.append(sum(i * i + q * q for i, q in values) / len(values))
+        self.assertLess(max(powers) / min(powers), 1.03)
+
+    def test_bins(self):
+        classes, real, _ = dsp.map_grid(3, 0, 7, 0, [0] * 48)
+        occupied = [k for k in range(-64, 64) if classes[k % 128] in (dsp.DATA, dsp.PILOT, dsp.SYNC)]
+        self.assertEqual(occupied, list(range(-24, 0)) + list(range(1, 25)))
+        reserved = [k for k in range(-64, 64) if classes[k % 128] == dsp.RESERVED]
+        self.assertEqual(reserved, list(range(-31, -24)) + list(range(25, 32)))
+        self.assertEqual(classes[0], dsp.UNUSED)
+        self.assertEqual(real[(-24) % 128], 2346)
+
+    def test_burst_types(self):
+        counts = []
+        for burst_type in range(4):
+            classes, _, _ = dsp.map_grid(3, 0, 0, burst_type, [0] * 48)
+            counts.append(tuple(classes.count(kind) for kind in (dsp.DATA, dsp.PILOT, dsp.SYNC)))
+        self.assertEqual(counts, [(42, 6, 0), (18, 6, 24), (36, 12, 0), (0, 48, 0)])
+
+
+class FilterTest(unittest.TestCase):
+    def test_against_float(self):
+        rng = random.Random(13)
+        taps = [rng.randint(-12000, 12000) for _ in range(dsp.TAPS)]
+        blocks = [([rng.randint(-9000, 9000) for _ in range(128)], [rng.randint(-9000, 9000) for _ in range(128)])
+                  for _ in range(3)]
+        samples = dsp.polyphase_filter(blocks, taps)
+        for n, (real, imag) in enumerate(samples):
+            expected = sum(taps[144 * k + n] * complex(blocks[k][0][(n + 16 * k) % 128], blocks[k][1][(n + 16 * k) % 128])
+                           for k in range(3)) / 32768
+            self.assertLessEqual(abs(complex(real, imag) - expected), 0.75)
+
+    def test_saturation(self):
+        block = ([30000] * 128, [-30000] * 128)
+        samples = dsp.polyphase_filter([block, block, block], [32767] * dsp.TAPS)
+        self.assertEqual(set(samples), {(32767, -32768)})
+
+
+class PacketTest(unittest.TestCase):
+    def test_header_fields(self):
+        word = packets.header(packets.GRID, 5, 37, 2)
+        self.assertEqual(packets.decode_header(word),
+                         {"type": 0, "carrier": 5, "count": 37, "burst_type": 2, "length": 12})
+
+    def test_every_bit_matters(self):
+        word = packets.header(packets.CARRIER_SETTINGS, 3, 9)
+        for bit in range(32):
+            self.assertIsNone(packets.decode_header(word ^ (1 << bit)), "bit %d" % bit)
+
+    def test_unused_fields(self):
+        self.assertIsNone(packets.decode_header(packets.header(packets.GLOBAL_SETTINGS, carrier=1)))
+        self.assertIsNone(packets.decode_header(packets.header(packets.COEFFICIENTS, count=1)))
+        self.assertIsNone(packets.decode_header(packets.header(packets.CARRIER_SETTINGS, burst_type=1)))
+
+
+class ScheduleTest(unittest.TestCase):
+    def run_block(self, offset):
+        rng = random.Random(14)
+        words = packets.coefficient_packet([1000] * dsp.TAPS)
+        words += packets.global_settings_packet([100, 100, 100], offset)
+        words += packets.carrier_settings_packet(0, 0, 3000, 3, 1, 0, True)
+        words += packets.carrier_settings_packet(2, 0, 3000, 3, 1, 0, True)
+        words += packets.grid_packet(2, 0, 0, [rng.randrange(64) for _ in range(48)])
+        records = [(model.WORD, 0, 20, word) for word in words]
+        records += [(model.STROBE, 0, 2000, 0), (model.STROBE, 0, 20000, 0), (model.END, 0, 45000, 0)]
+        block = model.Block(records)
+        block.run()
+        return block
+
+    def test_burst_edges(self):
+        for offset in (0, 1023):
+            block = self.run_block(offset)
+            self.assertEqual([(burst.edge, burst.carrier, burst.underrun) for burst in block.bursts],
+                             [(2000 + 4000 + offset, 0, True), (2000 + 4000 + offset + 2 * 3888, 2, False)])
+            self.assertEqual(block.accepted_strobes, [2000])
+            self.assertEqual(block.releases, [2000 + 31200 + offset])
+
+    def test_underrun_burst_is_zero(self):
+        block = self.run_block(0)
+        self.assertEqual(set(block.bursts[0].samples), {(0, 0)})
+
+
+if __name__ == "__main__":
+    unittest.main()
