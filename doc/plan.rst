@@ -211,7 +211,8 @@ Coefficients
 ------------
 
 A coefficient packet is accepted only while every carrier is idle: disabled in
-its active bank, with no tail slot left (see Enable and disable). Otherwise the
+its active bank, with no tail slot left (see Enable and disable), and with no
+processed slot whose filter pass has not ended. Otherwise the
 whole packet is read and dropped. Once accepted, the set is marked not valid at
 the header, each tap is written as it arrives, and the set is valid again after
 the last tap. A set cut by a reset or a header stays not valid. No carrier-symbol
@@ -234,8 +235,11 @@ A grid packet for carrier ``c`` with count ``k`` has the distance
   until a release brings ``d`` under 10.
 * ``d`` from 32 to 63: the grid is late and dropped.
 
-A second packet for the same carrier and count replaces the first. A grid is
-present for a load when all 12 of its words have been written. The ring keeps a
+A second packet for the same carrier and count replaces the first, so the grid
+is absent from the second header until its last word. A grid is present for a
+load when all 12 of its words have been written before the load is decided, so
+a packet whose header comes before the decision and whose last word comes after
+it counts as absent. The ring keeps a
 symbol until its release, which follows the last constraint pass of the last
 carrier slot, so the mapper never reads a released position. A grid write and a
 mapper read never meet on one word, because a grid for the symbol being played
@@ -569,9 +573,9 @@ clock that must see it: each synchronizer must take at least one edge with the
 reset low so that its chain is full when the reset is released, and the handshake
 on ``cin`` must be seen stalled by the coder. We therefore specify each reset at
 three cycles of the slower clock in the mode: 60 ns in ``func`` (``coder_clk``,
-20 ns) and 120 ns in ``shift``. The first transfer after a reset can be made on
-the third ``coder_clk`` edge after ``cin_ready`` rises, and a strobe on the third
-``core_clk`` edge after ``core_rst_n`` rises.
+20 ns) and 120 ns in ``shift``. The first transfer after a reset can be made at the
+first ``coder_clk`` edge at which ``cin_ready`` is 1, and a strobe is accepted from
+the third ``core_clk`` edge after ``core_rst_n`` rises.
 
 Clocks and modes
 ----------------
