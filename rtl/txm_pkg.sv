@@ -14,6 +14,7 @@ package txm_pkg;
   localparam int SWEEP_WINDOW = 88;
   localparam int TRANSFORM_WINDOW = 456;
   localparam int FILTER_WINDOW = 160;
+  localparam int ITERATIONS = 3;             // clip-and-filter iterations per slot
   localparam int LOAD_DECISION_DELAY = 96;   // strobe edge to first load decision
   localparam int FIRST_SAMPLE_DELAY = 4000;  // strobe edge to first sample of carrier 0
 
