@@ -17,7 +17,7 @@ done
 
 # BUILD
 mkdir -p "$build_dir"
-verilator --binary --timing -Wno-fatal -j 6 \
+verilator --binary --timing --assert -Wno-fatal -j 6 \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module vanderhoof_txm_tb --Mdir "$build_dir/obj" -o vanderhoof_txm_tb \
   "${rtl_files[@]}" -f tb/bench.f \
@@ -60,5 +60,6 @@ for run in "${runs[@]}"; do
     grep -v '^- ' "$log" | tail -n 4 | sed 's/^/    /'
   fi
 done
-echo "${#runs[@]} runs, $failures failed, $((SECONDS - start)) s"
+echo "testbench runs took $((SECONDS - start)) s"
+echo "bench: $((${#runs[@]} - failures)) passed, $failures failed"
 [ $failures -eq 0 ]
