@@ -196,7 +196,8 @@ def workload():
     grids = [(carrier, count, burst_type(carrier, count), random_points(rng))
              for count in (0, 1) for carrier in range(8)]
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, offset, carriers, grids)
-    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index, offset) for index in range(4)]
+    # Six symbols, so that ring position 5 is played. Its carriers 2 to 7 lie in the second slot-grid memory.
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index, offset) for index in range(6)]
 
     # grids two symbols ahead while the schedules run
     for index, schedule in enumerate(schedules):
@@ -237,6 +238,11 @@ def underrun():
 
     # a grid 63 symbols ahead is late
     scenario.send(first.release + 400, grid_packet(3, 0, 0, random_points(rng)))
+
+    # carrier 6 again for symbol 1: header alone, so the payload starts on an empty FIFO
+    replacement = grid_packet(6, 1, 0, random_points(rng))
+    scenario.send(second.decision(2), replacement[:1])
+    scenario.send(second.decision(2) + 200, replacement[1:])
 
     # carrier 5 again for symbol 1: header before its load, last word after it
     late = grid_packet(5, 1, 0, random_points(rng))
@@ -342,7 +348,16 @@ def reset_core():
     scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 500, carrier_rows(range(8)),
                    grid_rows(rng, range(8), [0]))
     third = scenario.strobe(release_edge + 1500, 500)
-    scenario.end(third.burst_end(2) + 100)
+
+    # Minimum length, falling once the filter pass of carrier 3 has started but before its first sample
+    # leaves. The burst is lost whole. The filter clock stops after the release, so a sample left in
+    # its pipeline would only show at the start of the next pass.
+    fall = core_time(third.burst(3) - 5) + 1000
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(8)),
+                   grid_rows(rng, range(8), [0]))
+    fourth = scenario.strobe(first_core_edge_after(release) + 1500)
+    scenario.end(fourth.burst_end(0) + 100)
     return scenario
 
 
