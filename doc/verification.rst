@@ -19,17 +19,17 @@ The testbench has at most twelve runs, selected by ``+test=NAME``. Each ends in
    * - run
      - what it covers
    * - ``workload``
-     - eight carriers at 150 kHz in mixed modulations, at least three symbols of sustained traffic, every sample compared, all three filter taps non-zero; prints ``FIGURE carrier_symbol_cycles N``
+     - eight carriers at 150 kHz in mixed modulations, six symbols of sustained traffic so both slot-grid macros are played, every sample compared, all three filter taps non-zero; prints ``FIGURE carrier_symbol_cycles N``
    * - ``settings``
      - settings changes of one carrier (width, modulation, clip threshold, EVM radii, reserved tones) with the ring full, at several points of its processing, tags in the past and the future, a second packet with the same tag, a packet waiting on another tag
    * - ``underrun``
-     - late grid words, words that arrive between the load and the constraint passes, a grid for a played symbol after its load, a full ring that makes the stream wait
+     - late grid words, a grid header that arrives alone ahead of its payload, words that arrive between the load and the constraint passes, a grid for a played symbol after its load, a full ring that makes the stream wait
    * - ``enable``
      - carriers disabled and enabled in traffic, tails, enabling during tails, enabling after idle slots
    * - ``coefficients``
      - a coefficient packet during traffic (dropped), a load while all carriers are idle, a load cut by a header
    * - ``reset_core``
-     - ``core_rst_n`` alone in mid-packet and in mid-traffic, at the minimum length, a transfer in the first cycle after it ends
+     - ``core_rst_n`` alone in mid-packet, in mid-traffic and after a filter pass has started, at the minimum length, a transfer in the first cycle after it ends
    * - ``reset_coder``
      - ``coder_rst_n`` alone in mid-packet, with the FIFO empty and full, at the minimum length, a reset in each cycle of a word's transfer between the clocks
    * - ``reset_both``
@@ -122,3 +122,26 @@ Assertions in the RTL cover the rules that the ports cannot show:
 
 The butterfly latency is also measured by a short unit check of its own
 (``tests/unit``), since the testbench does not reach inside the block.
+
+Mutants that survive
+--------------------
+
+The mutant check of the sign-off command draws its mutants anew from the RTL.
+Four of the 50 drawn in the current draw survive the testbench, and each was
+traced to a change that the ports cannot show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the ports cannot show it
+   * - reset lost on the second flop of the FIFO's write-pointer synchronizer
+     - the first flop is held at 0 in reset and the core clock copies it through before the read side leaves reset, which takes at least two core edges
+   * - grid packet opened in any grid wait of the parser
+     - differs only in the first cycle of a coder flush, when the flush has already cleared the word and done signals, so the ring ends in the same state
+   * - front-end clock-gate enable stuck at 1
+     - power only: the enable already covers every input that can change a register behind the gate
+   * - reset lost on one stage of the filter's valid pipeline
+     - the filter gate is open during reset, so that stage loads the cleared stage before it at the first reset edge
+
+They stay listed here as known weaknesses of the testbench.
