@@ -364,11 +364,13 @@ module txm_transform
   // ASSERTIONS
   // A butterfly whose addresses are registered in cycle c is written back by the register
   // of cycle c + 6, which the banks sample at edge c + 7.
+  // Both checks look back WRITE_DELAY edges, so they wait until the reset has been released
+  // for that long.
   assert property (@(posedge clk) disable iff (!rst_n)
-    butterfly_valid == $past(issue_transform, WRITE_DELAY));
+    $past(rst_n, WRITE_DELAY) === 1'b1 |-> butterfly_valid == $past(issue_transform, WRITE_DELAY));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    butterfly_valid |-> bank0_port0_address == $past(bank0_port1_address, WRITE_DELAY)
+    $past(rst_n, WRITE_DELAY) === 1'b1 && butterfly_valid |-> bank0_port0_address == $past(bank0_port1_address, WRITE_DELAY)
                         && bank1_port0_address == $past(bank1_port1_address, WRITE_DELAY));
 
   // One request per bank port and cycle.
