@@ -1,0 +1,123 @@
+DESIGN := vanderhoof_txm
+BUILD := build
+BLOCK_DIR := $(BUILD)/$(DESIGN)
+THREADS ?= 8
+
+# DESIGN
+DESIGN_PARAMETERS ?= NUM_CARRIERS 8
+DESIGN_PARAMETER_WORDS = $(shell echo $(DESIGN_PARAMETERS) | awk '{for (i = 1; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}')
+RTL_FILES := $(shell tclsh flow/design_files.tcl design.json rtl)
+SDC_FILE := constraints/$(DESIGN).sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# SRAM views, copied at run time (flow/macro_views.tcl)
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEW_DIR := $(BLOCK_DIR)/views
+MACRO_LEFS := $(SRAMS:%=$(VIEW_DIR)/%.lef)
+MACRO_LIBS := $(SRAMS:%=$(VIEW_DIR)/%.lib)
+
+include tools/tools.mk
+
+comma := ,
+space := $(subst ,, )
+
+export DESIGN_TOP := $(DESIGN)
+export BLOCK_DIR PLATFORM_DIR THREADS DESIGN_PARAMETERS RTL_FILES SDC_FILE
+export LIB_SLOW TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+export SYNTH_DIR := $(BLOCK_DIR)/synth
+export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl) $(SDC_FILE)
+
+.PHONY: all ci views synth floorplan place detail_place eqcheck early check-floorplan \
+	test-check-floorplan signoff-bench clean
+.DELETE_ON_ERROR:
+
+all: detail_place
+
+# CONTINUOUS INTEGRATION
+# The flow through placement, its netlist against the RTL, the floorplan and scan check
+# with its own test, and the sign-off checks that need no routing.
+ci: signoff-bench detail_place eqcheck check-floorplan test-check-floorplan early
+
+# VIEWS
+views: $(MACRO_LEFS) $(MACRO_LIBS)
+
+$(VIEW_DIR)/%.lef $(VIEW_DIR)/%.lib: flow/macro_views.tcl
+	tclsh flow/macro_views.tcl $(VIEW_DIR) $*
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "^(cells|Note: \[FLOW-040\])" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# Each stage starts from the database of the one before.
+floorplan: $(BLOCK_DIR)/2_floorplan.odb
+place: $(BLOCK_DIR)/3_place.odb
+detail_place: $(BLOCK_DIR)/4_detail_place.odb
+
+$(BLOCK_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS)
+	$(call RUN_LAYOUT,flow/floorplan.tcl,$(BLOCK_DIR)/2_floorplan.log) > /dev/null || (tail -40 $(BLOCK_DIR)/2_floorplan.log; exit 1)
+	@grep -E "^(macros|supplies|scan flops|channel)" $(BLOCK_DIR)/2_floorplan.log
+
+$(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/2_floorplan.odb flow/place.tcl
+	$(call RUN_LAYOUT,flow/place.tcl,$(BLOCK_DIR)/3_place.log) > /dev/null || (tail -40 $(BLOCK_DIR)/3_place.log; exit 1)
+	@grep -E "^(scan chain|constraints|macros|supplies)" $(BLOCK_DIR)/3_place.log
+
+$(BLOCK_DIR)/4_detail_place.odb: $(BLOCK_DIR)/3_place.odb flow/detail_place.tcl
+	$(call RUN_LAYOUT,flow/detail_place.tcl,$(BLOCK_DIR)/4_detail_place.log) > /dev/null || (tail -40 $(BLOCK_DIR)/4_detail_place.log; exit 1)
+	@cat $(BLOCK_DIR)/reports/4_summary.txt
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with the scan enable held low.
+EQUIV_DIR := $(BLOCK_DIR)/eqcheck
+
+eqcheck: $(BLOCK_DIR)/4_detail_place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call RUN_REFERENCE,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	tclsh flow/strip_ports.tcl $(BLOCK_DIR)/4_detail_place.v $(EQUIV_DIR)/in/netlist.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(LIB_SLOW) $(MACRO_LIBS) $(EQUIV_DIR)/in/
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$($(call EQUIV_GOLDEN_X,$(EQUIV_DIR)/in/reference.v.findings))|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),'in/$(notdir $(lib))'))|" \
+	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIV)
+
+# SIGN-OFF CHECKS BEFORE ROUTING
+early: $(BLOCK_DIR)/4_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(BLOCK_DIR)/4_detail_place.odb
+	CHECK_DEF=$(BLOCK_DIR)/placed.def $(call RUN_LAYOUT,scripts/check_floorplan.tcl,$(BLOCK_DIR)/check_floorplan.log)
+
+# The check must refuse a floorplan that breaks its rules.
+test-check-floorplan: views
+	@for case in tests/cases/bad_floorplan*.def; do \
+	    if CHECK_DEF=$$case $(call RUN_LAYOUT,scripts/check_floorplan.tcl,$(BLOCK_DIR)/check_$$(basename $$case .def).log) > /dev/null 2>&1; then \
+	        echo "check_floorplan passed $$case, which breaks the floorplan rules"; exit 1; \
+	    else \
+	        echo "check_floorplan refused $$case:"; grep -E "^FAIL" $(BLOCK_DIR)/check_$$(basename $$case .def).log; \
+	    fi; \
+	done
+
+clean:
+	rm -rf $(BLOCK_DIR)
