@@ -1,0 +1,28 @@
+SYNTH_TOOL  ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+EQUIV_TOOL  ?= eqcheck
+
+# SYNTHESIS
+# tools/synth.tcl reads the design from the environment that the Makefile exports.
+RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Reference for the equivalence check: the RTL as word-level cells, with the scan outputs
+# taken off, since the RTL ties them low and the layout drives them from the chains.
+# $(1) is the output file.
+RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+	$(foreach parameter,$(DESIGN_PARAMETER_WORDS),-G $(parameter)) --remove-port scan_out \
+	--findings $(1).findings -o $(1) $(RTL_FILES)
+
+# LAYOUT
+# $(1) is the script, $(2) the log.
+RUN_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# EQUIVALENCE
+# The job runs in its own real folder, with its inputs one folder below.
+EQUIV_JOB_TEMPLATE = tools/eqcheck_job.yaml
+
+# Where the reference holds values that the RTL leaves open (x, undriven nets, full or
+# parallel cases), the netlist may take any value there. Elsewhere it must agree with
+# every value of an x. $(1) is the findings file of the reference.
+EQUIV_GOLDEN_X = grep -qE '^(x|undriven|full_case|parallel_case) ' $(1) && echo dont_care || echo free
+RUN_EQUIV = $(EQUIV_TOOL) --config job.yaml
