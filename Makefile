@@ -40,7 +40,7 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl) $(SDC_FILE)
 
 .PHONY: all ci views synth floorplan place detail_place eqcheck early check-floorplan \
-	test-check-floorplan signoff-bench clean
+	test-check-floorplan signoff-bench unit bench clean
 .DELETE_ON_ERROR:
 
 all: detail_place
@@ -48,7 +48,7 @@ all: detail_place
 # CONTINUOUS INTEGRATION
 # The flow through placement, its netlist against the RTL, the floorplan and scan check
 # with its own test, and the sign-off checks that need no routing.
-ci: signoff-bench detail_place eqcheck check-floorplan test-check-floorplan early
+ci: signoff-bench unit detail_place eqcheck check-floorplan test-check-floorplan early
 
 # VIEWS
 views: $(MACRO_LEFS) $(MACRO_LIBS)
@@ -100,10 +100,23 @@ eqcheck: $(BLOCK_DIR)/4_detail_place.odb
 
 # SIGN-OFF CHECKS BEFORE ROUTING
 early: $(BLOCK_DIR)/4_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def --out $(BUILD)/signoff/early
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# UNIT CHECKS
+unit:
+	tools/unit_limiter.sh
+	tools/unit_filter.sh
+	tests/unit/run_grid_checks.sh
+	tests/unit/run_frontend_checks.sh
+	tests/unit/run_butterfly_latency.sh
+
+# TESTBENCH IN BOTH SIMULATORS
+bench:
+	scripts/run_bench.sh
+	tools/run_bench_poppy.sh
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(BLOCK_DIR)/4_detail_place.odb

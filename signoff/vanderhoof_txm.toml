@@ -30,3 +30,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+
+# PORT BUDGETS IN SHIFT
+# Scan ports get a quarter of the shift period on each side, which leaves the tester and the
+# chip's scan routing 10 ns at the 40 ns shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# The functional budgets are kept in shift, where they are far easier at 40 ns.
+[[timing.port]]
+name = ["cin_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["sym_strobe"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.7]
