@@ -91,11 +91,19 @@ set_output_delay {*}$coder_edge -min 0.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_edge -max [expr {$scan_share * $core_period}] $scan_core_outputs
 set_output_delay {*}$core_edge -min 0.0 $scan_core_outputs
 
-# The scan enable reaches registers of both clocks. Its budget counts against core_clk,
-# which clocks nearly all of them, and its paths into the coder_clk registers fall under
-# the crossing bound below.
+# The scan enable reaches registers of both clocks, so it gets a budget against each.
 set_input_delay {*}$core_edge -max [expr {$scan_share * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$coder_edge -max [expr {$scan_share * $coder_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$coder_edge -min 0.0 -add_delay [get_ports scan_en]
+# Each register takes the scan enable against the budget of its own clock. Without these two
+# the budget of the other clock would also run into the crossing bound below, which leaves
+# nothing for the wire at the 40 ns shift clock. Both sign-off modes hold scan_en by case
+# analysis, so these paths exist only while the flow repairs with the enable free.
+if {$mode eq "flow"} {
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks coder_clk]
+    set_false_path -from [get_clocks coder_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
 
 # The test mode is a strap, set before a test and held through it, so it only has to reach
 # the reset multiplexers within a cycle.
