@@ -65,8 +65,11 @@ buffers the burst.
 ``NUM_CARRIERS`` sets the number of configuration banks and carrier slots. The
 filter-state memory is sized for eight carriers (four macros) at any setting, so
 the nine macros stay. It is set once, after the first synthesis, to 7 or 8, and
-a cell difference under 2% between the two keeps 8. The counts are kept in the
-run records.
+a cell difference under 2% between the two keeps 8. The first synthesis gave
+30,237 cells at 8 carriers and 29,996 at 7, a difference of 0.8%, so
+``NUM_CARRIERS`` is 8. The block's size is therefore about 30,000 cells and nine
+SRAMs, not the 36,000 first estimated (Runs, First synthesis and the number of
+carriers).
 
 Stream format
 -------------

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at ss_100C_1v60 with the setup
+uncertainty of 0.38 ns and 5% derates (10% on the macros). Before the clock tree
+the clocks are ideal and the parasitics are estimated from placement. Figures
+that rest on the macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - first synthesis, 8 carriers
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 30,237 cells, 2.61 mm2 with macros
+   * - first synthesis, 7 carriers
+     - synthesis
+     - +0.13 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 29,996 cells
+   * - first placement
+     - detailed placement
+     - +0.149
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 0.458 mm2 of cells, 44.7% of the core
+
+Records
+-------
+
+* First synthesis and the number of carriers
+* First placement
