@@ -16,6 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -32,18 +33,19 @@ comma := ,
 space := $(subst ,, )
 
 export DESIGN_TOP := $(DESIGN)
-export BLOCK_DIR PLATFORM_DIR THREADS DESIGN_PARAMETERS RTL_FILES SDC_FILE
-export LIB_SLOW TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+export BLOCK_DIR PLATFORM_DIR PDK_ROOT THREADS DESIGN_PARAMETERS RTL_FILES SDC_FILE
+export KIT_LIB_DIR LIB_SLOW LIB_FAST TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
 export SYNTH_DIR := $(BLOCK_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl) $(SDC_FILE)
 
-.PHONY: all ci views synth floorplan place detail_place eqcheck early check-floorplan \
-	test-check-floorplan signoff-bench unit bench clean
+.PHONY: all ci views synth floorplan place detail_place clock_tree global_route detail_route \
+	finish gds eqcheck early check-floorplan test-check-floorplan signoff signoff-bench unit \
+	bench clean
 .DELETE_ON_ERROR:
 
-all: detail_place
+all: gds
 
 # CONTINUOUS INTEGRATION
 # The flow through placement, its netlist against the RTL, the floorplan and scan check
@@ -70,6 +72,11 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS)
 floorplan: $(BLOCK_DIR)/2_floorplan.odb
 place: $(BLOCK_DIR)/3_place.odb
 detail_place: $(BLOCK_DIR)/4_detail_place.odb
+clock_tree: $(BLOCK_DIR)/5_clock_tree.odb
+global_route: $(BLOCK_DIR)/6_global_route.odb
+detail_route: $(BLOCK_DIR)/7_detail_route.odb
+finish: $(BLOCK_DIR)/final.def
+gds: $(BLOCK_DIR)/final.gds
 
 $(BLOCK_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS)
 	$(call RUN_LAYOUT,flow/floorplan.tcl,$(BLOCK_DIR)/2_floorplan.log) > /dev/null || (tail -40 $(BLOCK_DIR)/2_floorplan.log; exit 1)
@@ -82,6 +89,33 @@ $(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/2_floorplan.odb flow/place.tcl
 $(BLOCK_DIR)/4_detail_place.odb: $(BLOCK_DIR)/3_place.odb flow/detail_place.tcl
 	$(call RUN_LAYOUT,flow/detail_place.tcl,$(BLOCK_DIR)/4_detail_place.log) > /dev/null || (tail -40 $(BLOCK_DIR)/4_detail_place.log; exit 1)
 	@cat $(BLOCK_DIR)/reports/4_summary.txt
+
+$(BLOCK_DIR)/5_clock_tree.odb: $(BLOCK_DIR)/4_detail_place.odb flow/clock_tree.tcl
+	$(call RUN_LAYOUT,flow/clock_tree.tcl,$(BLOCK_DIR)/5_clock_tree.log) > /dev/null || (tail -40 $(BLOCK_DIR)/5_clock_tree.log; exit 1)
+	@cat $(BLOCK_DIR)/reports/5_clock_tree_summary.txt
+
+$(BLOCK_DIR)/6_global_route.odb: $(BLOCK_DIR)/5_clock_tree.odb flow/global_route.tcl
+	$(call RUN_LAYOUT,flow/global_route.tcl,$(BLOCK_DIR)/6_global_route.log) > /dev/null || (tail -40 $(BLOCK_DIR)/6_global_route.log; exit 1)
+	@cat $(BLOCK_DIR)/reports/6_global_route_summary.txt
+
+$(BLOCK_DIR)/7_detail_route.odb: $(BLOCK_DIR)/6_global_route.odb flow/detail_route.tcl
+	$(call RUN_LAYOUT,flow/detail_route.tcl,$(BLOCK_DIR)/7_detail_route.log) > /dev/null || (tail -40 $(BLOCK_DIR)/7_detail_route.log; exit 1)
+	@grep -E "violations|antenna" $(BLOCK_DIR)/7_detail_route.log | tail -3
+
+$(BLOCK_DIR)/final.def: $(BLOCK_DIR)/7_detail_route.odb flow/finish.tcl
+	$(call RUN_LAYOUT,flow/finish.tcl,$(BLOCK_DIR)/8_finish.log) > /dev/null || (tail -40 $(BLOCK_DIR)/8_finish.log; exit 1)
+	@cat $(BLOCK_DIR)/reports/8_final_summary.txt
+
+# GDS
+# The routed DEF with the cells' and SRAMs' own layout merged in.
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
+
+$(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_path=$(BLOCK_DIR)/final.def -rd gds_path=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(BLOCK_DIR)/gds.log 2>&1 || (tail -20 $(BLOCK_DIR)/gds.log; exit 1)
+	@tail -1 $(BLOCK_DIR)/gds.log
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan enable held low.
@@ -101,6 +135,13 @@ eqcheck: $(BLOCK_DIR)/4_detail_place.odb
 # SIGN-OFF CHECKS BEFORE ROUTING
 early: $(BLOCK_DIR)/4_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks on its netlist.
+signoff: $(BLOCK_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(BUILD)/checks/scan_shift
+	tools/check_reset_x.sh --netlist $(BLOCK_DIR)/final.v --build $(BUILD)/checks/reset_x
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function

@@ -16,10 +16,11 @@ global_placement -density $placement_density -skip_io
 stitch_scan_chains $scan_core_chains
 
 # PLACEMENT
-# The resets, the scan enable and the chain ends get their buffers here, then the placement
-# is made again from where the cells stand, now driven by timing. A fanout bound makes the
-# repair build trees for the nets that reach every register of a clock, where a slew limit
-# alone strings buffers in a line across the strip.
+# Every port gets a buffer of its own, and the resets, the scan enable and the chain ends
+# get their trees. Then the placement is made again from where the cells stand, now driven
+# by timing. A fanout bound makes the repair build trees for the nets that reach every
+# register of a clock, where a slew limit alone strings buffers in a line across the strip.
+buffer_ports
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

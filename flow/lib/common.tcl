@@ -25,6 +25,34 @@ proc read_libraries {} {
     }
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one, in
+# one session. The SRAMs have a typical view only, which serves both corners.
+proc read_corner_libraries {} {
+    global timing_corners
+    define_corners {*}$timing_corners
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach corner $timing_corners {
+        read_liberty -corner $corner $::env(KIT_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+        foreach lib $::env(MACRO_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Behind the tree the clocks are propagated, and the port budgets count from the mean
+# clock arrival at the registers.
+proc load_corner_stage {name {clock_tree_built 1}} {
+    global block_dir
+    set ::clock_tree_built $clock_tree_built
+    read_corner_libraries
+    read_db $block_dir/$name.odb
+    read_constraints_checked
+}
+
 # Constraints, wire values and the cells that the flow may add.
 proc read_constraints {} {
     global platform_dir
@@ -254,4 +282,30 @@ proc span_taken {taken y x1 x2} {
         }
     }
     return 0
+}
+
+# STAGE SUMMARY
+# Setup and hold at each corner, written to reports/NAME_summary.txt and printed.
+proc report_corners {name} {
+    global block_dir timing_corners
+    set report_dir $block_dir/reports
+    file mkdir $report_dir
+    set channel [open $report_dir/${name}_summary.txt w]
+    foreach corner $timing_corners {
+        foreach {side label} {max setup min hold} {
+            set slack [sta::worst_slack -$side -corner $corner]
+            set tns [sta::total_negative_slack -$side -corner $corner]
+            puts $channel "${label}_wns_ns $corner [format %.3f $slack]"
+            puts $channel "${label}_tns_ns $corner [format %.3f $tns]"
+        }
+    }
+    close $channel
+    foreach corner $timing_corners {
+        report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} > $report_dir/${name}_setup_$corner.rpt
+        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} > $report_dir/${name}_hold_$corner.rpt
+    }
+    report_clock_skew > $report_dir/${name}_skew.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${name}_limits.rpt
 }

@@ -51,13 +51,19 @@ proc join_macro_rings {} {
                             error "[$inst getName] [$net getName]: no strap $direction of the macro at y [dbu_to_microns $y1]"
                         }
                         lassign $strap sx1 sy1 sx2 sy2
+                        set reach [expr {$y2 - $y1}]
                         if {$direction eq "west"} {
-                            set box [list $sx1 $y1 [expr {$x1 + ($y2 - $y1)}] $y2]
+                            set inside [list [$outline xMin] $y1 [expr {$x1 + $reach}] $y2]
+                            set outside [list $sx1 $y1 [$outline xMin] $y2]
                         } else {
-                            set box [list [expr {$x2 - ($y2 - $y1)}] $y1 $sx2 $y2]
+                            set inside [list [expr {$x2 - $reach}] $y1 [$outline xMax] $y2]
+                            set outside [list [$outline xMax] $y1 $sx2 $y2]
                         }
-                        odb::dbSBox_create $swire $met3 {*}$box STRIPE
-                        add_via_array $swire $via [list $sx1 $y1 $sx2 $y2]
+                        lassign [fit_between_rail_vias $outside $net] outside via_rows
+                        odb::dbSBox_create $swire $met3 {*}$inside STRIPE
+                        odb::dbSBox_create $swire $met3 {*}$outside STRIPE
+                        lassign $outside ox1 oy1 ox2 oy2
+                        add_via_array $swire $via [list $sx1 $oy1 $sx2 $oy2] $via_rows
                         incr joined
                     }
                 }
@@ -65,6 +71,55 @@ proc join_macro_rings {} {
         }
     }
     puts "joined $joined macro ring sides to the core straps"
+}
+
+# The joining wire crosses straps where rails meet them through via stacks with met2 and
+# met3 pads. It is widened over the pads of its own net that it nearly touches, so that no
+# notch is left, and narrowed to keep its spacing from those of the other net. Returns the
+# box and the heights of its own net's vias there, which the via array keeps clear of.
+proc fit_between_rail_vias {box net} {
+    global power_net ground_net
+    set space [microns_to_dbu 0.3]
+    lassign $box x1 y1 x2 y2
+    set own {}
+    set other {}
+    foreach net_name [list $power_net $ground_net] {
+        set shape_net [[block] findNet $net_name]
+        foreach swire [$shape_net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} continue
+                set shape [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                if {![overlaps $shape [list $x1 [expr {$y1 - $space}] $x2 [expr {$y2 + $space}]]]} continue
+                if {$net_name eq [$net getName]} {
+                    lappend own $shape [$sbox isVia]
+                } else {
+                    lappend other $shape
+                }
+            }
+        }
+    }
+    set via_rows {}
+    foreach {shape is_via} $own {
+        lassign $shape sx1 sy1 sx2 sy2
+        set y1 [expr {min($y1, $sy1)}]
+        set y2 [expr {max($y2, $sy2)}]
+        if {$is_via} {
+            lappend via_rows [expr {($sy1 + $sy2) / 2}]
+        }
+    }
+    set middle [expr {($y1 + $y2) / 2}]
+    foreach shape $other {
+        lassign $shape sx1 sy1 sx2 sy2
+        if {($sy1 + $sy2) / 2 < $middle} {
+            set y1 [expr {max($y1, $sy2 + $space)}]
+        } else {
+            set y2 [expr {min($y2, $sy1 - $space)}]
+        }
+    }
+    if {$y2 - $y1 < [microns_to_dbu 0.8]} {
+        error "[$net getName]: no room for a ring join at x [dbu_to_microns $x1] y [dbu_to_microns [lindex $box 1]]"
+    }
+    list [list $x1 $y1 $x2 $y2] $via_rows
 }
 
 # Boxes of the net's special wiring on one layer, in database units.
@@ -116,8 +171,9 @@ proc nearest_strap {straps outline y1 y2 direction} {
     return $best
 }
 
-# Single-cut vias on the cut pitch, filling the overlap of a met3 wire and a met4 strap.
-proc add_via_array {swire via box} {
+# Single-cut vias on the cut pitch, filling the overlap of a met3 wire and a met4 strap,
+# apart from the rows that would come too close to a via already there.
+proc add_via_array {swire via box {busy_rows {}}} {
     lassign $box x1 y1 x2 y2
     set pitch [microns_to_dbu 0.4]
     set margin [microns_to_dbu 0.2]
@@ -125,9 +181,22 @@ proc add_via_array {swire via box} {
     set rows [expr {max(1, ($y2 - $y1 - 2 * $margin) / $pitch + 1)}]
     set x0 [expr {($x1 + $x2 - ($columns - 1) * $pitch) / 2}]
     set y0 [expr {($y1 + $y2 - ($rows - 1) * $pitch) / 2}]
+    set placed 0
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            odb::dbSBox_create $swire $via [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}] STRIPE
+            set y [expr {$y0 + $row * $pitch}]
+            set clear 1
+            foreach busy $busy_rows {
+                if {abs($y - $busy) < $pitch} {
+                    set clear 0
+                }
+            }
+            if {!$clear} continue
+            odb::dbSBox_create $swire $via [expr {$x0 + $column * $pitch}] $y STRIPE
+            incr placed
         }
+    }
+    if {$placed == 0} {
+        error "no room for a via between met3 and met4 at [dbu_to_microns $x1] [dbu_to_microns $y1]"
     }
 }

@@ -86,8 +86,27 @@ set max_fanout 20               ;# for the repair of wide nets, not a sign-off l
 # SCAN
 set scan_core_chains 7          ;# chains 1 to 7, core_clk; chain 0 holds coder_clk
 
+# TIMING CORNERS
+# Setup at the slow corner with the largest wire values, hold at the fast one with the
+# smallest, as in sign-off.
+set timing_corners {ss_100C_1v60 ff_n40C_1v95}
+set extraction_corners {ss_100C_1v60 max ff_n40C_1v95 min}
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.10         ;# ns, at the slow corner
+set setup_margin 0.30           ;# ns kept in hand at ss for the wires still to come
+set hold_margin 0.12            ;# ns kept in hand at ff
+
 # ROUTING
 # Met5 over the block belongs to the chip.
 set signal_layers met1-met4
 set clock_layers met3-met4
 set top_layer met4
+set layer_adjustments {met1 0.40 met2 0.30 met3 0.20 met4 0.15}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30           ;# percent kept under the antenna ratios
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/lib/checks.tcl
+set_thread_count $::env(THREADS)
+
+load_corner_stage 4_detail_place 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# CLOCK TREES
+# The SRAM clock pins sit behind the gates of their units. Their capture registers take
+# read data half a period after the macro's clock, so the skew bound covers them too.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+report_clock_skew
+
+# PORT BUDGETS
+# The constraints are read again now that the tree exists, so that the port delays count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints_checked
+estimate_parasitics -placement
+
+# REPAIR
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_corners 5_clock_tree
+report_clock_skew
+check_constraints
+check_macros
+check_supplies
+save_stage 5_clock_tree

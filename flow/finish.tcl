@@ -1,0 +1,37 @@
+source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/lib/checks.tcl
+set_thread_count $::env(THREADS)
+
+load_corner_stage 7_detail_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FILL
+# Decap first, where a gap takes one, then plain fill.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+write_db $block_dir/final.odb
+write_def $block_dir/final.def
+write_verilog -remove_cells $fill_cells $block_dir/final.v
+
+# PARASITICS
+# One extraction for each corner, with the kit's largest and smallest wire values.
+set corner_index 0
+foreach {corner rc} $extraction_corners {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $block_dir/final_$corner.spef
+}
+foreach corner $timing_corners {
+    read_spef -corner $corner $block_dir/final_$corner.spef
+}
+
+# TIMING
+report_corners 8_final
+report_clock_skew
+report_design_area
