@@ -41,7 +41,7 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl) $(SDC_FILE)
 
 .PHONY: all ci views synth floorplan place detail_place clock_tree global_route detail_route \
-	finish gds eqcheck early check-floorplan test-check-floorplan signoff signoff-bench unit \
+	finish gds handoff eqcheck early check-floorplan test-check-floorplan signoff signoff-bench unit \
 	bench clean
 .DELETE_ON_ERROR:
 
@@ -77,6 +77,7 @@ global_route: $(BLOCK_DIR)/6_global_route.odb
 detail_route: $(BLOCK_DIR)/7_detail_route.odb
 finish: $(BLOCK_DIR)/final.def
 gds: $(BLOCK_DIR)/final.gds
+handoff: $(BLOCK_DIR)/handoff/$(DESIGN).gds
 
 $(BLOCK_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS)
 	$(call RUN_LAYOUT,flow/floorplan.tcl,$(BLOCK_DIR)/2_floorplan.log) > /dev/null || (tail -40 $(BLOCK_DIR)/2_floorplan.log; exit 1)
@@ -116,6 +117,27 @@ $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.def flow/merge_gds.py
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(BLOCK_DIR)/gds.log 2>&1 || (tail -20 $(BLOCK_DIR)/gds.log; exit 1)
 	@tail -1 $(BLOCK_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and functional constraints of the final layout, with its abstract
+# and a timing view for each corner, each written in a session of its own.
+HANDOFF_DIR := $(BLOCK_DIR)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_DIR)/$(DESIGN).sdc
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BLOCK_DIR)/final.def flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=$* SIGNOFF_MODE=model $(call RUN_LAYOUT,flow/views.tcl,$(HANDOFF_DIR)/views_$*.log) > /dev/null || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
+
+$(HANDOFF_DIR)/$(DESIGN).sdc: $(BLOCK_DIR)/final.def flow/write_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	SIGNOFF_MODE=func $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_DIR)/write_sdc.log) > /dev/null || (tail -20 $(HANDOFF_DIR)/write_sdc.log; exit 1)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BLOCK_DIR)/final.gds $(HANDOFF_VIEWS)
+	cp $(BLOCK_DIR)/final.gds $@
+	cp $(BLOCK_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for corner in $(VIEW_CORNERS); do cp $(BLOCK_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
+	@ls $(HANDOFF_DIR)
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan enable held low.

@@ -1,12 +1,14 @@
 # The layout flow reads this file with no mode set: clocks run at their functional periods
 # and scan_en and test_mode stay free, so that shift paths are timed and repaired too.
 # Sign-off sets SIGNOFF_MODE to func or shift, which holds the test inputs by case analysis.
+# The timing views of the block are written in mode model, which is func without the port
+# drivers and loads, since the chip supplies its own.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
     set mode flow
 }
-if {$mode ni {flow func shift}} {
+if {$mode ni {flow func shift model}} {
     error "unknown mode $mode"
 }
 
@@ -24,7 +26,7 @@ set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODE
-if {$mode eq "func"} {
+if {$mode in {func model}} {
     # In functional mode the flops take their data inputs, not the chain.
     set_case_analysis 0 [get_ports scan_en]
     # The resets pass through their synchronizers in functional mode.
@@ -37,8 +39,10 @@ if {$mode eq "func"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+if {$mode ne "model"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+    set_load 0.020 [all_outputs]
+}
 
 # DESIGN RULES
 # The run-time SRAM views drop their 0.04 ns limit on address and mask pins, so those pins

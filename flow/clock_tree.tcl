@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 
 load_corner_stage 4_detail_place 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # CLOCK TREES
 # The SRAM clock pins sit behind the gates of their units. Their capture registers take

@@ -14,8 +14,7 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
-# A tie cell beside some cells breaks npc.2, so each keeps a site free on both sides.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ set_thread_count $::env(THREADS)
 
 load_corner_stage 6_global_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set report_dir $block_dir/reports
 
 # DETAILED ROUTE

@@ -6,7 +6,8 @@ load_corner_stage 7_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FILL
-# Decap first, where a gap takes one, then plain fill.
+# One plain site beside each padded cell, then decap where a gap takes one, then plain fill.
+fill_beside $padded_cells sky130_fd_sc_hd__fill_1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -20,8 +21,7 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # PARASITICS
-# One extraction for each corner, with the kit's largest and smallest wire values.
-set corner_index 0
+# One extraction for each corner, with the kit's wire values for that corner.
 foreach {corner rc} $extraction_corners {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre

@@ -10,7 +10,13 @@ tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lef_files.split()
+# The reader takes a relative LEF path from the DEF's folder, and places a macro whose LEF
+# it lacks without its outline, so every path is made absolute and must exist.
+lefs = [os.path.abspath(path) for path in lef_files.split()]
+missing = [path for path in lefs if not os.path.isfile(path)]
+if missing:
+    sys.exit("missing LEF: " + " ".join(missing))
+lefdef.lef_files = lefs
 lefdef.read_lef_with_def = False
 
 # MACROS AS GHOSTS
@@ -52,4 +58,4 @@ for number in pin_layers:
             copied += 1
 
 layout.write(out_file)
-print(f"{out_file}: {copied} pin shapes copied to drawing, {layout.cells()} cells")
+print(f"{out_file}: {copied} pin shapes copied to drawing")

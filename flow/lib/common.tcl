@@ -309,3 +309,40 @@ proc report_corners {name} {
     report_clock_skew > $report_dir/${name}_skew.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${name}_limits.rpt
 }
+
+# FILL BESIDE PADDED CELLS
+# The fill step knows nothing of placement padding, so it would put decap fill right against
+# a padded cell. A plain filler of one site goes on each free side first.
+proc fill_beside {masters filler_name} {
+    set block [block]
+    set filler [[ord::get_db] findMaster $filler_name]
+    set width [$filler getWidth]
+    set taken [taken_spans]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        dict lappend rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        set box [$inst getBBox]
+        foreach x [list [expr {[$box xMin] - $width}] [$box xMax]] {
+            set in_row 0
+            foreach span [dict get $rows [$box yMin]] {
+                if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+                    set in_row 1
+                }
+            }
+            if {!$in_row} continue
+            if {[span_taken $taken [$box yMin] $x [expr {$x + $width}]]} continue
+            set cell [odb::dbInst_create $block $filler "FILLER_PAD_$count"]
+            $cell setOrient [$inst getOrient]
+            $cell setLocation $x [$box yMin]
+            $cell setPlacementStatus PLACED
+            dict lappend taken [$box yMin] [list $x [expr {$x + $width}]]
+            incr count
+        }
+    }
+    puts "fill beside padded cells: $count"
+}

@@ -83,6 +83,11 @@ set local_density_limit 0.60    ;# any 30 um square, leaving room for ECO upsizi
 set mouth_depth 20.0            ;# soft blockage in front of each channel between macros
 set max_fanout 20               ;# for the repair of wide nets, not a sign-off limit
 
+# The tie cell and and2_0 draw npc close to their sides, and break npc.2 beside some
+# cells and decap fill. Every legalization keeps a site free on both sides of them,
+# which only fill_1 can take.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # SCAN
 set scan_core_chains 7          ;# chains 1 to 7, core_clk; chain 0 holds coder_clk
 
@@ -90,7 +95,7 @@ set scan_core_chains 7          ;# chains 1 to 7, core_clk; chain 0 holds coder_
 # Setup at the slow corner with the largest wire values, hold at the fast one with the
 # smallest, as in sign-off.
 set timing_corners {ss_100C_1v60 ff_n40C_1v95}
-set extraction_corners {ss_100C_1v60 max ff_n40C_1v95 min}
+set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
