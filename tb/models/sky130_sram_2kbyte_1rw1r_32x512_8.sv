@@ -66,9 +66,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // COLLISION
   // The macro leaves a port 1 read undefined when port 0 writes that address in the same
-  // cycle, and the design promises never to do it, so the run stops here.
+  // cycle, and the design promises never to do it, so the run stops here. Only requests
+  // sampled at a rising edge count, since a start from random or all-ones state fills the
+  // input registers before any edge.
   always @(negedge clk0) begin
-    if (port0_select && port0_write && port1_select && port1_time == port0_time && port1_address == port0_address) begin
+    if (port0_time > 0.0 && port0_select && port0_write && port1_select && port1_time == port0_time
+        && port1_address == port0_address) begin
       $error("port 1 read and port 0 write of address %0d in one cycle", port0_address);
     end
   end
