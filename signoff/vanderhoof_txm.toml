@@ -18,10 +18,14 @@ sdc = ["constraints/vanderhoof_txm.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy of the kit LEF with antenna gate areas on the inputs, so the antenna check sees them
+lef = "build/vanderhoof_txm/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy of the kit LEF with antenna gate areas on the inputs, so the antenna check sees them
+lef = "build/vanderhoof_txm/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # SCAN
