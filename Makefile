@@ -164,6 +164,9 @@ signoff: $(BLOCK_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(BUILD)/checks/scan_shift
 	tools/check_reset_x.sh --netlist $(BLOCK_DIR)/final.v --build $(BUILD)/checks/reset_x
+	tests/scan/run_bad_chain.sh $(BLOCK_DIR)/final.v
+	tests/reset/run_bad_reset.sh
+	tests/unit/run_butterfly_latency.sh
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function

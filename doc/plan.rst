@@ -778,11 +778,36 @@ channel coder on the north edge and the up-converter on the south edge.
   rails and met4 straps, which are the block's supply pins, and the macro rings
   join it inside the block.
 
-The macros cover 2.28 mm2 (six at 683.1 x 416.54 um and three at 479.78 x 397.5
-um). At the starting utilization of 44%, which counts the macros, the core comes
-to about 5.2 mm2, roughly 5,570 x 1,114 um for a 5:1 strip, and the cells cover
-only about 12% of the core outside the macros. The outline is derived again from
-the measured cell area at RTL freeze.
+The macros cover 2.279 mm2 (six at 683.1 x 416.54 um and three at 479.78 x
+397.5 um). The starting utilization of 44% counts the macros. At RTL freeze the
+placed cells and taps cover 0.458 mm2, so the core needs (2.279 + 0.458) / 0.44
+= 6.22 mm2, which a 5:1 strip gives at 5,577 x 1,115 um. We keep the outline
+that the first placement used, within 0.3% of that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 5,570
+     - 1,114
+     - 6.205
+   * - core
+     - 5,559.56
+     - 1,101.6
+     - 6.124
+
+The placed utilization is then 44.7% over the core and 11.9% over the core
+outside the macros (Runs, First placement).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b0004e. Later RTL changes need a reason from a
+report, a review finding or a failing test, and are recorded in the run records.
 
 Limits and margins
 ------------------

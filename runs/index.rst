@@ -41,9 +41,18 @@ that rest on the macros' typical-only views are estimates.
      - not routed
      - not run
      - 0.458 mm2 of cells, 44.7% of the core
+   * - first whole sign-off
+     - GDS, whole sign-off (SIGNOFF OPEN, rtl open)
+     - +0.928
+     - 0
+     - +0.117 at ff
+     - 0
+     - 0
+     - 35,862 placed cells, 0.421 mm2, 45.1% of the core
 
 Records
 -------
 
 * First synthesis and the number of carriers
 * First placement
+* First whole sign-off run (with the report's summary lines beside it)
