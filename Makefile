@@ -167,6 +167,8 @@ signoff: $(BLOCK_DIR)/final.gds
 	tests/scan/run_bad_chain.sh $(BLOCK_DIR)/final.v
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
+	BLOCK_DIR=$(BLOCK_DIR) sta -no_splash -exit scripts/check_clock_arrival.tcl
+	tests/clock/run_bad_arrival.sh $(BLOCK_DIR)
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function

@@ -73,7 +73,37 @@ typical-only views and the specified macro powers, so they are estimates.
 
 The project's own checks on the final netlist pass: the scan shift through all
 eight chains (11 passed, 0 failed, chains of 279 and 906 or 907 flops) and the
-four-state reset check (16 passed, 0 failed, RTL and netlist). The run ended in
+four-state reset check (16 passed, 0 failed, RTL and netlist), and the clock
+arrival check (36 passed, 0 failed), which reads the arrival at every register
+clock pin and SRAM clock pin at the three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk insertion (ns)
+     - core_clk skew (ns)
+     - coder_clk insertion (ns)
+     - worst SRAM to capture register skew (ns)
+   * - ss_100C_1v60
+     - 5.210 to 5.420
+     - 0.211
+     - 1.396 to 1.409
+     - 0.134
+   * - tt_025C_1v80
+     - 2.872 to 2.991
+     - 0.119
+     - 0.786 to 0.795
+     - 0.085
+   * - ff_n40C_1v95
+     - 1.903 to 2.003
+     - 0.099
+     - 0.533 to 0.540
+     - 0.068
+
+Its limits are ours: 0.5 ns of skew per clock and 0.3 ns between an SRAM's clock
+pin and its capture registers. It refuses a netlist in which one capture
+register is clocked straight from the clock port. The run ended in
 SIGNOFF OPEN with 28 checks passed and rtl open, and its figures are in
 ``runs/signoff.csv``.
 
