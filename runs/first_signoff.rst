@@ -111,8 +111,9 @@ What stays open
 ---------------
 
 * rtl: 3 of 39 outputs and 318 of 6,612 registers are not paired with the RTL,
-  because synthesis names the bits of registers whose ranges do not start at 0,
-  and the filter's output registers, otherwise than the RTL reader does. Listing
+  because synthesis names a register that drives a module port (the sample
+  output registers, the transform's write registers into the working banks) after
+  that port's net, while the RTL reader keeps the register's name. Listing
   those modules as retimed did not help, since random inputs never configure the
   block far enough to move the filter's outputs. The equivalence job proves the
   placed netlist equal to the RTL, and equiv (final against synthesized
