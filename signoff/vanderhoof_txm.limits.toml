@@ -70,3 +70,8 @@ top_supply_layer = "met4"
 [[goal]]
 figure = "bench_max_carrier_symbol_cycles"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+min = 6050000
+max = 6210000
