@@ -77,7 +77,6 @@ global_route: $(BLOCK_DIR)/6_global_route.odb
 detail_route: $(BLOCK_DIR)/7_detail_route.odb
 finish: $(BLOCK_DIR)/final.def
 gds: $(BLOCK_DIR)/final.gds
-handoff: $(BLOCK_DIR)/handoff/$(DESIGN).gds
 
 $(BLOCK_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS)
 	$(call RUN_LAYOUT,flow/floorplan.tcl,$(BLOCK_DIR)/2_floorplan.log) > /dev/null || (tail -40 $(BLOCK_DIR)/2_floorplan.log; exit 1)
@@ -119,25 +118,64 @@ $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.def flow/merge_gds.py
 	@tail -1 $(BLOCK_DIR)/gds.log
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and functional constraints of the final layout, with its abstract
-# and a timing view for each corner, each written in a session of its own.
-HANDOFF_DIR := $(BLOCK_DIR)/handoff
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_DIR)/$(DESIGN).sdc
+# The views of one finished layout, written to its own handoff folder. HANDOFF_BUILD names
+# the layout, HANDOFF_LIB_DIR the cell Liberty of its kit, so that an ECO layout on a derived
+# kit takes the same rules. Its parasitics come from its own extraction.
+HANDOFF_BUILD ?= $(BLOCK_DIR)
+HANDOFF_LIB_DIR ?= $(KIT_LIB_DIR)
+HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
+HANDOFF_SESSION = BLOCK_DIR=$(HANDOFF_BUILD) KIT_LIB_DIR=$(HANDOFF_LIB_DIR)
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_ABSTRACT) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
+	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BLOCK_DIR)/final.def flow/views.tcl
+# Every view must be there and hold something, and the abstract must carry both supplies
+# and close met1 to met4, but not met5, which the chip routes over the block.
+handoff: $(HANDOFF_FILES)
+	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+	@for use in POWER GROUND; do grep -q "USE $$use ;" $(HANDOFF_DIR)/$(DESIGN).lef || { echo "the abstract has no $$use pin"; exit 1; }; done
+	@for layer in met1 met2 met3 met4; do \
+	    awk -v layer=$$layer '$$1 == "OBS" {inside = 1} inside && $$1 == "LAYER" && $$2 == layer {found = 1} END {exit !found}' \
+	        $(HANDOFF_DIR)/$(DESIGN).lef || { echo "the abstract leaves $$layer open"; exit 1; }; \
+	done
+	@! awk '$$1 == "OBS" {inside = 1} inside && $$1 == "LAYER" && $$2 == "met5" {found = 1} END {exit !found}' \
+	    $(HANDOFF_DIR)/$(DESIGN).lef || { echo "the abstract closes met5"; exit 1; }
+	@ls -l $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_BUILD)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=$* SIGNOFF_MODE=model $(call RUN_LAYOUT,flow/views.tcl,$(HANDOFF_DIR)/views_$*.log) > /dev/null || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
+	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(BLOCK_DIR)/final.def flow/write_sdc.tcl
+# Abstract and netlists come from one session without timing.
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_BUILD)/final.def flow/views.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	SIGNOFF_MODE=func $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_DIR)/write_sdc.log) > /dev/null || (tail -20 $(HANDOFF_DIR)/write_sdc.log; exit 1)
+	$(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/views.tcl,$(HANDOFF_BUILD)/handoff_abstract.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_abstract.log; exit 1)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(BLOCK_DIR)/final.gds $(HANDOFF_VIEWS)
-	cp $(BLOCK_DIR)/final.gds $@
-	cp $(BLOCK_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	for corner in $(VIEW_CORNERS); do cp $(BLOCK_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
-	@ls $(HANDOFF_DIR)
+# A timing view for each corner, each written in a session of its own.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_BUILD)/final.def flow/views.tcl $(SDC_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=$* $(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/views.tcl,$(HANDOFF_BUILD)/handoff_$*.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_$*.log; exit 1)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_BUILD)/final.def
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_BUILD)/final_$*.spef $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/final.def flow/write_sdc.tcl $(SDC_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	SIGNOFF_MODE=$* $(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_BUILD)/handoff_$*.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_$*.log; exit 1)
+
+# INTEGRATION TABLES
+# The pin and macro tables of the integration notes, read from a DEF of the layout.
+DOC_TABLE_DEF ?= $(HANDOFF_BUILD)/final.def
+
+.PHONY: doc-tables
+doc-tables: $(DOC_TABLE_DEF) scripts/pin_table.py $(MACRO_LEFS)
+	@mkdir -p doc/generated
+	python3 scripts/pin_table.py $(DOC_TABLE_DEF) --lef $(MACRO_LEFS) \
+	    --pins doc/generated/pin_table.rst --macros doc/generated/macro_table.rst
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan enable held low.

@@ -47,9 +47,6 @@ build_power_grid
 # SCAN
 swap_scan_flops
 
-# PINS
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
-
 # CHANNELS
 # Soft blockages keep logic out of the channels beside the macros and out of their mouths,
 # where the routes to the macro pins gather. Repair may still put buffers there.

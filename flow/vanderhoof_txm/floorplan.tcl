@@ -74,6 +74,4 @@ set smp_begin [expr {$centre + $macro_spacing}]
 set smp_end [expr {$centre + $macro_spacing + 600.0}]
 set band_bottom [expr {[dbu_to_microns [[$macro(u_filter_ram0) getBBox] yMax]] + $pin_margin}]
 set band_top [expr {[dbu_to_microns [[$macro(u_slot_grid_ram0) getBBox] yMin]] - $pin_margin}]
-set_io_pin_constraint -pin_names [port_names $pins_north] -region top:$cin_begin-$cin_end
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:$smp_begin-$smp_end
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$band_bottom-$band_top
+source [file dirname [info script]]/pins.tcl
