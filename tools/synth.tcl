@@ -24,7 +24,11 @@ set_dont_use [concat $::env(DONT_USE_CELLS) {
 # SETTINGS
 set_thread_count $::env(THREADS)
 set_design_rules -same_polarity
-set_register_policy keep
+# Registers take the names that Yosys gives them after flattening, listed from the RTL by
+# scripts/register_names.py. Sign-off pairs the netlist with that reading of the RTL by
+# name, and a register that drives a module port or fills a row of an array is otherwise
+# named apart from it.
+set_register_policy -like $::env(REGISTER_NAMES) keep
 set_keep_registers
 
 # DESIGN
@@ -32,7 +36,8 @@ set parameters {}
 foreach {name value} $::env(DESIGN_PARAMETERS) {
     lappend parameters -parameter $name=$value
 }
-read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are numbered from 0 in each row, as Yosys numbers them.
+read_rtl -arrays bits -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -stages $out_dir/stages
