@@ -61,7 +61,15 @@ $(VIEW_DIR)/%.lef $(VIEW_DIR)/%.lib: flow/macro_views.tcl
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS)
+# Register names as Yosys reads them from the RTL, which synthesis gives its flip-flops.
+export REGISTER_NAMES := $(SYNTH_DIR)/register_names.txt
+
+$(REGISTER_NAMES): $(RTL_FILES) scripts/register_names.py $(MACRO_LIBS)
+	@mkdir -p $(SYNTH_DIR)
+	python3 scripts/register_names.py --top $(DESIGN) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+	    $(foreach parameter,$(DESIGN_PARAMETER_WORDS),--parameter $(parameter)) --output $@ $(RTL_FILES)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(REGISTER_NAMES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
