@@ -1,8 +1,11 @@
 # Usage: sta -no_splash -exit scripts/check_clock_arrival.tcl
-# Environment: BLOCK_DIR (final.v, final_CORNER.spef, views/), optional SKEW_LIMIT_NS and
-# CAPTURE_SKEW_LIMIT_NS.
+# Environment: BLOCK_DIR (final.v, final_CORNER.spef, views/), optional KIT_LIB_DIR (the
+# cell Liberty, by default the installed kit's), SKEW_LIMIT_NS and CAPTURE_SKEW_LIMIT_NS.
 set block_dir $::env(BLOCK_DIR)
 set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+if {[info exists ::env(KIT_LIB_DIR)]} {
+    set kit_lib_dir $::env(KIT_LIB_DIR)
+}
 
 # LIMITS
 # Skew over all registers of one clock. The port budgets count from the mean arrival, so a
