@@ -1,105 +1,278 @@
 Vanderhoof-TXM integration notes
 ================================
 
-These notes give the chip team what it needs to place the block: its outline,
-pins, supplies, clocks and the duties of the blocks on either side. The figures
-come from the layout of the first whole sign-off run (Runs, First whole
-sign-off run).
+Vanderhoof-TXM is one flat sky130hd block that lies in the chip between the
+channel coder to the north and the up-converter to the south. The chip places it
+as a hard macro from the hand-off views listed at the end. Unless a section says
+otherwise, the figures come from the layout of the first whole sign-off run
+(Runs, First whole sign-off run).
 
-Outline and macros
+Outline and layers
 ------------------
 
-The die is 5,570 x 1,114 um, with the core about 5 um inside it on every side (5,559.56 x 1,101.6 um). The
-block uses met1 to met4. Met5 over the block belongs to the chip.
+The die is 5,570 x 1,114 um, with the core about 5 um inside it on every side
+(5,559.56 x 1,101.6 um). The block routes on met1 to met4, and its abstract
+closes those four layers over the whole outline apart from the pins. Met5 over
+the block belongs to the chip.
 
-.. list-table::
-   :header-rows: 1
+Macros
+------
 
-   * - instance
-     - macro
-     - origin (um)
-     - orientation
-   * - ``u_filter_ram0.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 40.0, 46.56
-     - N
-   * - ``u_filter_ram1.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 783.1, 46.56
-     - N
-   * - ``u_coef_ram.u_macro``
-     - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 2275.22, 44.9
-     - FS
-   * - ``u_filter_ram2.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 4103.8, 46.56
-     - N
-   * - ``u_filter_ram3.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 4846.9, 46.56
-     - N
-   * - ``u_slot_grid_ram0.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 460.0, 653.76
-     - FS
-   * - ``u_slot_grid_ram1.u_macro``
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 1203.1, 653.76
-     - FS
-   * - ``u_work_ram0.u_macro``
-     - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 2275.22, 672.8
-     - FS
-   * - ``u_work_ram1.u_macro``
-     - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 2815.0, 672.8
-     - FS
+The nine SRAMs stand in two rows along the long edges, about 40 um from the
+edge. The origin is the lower left corner of the placed outline, and the
+orientation is given in DEF terms (N is the macro as drawn, FS the same mirrored
+about the x axis). The table below is generated from the layout's DEF by
+``make doc-tables``.
+
+.. include:: generated/macro_table.rst
 
 Pins
 ----
 
-The channel coder lies on the north edge, the up-converter on the south edge,
-and the clocks, resets, strobe and scan come in from the west. The order below
-is the placed order along each edge, as ``scripts/pin_order.py`` prints it from
-the final DEF.
+Every pin stands on the edge that faces the block it talks to, in a fixed
+order that the floorplan script writes, and is placed FIXED so that no later
+step or ECO moves it.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - extent
-     - pins in order
+     - layer
+     - pitch
+     - order along the edge
    * - north
-     - 34 pins on met2, from (409.17, 1113.757) to (439.53, 1113.757)
-     - cin_valid, cin_ready, cin_data[9], cin_data[8], cin_data[7], cin_data[6], cin_data[5], cin_data[4], cin_data[3], cin_data[31], cin_data[30], cin_data[2], cin_data[29], cin_data[28], cin_data[27], cin_data[26], cin_data[25], cin_data[24], cin_data[23], cin_data[22], cin_data[21], cin_data[20], cin_data[1], cin_data[19], cin_data[18], cin_data[17], cin_data[16], cin_data[15], cin_data[14], cin_data[13], cin_data[12], cin_data[11], cin_data[10], cin_data[0]
-   * - south
-     - 38 pins on met2, from (2845.33, 0.242) to (3030.25, 0.242)
-     - smp_carrier[0], smp_carrier[1], smp_first, smp_underrun, smp_carrier[2], smp_valid, smp_q[15], smp_q[14], smp_q[13], smp_q[12], smp_q[10], smp_q[11], smp_q[5], smp_q[6], smp_q[8], smp_q[7], smp_q[3], smp_q[9], smp_q[1], smp_q[2], smp_q[4], smp_q[0], smp_i[15], smp_i[13], smp_i[14], smp_i[12], smp_i[11], smp_i[10], smp_i[1], smp_i[9], smp_i[4], smp_i[3], smp_i[8], smp_i[6], smp_i[2], smp_i[0], smp_i[5], smp_i[7]
+     - met2
+     - 1.84 um
+     - west to east: ``cin_valid``, ``cin_data[0]`` to ``cin_data[31]``, ``cin_ready``
    * - west
-     - 23 pins on met3, from (0.4, 632.74) to (0.4, 500.82)
-     - coder_rst_n, test_mode, core_rst_n, coder_clk, core_clk, scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4], scan_in[5], scan_in[6], scan_in[7], sym_strobe, scan_en, scan_out[5], scan_out[2], scan_out[7], scan_out[4], scan_out[0], scan_out[1], scan_out[3], scan_out[6]
+     - met3
+     - 2.72 um
+     - north to south: ``core_clk``, ``coder_clk``; ``core_rst_n``,
+       ``coder_rst_n``; ``sym_strobe``; ``scan_en``, ``test_mode``,
+       ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - south
+     - met2
+     - 1.84 um
+     - west to east: ``smp_valid``, ``smp_first``, ``smp_underrun``,
+       ``smp_carrier[0]`` to ``[2]``, ``smp_i[0]`` to ``[15]``, ``smp_q[0]``
+       to ``[15]``
+
+The pitch is four routing tracks of the layer, and every pin centre lies on a
+track. A pin has the least width of its layer and the length that gives the
+least area: 0.14 x 0.49 um on met2 and 0.8 x 0.3 um on met3, from the die edge
+inwards. On the west edge the four groups (clocks, resets, strobe, scan) are
+separated by one empty place. Each edge's row of pins is centred on a stretch
+that the floorplan keeps for it:
+
+* north, x = 60 to 440 um, over the gap west of the slot-grid macros where the
+  input FIFO and the parser sit
+* south, x = 2,845 to 3,445 um, over the output gap east of the coefficient
+  macro
+* west, y = 483.1 to 633.76 um, the band between the macro rows, 20 um clear of
+  each
+
+The chip reaches each pin from outside the outline on the pin's own layer. The
+pin table below is generated from the layout's DEF by ``make doc-tables``. The
+order counts from the west on the north and south edges and from the north on
+the west edge, and the position is the centre of the pin shape.
+
+.. include:: generated/pin_table.rst
 
 Supplies and IR drop
 --------------------
 
-The supplies are ``vccd1`` and ``vssd1``. The block's supply pins are its met4
-straps, and the macro rings are joined to them inside the block. The chip must
-run met5 straps across the block at a pitch of 180 um, the first at y = 90 um,
-with a via stack to every met4 strap that they cross. The block's static IR drop
-was computed with its feed points at exactly those crossings, and the chip's own
-drop down to met5 adds to it, so the chip must keep its share within what is
-left of the 3% per rail.
+The supplies are ``vccd1`` and ``vssd1``. Met1 rails run under the rows, and
+met4 straps 1.6 um wide run from south to north over them, 27.14 um apart for
+each net and 13.57 um from one net to the other. The first ``vssd1`` strap is
+centred at x = 18.63 um and the first ``vccd1`` strap at x = 32.2 um. The straps
+stop just short of each SRAM, and the SRAM rings join them on met3 inside the
+block. The met4 straps are the block's supply pins in the abstract.
 
-Clocks and resets
------------------
+The chip must run met5 straps of both nets across the block at a pitch of
+180 um, the first at y = 90 um, with a via stack to every met4 strap of the same
+net that they cross. The block's static IR drop was computed with its feed
+points at exactly those crossings and came to 0.39% (7.1 mV) in the first whole
+sign-off run. That figure rests on the specified SRAM powers, so it is an
+estimate. The drops of block and chip add, so the chip must keep its own drop
+down to met5 within the 2.6% that is left of the 3% per rail.
 
-``core_clk`` (79.2 MHz) and ``coder_clk`` (50 MHz) are asynchronous. Both run at
-25 MHz in scan shift. The port budgets count from the mean clock arrival at the
-block's registers, which is about 5.2 ns after the ``core_clk`` pin at the slow
-corner, so the chip's clock tree should balance the block's clock pin against
-that insertion delay. Each reset must be held low for at least 60 ns in
-functional mode and 120 ns in shift.
+Clocks
+------
+
+``core_clk`` (79.2 MHz, 12.626 ns) and ``coder_clk`` (50 MHz, 20 ns) are
+asynchronous, and both run at 25 MHz (40 ns) in scan shift. Each has its own
+tree inside the block. The port budgets count from the mean clock arrival at
+the block's registers, so the chip should balance its own tree against the mean
+insertion delay below.
+
+The insertion delay runs from the clock pin to the register clock pins, with an
+ideal edge at the pin and without derates (midway between the early and the late
+arrival). The timing views carry the same figures as their clock tree paths, as
+a function of the slew at the pin. The sign-off clock arrival check reads the
+late arrival with the 5% derate and with a buf_4 driving the clock pin, which
+gives 5.21 to 5.42 ns for ``core_clk`` at ss.
+
+.. list-table:: Clock insertion delay in ns. Read with the timer from the layout
+   of the first whole sign-off run, which still had the placer's pin order, to be
+   read again from the final layout.
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min
+     - ``core_clk`` mean
+     - ``core_clk`` max
+     - ``coder_clk`` min
+     - ``coder_clk`` mean
+     - ``coder_clk`` max
+   * - ss_100C_1v60
+     - 4.811
+     - 4.925
+     - 5.012
+     - 1.254
+     - 1.261
+     - 1.267
+   * - tt_025C_1v80
+     - 2.656
+     - 2.722
+     - 2.770
+     - 0.709
+     - 0.714
+     - 0.718
+   * - ff_n40C_1v95
+     - 1.760
+     - 1.818
+     - 1.855
+     - 0.482
+     - 0.485
+     - 0.488
+
+The means are taken over 6,344 register clock pins of ``core_clk`` and 279 of
+``coder_clk``. The SRAM clock pins are not counted, since the port budgets leave
+them out too.
+
+Port budgets
+------------
+
+An input delay is the time that the chip may take from the clock edge at the
+block's registers to the pin, the sender's clock-to-output and wire included.
+An output delay is the time after the pin that the receiver needs, wire and
+setup included. Every minimum delay is 0 ns, so no input may change before the
+clock edge reaches the block's registers and no receiver may need an output
+held past that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - budget in ``func`` (ns)
+     - budget in ``shift`` (ns)
+   * - ``cin_valid``, ``cin_data``
+     - in
+     - ``coder_clk``
+     - 8.0
+     - 8.0
+   * - ``cin_ready``
+     - out
+     - ``coder_clk``
+     - 8.0
+     - 8.0
+   * - ``sym_strobe``
+     - in
+     - ``core_clk``
+     - 5.0
+     - 5.0
+   * - ``smp_*``
+     - out
+     - ``core_clk``
+     - 5.7
+     - 5.7
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - ``coder_clk``
+     - not used
+     - 10.0
+   * - ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
+     - in, out
+     - ``core_clk``
+     - not used
+     - 10.0
+   * - ``scan_en``
+     - in
+     - both
+     - held at 0
+     - 10.0 against each clock
+   * - ``test_mode``
+     - in
+     - none
+     - held at 0
+     - held at 1
+
+The block was signed off with a buf_4 driving each input and 20 fF on each
+output. The timing views carry the real pin loads and output drives, so the
+chip times its own side of every port with them.
+
+Resets
+------
+
+``core_rst_n`` and ``coder_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own domain,
+so the chip may drive it from any clock. Each reset must be held low for at
+least 60 ns in ``func`` and 120 ns in ``shift``, which is three cycles of the
+slower clock of the mode (Vanderhoof-TXM plan and specification, section
+Minimum reset length). ``cin_ready`` is 0 while either reset is active, and a
+strobe is taken from the third ``core_clk`` edge after ``core_rst_n`` rises.
+
+With ``test_mode`` at 1 the reset pins drive the clear inputs of the flops
+directly, past the synchronizers. The block holds those paths to 20 ns, half the
+shift period, and the tester must change a reset only on the shift clock.
+
+Scan
+----
+
+Full scan has eight chains. Shift runs at 25 MHz on both clocks with
+``scan_en`` and ``test_mode`` at 1, and both are held at 0 in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - input
+     - output
+     - flops
+   * - 0
+     - ``coder_clk``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 279
+   * - 1 to 7
+     - ``core_clk``
+     - ``scan_in[1]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[7]``
+     - 906 or 907 (907 on chains 4 and 7)
+
+The chains are stitched by placement, so their lengths are read again from each
+layout.
+
+What the chip provides
+----------------------
+
+* Met5 straps of both supplies at a pitch of 180 um from y = 90 um, with a via
+  stack to every met4 strap of the same net that they cross, and a drop of at
+  most 2.6% per rail down to met5.
+* Clock trees balanced against the mean insertion delay of each clock at each
+  corner.
+* Resets held low for at least 60 ns in ``func`` and 120 ns in ``shift``.
+* ``scan_en`` and ``test_mode`` held at 0 outside test.
+* No wiring of its own on met1 to met4 inside the outline. Pins are reached from
+  outside on their own layers.
+* Metal fill over the block. The block's rows are filled with decap and fill
+  cells, but it holds no metal fill, and the density rules of the DRC deck were
+  not run on it, so the chip's fill must work from the block's GDS rather than
+  from its abstract.
 
 Duties of the neighbours
 ------------------------
@@ -116,6 +289,42 @@ Duties of the neighbours
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the netlist, the LEF, a Liberty file for each
-corner, the SPEF for each corner and the SDC into the build folder. None of
-them is committed.
+``make handoff`` writes the views of a finished layout into its ``handoff``
+folder and checks that each file holds something, that the abstract has both
+supply pins and closes met1 to met4, and that it leaves met5 open. None of the
+views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``vanderhoof_txm.gds``
+     - layout with the cells and SRAMs merged in, pin shapes on the drawing and
+       pin datatypes
+   * - ``vanderhoof_txm.lef``
+     - abstract with the signal pins and their antenna areas, the met4 straps as
+       supply pins, and met1 to met4 closed
+   * - ``vanderhoof_txm.v``
+     - netlist without supplies, fill and decap cells left out
+   * - ``vanderhoof_txm_pg.v``
+     - netlist with supplies, decap cells kept for LVS, plain fill left out
+   * - ``vanderhoof_txm_CORNER.lib``
+     - timing view for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``vanderhoof_txm_CORNER.spef``
+     - parasitics for each corner, from the extraction rules of that corner
+   * - ``vanderhoof_txm_func.sdc``, ``vanderhoof_txm_shift.sdc``
+     - constraints of each mode as they stand behind the clock tree
+
+Each timing view is written in a session of its own, with only its corner's
+Liberty loaded, and from the functional constraints without port drivers, since
+a driving cell would count into every arc of the view. The SRAMs have a typical
+view only, so the figures of paths through them are estimates at every corner.
+The mode constraints name their reference registers by pin, so they need no
+helper script, and their driving cells name no library, so that they serve any
+corner.
+
+The same rules serve an ECO layout, whose Liberty comes from the derived kit:
+``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit/lib``.
+HANDOFF_CORNERS sets the list of corners. ``make doc-tables DOC_TABLE_DEF=DEF``
+writes the pin and macro tables above from another DEF than the final one.
