@@ -26,6 +26,8 @@ module vanderhoof_txm_tb;
   localparam longint DRIVE_DELAY_PS = 1000;
   localparam int RELEASE_EDGE = 8;
   localparam int WATCHDOG_EDGES = 1000;
+  localparam int RESUME_FIRST_EDGE = 5;                  // coder edges from a core release to the first transfer
+  localparam int RESUME_LAST_EDGE = 7;
 
   // PORTS
   logic        core_clk;
@@ -96,6 +98,12 @@ module vanderhoof_txm_tb;
   int          coder_reset_holds;
   longint      core_reset_fall;
   longint      coder_reset_fall;
+  longint      core_reset_rise;
+  longint      last_transfer_time;
+  int          core_reset_number;
+  bit          resume_watch;                             // first transfer after a core reset still to come
+  bit          resume_offered;                           // a word offered at every coder edge since the release
+  int          resume_edges;
 
   int          burst_count;
   int          burst_index;
@@ -365,8 +373,44 @@ module vanderhoof_txm_tb;
     end
   endtask
 
+  // After a core reset the stream must come back within the resume edges.
+  task automatic watch_resume(input int edge_number, input bit taken);
+    if (!resume_watch || $time < core_reset_rise) begin
+      return;
+    end
+    resume_edges++;
+    if (taken) begin
+      resume_watch = 1'b0;
+      if (resume_edges < RESUME_FIRST_EDGE) begin
+        fail($sformatf("coder edge %0d: word taken at coder edge %0d after the core release, before edge %0d",
+                       edge_number, resume_edges, RESUME_FIRST_EDGE));
+        return;
+      end
+      if (resume_offered && resume_edges > RESUME_LAST_EDGE) begin
+        fail($sformatf("coder edge %0d: first word taken at coder edge %0d after the core release, after edge %0d",
+                       edge_number, resume_edges, RESUME_LAST_EDGE));
+        return;
+      end
+      $display("core reset %0d: fell %0.3f ns after a coder edge and %0.3f ns after the last transfer, first transfer %h at coder edge %0d after the release",
+               core_reset_number, real'(core_reset_fall % CODER_PERIOD_PS) / 1000.0,
+               real'(core_reset_fall - last_transfer_time) / 1000.0, cin_data, resume_edges);
+      return;
+    end
+    if (!cin_valid) begin
+      resume_offered = 1'b0;
+    end
+    if (resume_edges >= RESUME_LAST_EDGE) begin
+      resume_watch = 1'b0;
+      if (resume_offered) begin
+        fail($sformatf("coder edge %0d: no word taken by coder edge %0d after the core release",
+                       edge_number, RESUME_LAST_EDGE));
+      end
+    end
+  endtask
+
   task automatic run_coder_clock();
     longint edge_time;
+    bit taken;
     offer_word(CODER_PERIOD_PS);
     for (int edge_number = 1; ; edge_number++) begin
       edge_time = longint'(edge_number) * CODER_PERIOD_PS;
@@ -379,8 +423,11 @@ module vanderhoof_txm_tb;
           fail($sformatf("coder edge %0d: cin_ready is 1 during a reset", edge_number));
         end
       end
-      if (cin_valid && cin_ready === 1'b1) begin
+      taken = cin_valid && cin_ready === 1'b1;
+      watch_resume(edge_number, taken);
+      if (taken) begin
         word_index++;
+        last_transfer_time = edge_time;
       end
       wait_until(edge_time);
       coder_clk = 1'b1;
@@ -409,9 +456,20 @@ module vanderhoof_txm_tb;
       end
       if (core_rst_n && core_reset_holds > 0) begin
         core_reset_fall = $time;
+        core_reset_number++;
+        resume_watch = 1'b0;
       end
       if (coder_rst_n && coder_reset_holds > 0) begin
         coder_reset_fall = $time;
+        resume_watch = 1'b0;
+      end
+
+      // The resume is judged where the core reset is the last to fall and the last to rise.
+      if (!core_rst_n && core_reset_holds == 0 && coder_reset_holds == 0 && coder_reset_fall < core_reset_fall) begin
+        core_reset_rise = $time;
+        resume_watch = 1'b1;
+        resume_offered = 1'b1;
+        resume_edges = 0;
       end
       core_rst_n = core_reset_holds == 0;
       coder_rst_n = coder_reset_holds == 0;
@@ -447,6 +505,12 @@ module vanderhoof_txm_tb;
     coder_reset_holds = 0;
     core_reset_fall = 0;
     coder_reset_fall = 0;
+    core_reset_rise = 0;
+    last_transfer_time = 0;
+    core_reset_number = 0;
+    resume_watch = 1'b0;
+    resume_offered = 1'b0;
+    resume_edges = 0;
     burst_count = 0;
     burst_index = 0;
     window_given = 1'b0;

@@ -13,7 +13,7 @@ import txm_model as model
 from txm_model import (WORD, STROBE, CORE_RESET, CODER_RESET, BOTH_RESET, FIGURE_WINDOW, END,
                        CORE_PERIOD_PS, CODER_PERIOD_PS, core_time, coder_time,
                        first_core_edge_after, first_coder_edge_after)
-from txm_packets import (GRID, CARRIER_SETTINGS, GLOBAL_SETTINGS, COEFFICIENTS, header, decode_header,
+from txm_packets import (GRID, CARRIER_SETTINGS, GLOBAL_SETTINGS, COEFFICIENTS, HEADER_MARK, header, decode_header,
                          grid_packet, carrier_settings_packet, global_settings_packet, coefficient_packet)
 
 GENERATOR = "tests/cases/generate.py"
@@ -23,6 +23,8 @@ SETUP_EDGE = 16
 MINIMUM_RESET_PS = 60000
 LOAD_MARGIN = 100                # interface: a packet counts if taken this many cycles before the load
 TIMING_MARGIN = 12               # core cycles of doubt in the model's own stream timing
+RESET_PHASES_PS = [100, 2000, 4000, 6000, 8000, 10000, 12000, 14000, 16000, 18000, 19900]
+PHASE_SETUP_EDGES = 900          # setup words of one reset_phase step, with room to spare
 
 # Variants of the stream timing that the interface leaves open. Every run must give the same bursts
 # under each of them, so that no case depends on the design's exact FIFO and parser latency.
@@ -544,8 +546,34 @@ def limits():
     return scenario
 
 
+def reset_phase():
+    scenario = Scenario("reset_phase", 13)
+    rng = scenario.random
+    words_taken = [5, 6, 7, 8, 9, 10, 11, 12, 6, 8, 10]
+    edge = SETUP_EDGE
+
+    # Each core reset falls between the transfers of two words of a grid packet, at its own point
+    # of the coder period, so the word before it is taken and lost and the one after it waits. The
+    # next setup follows the cut packet at once, and its coefficient header is the word that waits
+    # through the reset and is taken first after the release.
+    for phase_ps, taken in zip(RESET_PHASES_PS, words_taken):
+        scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, carrier_rows([0]), grid_rows(rng, [0], [0]))
+        schedule = scenario.strobe(edge + PHASE_SETUP_EDGES)
+        edge = schedule.burst_end(0) + 150
+        cut = grid_packet(0, 1, 0, random_points(rng))[:taken]
+        scenario.send(edge, cut)
+        first_take = first_coder_edge_after(core_time(edge))
+        fall = coder_time(first_take + taken - 1) + phase_ps
+        scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, carrier_rows([0]), grid_rows(rng, [0], [0]))
+    schedule = scenario.strobe(edge + PHASE_SETUP_EDGES)
+    scenario.end(schedule.burst_end(0) + 100)
+    return scenario
+
+
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
-        malformed, narrow, limits]
+        malformed, narrow, limits, reset_phase]
 
 
 # CHECKS
@@ -635,6 +663,216 @@ def check_variants(records, expected, name):
     return problems
 
 
+# CLOCK-GATE WINDOWS
+
+GATE_CLOSED = 1
+GATE_OPEN = 2
+GATE_PASSES = 3
+GATE_END = 255
+
+UNIT_FRONT = 0
+UNIT_SCHEDULER = 1
+UNIT_TRANSFORM = 2
+UNIT_MAPPER = 3
+UNIT_LIMITER = 4
+UNIT_FILTER = 5
+UNIT_COEFFICIENTS = 6
+UNIT_BANK = 8                    # plus the carrier
+GATE_UNITS = list(range(UNIT_COEFFICIENTS + 1)) + [UNIT_BANK + carrier for carrier in range(model.CARRIERS)]
+
+SLOT_START = 160                 # load decision to slot start
+SYNTHESIS_WINDOW = 464
+SWEEP_WINDOW = 88
+TRANSFORM_WINDOW = 456
+ITERATION_WINDOW = 2 * SWEEP_WINDOW + 2 * TRANSFORM_WINDOW
+FILTER_START = 3731              # slot cycle of the filter's start pulse
+BLOCK_CLEAR = 4
+LOAD_GRID_READS = 15
+FRONT_DRAIN = 15                 # edges that the front end's pipelines take to drain
+FRONT_HOLD = 24                  # edges after the last event at which the front-end gate may still pass
+STREAM_DOUBT = 6                 # edges of doubt in the model's stream timing against the testbench's
+FIRST_JUDGED_EDGE = 13
+
+# The testbench offers a word for the first coder edge after its core edge, and the stream resumes
+# at the fifth or sixth coder edge after a core release.
+BENCH_TIMING = model.Timing(offer_delay=0, resume_edges=5)
+
+
+class GatedBlock(model.Block):
+    """The model, keeping the events that make each unit work."""
+
+    def __init__(self, records):
+        super().__init__(records, BENCH_TIMING)
+        self.schedules = []
+        self.parse_edges = []
+        self.coefficient_writes = []
+        self.bank_writes = []
+        self.pending_decisions = []
+
+    def strobe_edge(self, edge):
+        accepted = len(self.accepted_strobes)
+        super().strobe_edge(edge)
+        if len(self.accepted_strobes) > accepted:
+            self.schedules.append([edge, self.schedule["end"]])
+
+    def apply_reset(self, reset):
+        if reset.core and self.schedule is not None:
+            self.schedules[-1][1] = min(self.schedules[-1][1], first_core_edge_after(reset.fall_ps) - 1)
+        super().apply_reset(reset)
+
+    def parse_word(self, data, take_ps, edge):
+        self.parse_edges.append(edge)
+        packet = self.packet
+        super().parse_word(data, take_ps, edge)
+        if packet is not None and not data & HEADER_MARK and packet["fields"]["type"] == COEFFICIENTS \
+                and packet["accepted"]:
+            self.coefficient_writes.append(edge)
+
+    def finish_packet(self, packet, edge):
+        super().finish_packet(packet, edge)
+        if packet["record"].outcome == "pending":
+            self.bank_writes.append((edge, packet["fields"]["carrier"]))
+
+    def decide(self, edge, carrier):
+        if self.carriers[carrier].pending is not None:
+            self.pending_decisions.append((edge, carrier))
+        super().decide(edge, carrier)
+
+
+def merge_intervals(intervals):
+    merged = []
+    for first, last in sorted(intervals):
+        if merged and first <= merged[-1][1] + 1:
+            merged[-1][1] = max(merged[-1][1], last)
+        else:
+            merged.append([first, last])
+    return merged
+
+
+def gaps(intervals, first, last):
+    """The parts of first..last that no interval covers."""
+    result = []
+    edge = first
+    for start, end in merge_intervals(intervals):
+        if start > last:
+            break
+        if start > edge:
+            result.append((edge, start - 1))
+        edge = max(edge, end + 1)
+    if edge <= last:
+        result.append((edge, last))
+    return result
+
+
+def group_edges(edges, spacing):
+    groups = []
+    for edge in sorted(edges):
+        if groups and edge <= groups[-1][1] + spacing:
+            groups[-1][1] = edge
+            groups[-1][2] += 1
+        else:
+            groups.append([edge, edge, 1])
+    return groups
+
+
+def gate_windows(records):
+    """Windows in which each clock gate must pass no edge, every edge, or a number of edges."""
+    block = GatedBlock(records)
+    block.run()
+    last_edge = block.end_edge - 1
+    core_falls = [first_core_edge_after(reset.fall_ps) for reset in block.resets if reset.core]
+    all_falls = [first_core_edge_after(reset.fall_ps) for reset in block.resets]
+    in_reset = [(first_core_edge_after(reset.fall_ps) - 1, reset.core_release_edge + 1)
+                for reset in block.resets if reset.core]
+    flushes = [(first_core_edge_after(reset.fall_ps), first_core_edge_after(reset.rise_ps) + 2)
+               for reset in block.resets if reset.coder]
+    allowed = {unit: [] for unit in GATE_UNITS}
+    required = {unit: [] for unit in GATE_UNITS}
+
+    def until_reset(first, last, origin):
+        for fall in core_falls:
+            if origin < fall <= last:
+                last = fall - 1
+        return first, last
+
+    def work(unit, first, last, before=0, after=0, every=True):
+        if first <= last:
+            allowed[unit].append((first - before, last + after))
+            if every:
+                required[unit].append((None, first, last, first))
+
+    # scheduler
+    for strobe in block.strobes:
+        work(UNIT_SCHEDULER, strobe, strobe + 1)
+    for start, end in block.schedules:
+        work(UNIT_SCHEDULER, start, end + 1)
+
+    # engine, filter and coefficient memory
+    for decision in block.decisions:
+        origin = decision.edge
+        slot = decision.edge + SLOT_START
+        if decision.processed:
+            for unit in (UNIT_TRANSFORM, UNIT_MAPPER):
+                work(unit, *until_reset(decision.edge + 3, slot + model.SLOT_CYCLES, origin))
+            for iteration in range(3):
+                clip = slot + SYNTHESIS_WINDOW + iteration * ITERATION_WINDOW
+                for start in (clip, clip + SWEEP_WINDOW + TRANSFORM_WINDOW):
+                    work(UNIT_LIMITER, *until_reset(start + 1, start + SWEEP_WINDOW, origin))
+            for unit in (UNIT_FILTER, UNIT_COEFFICIENTS):
+                work(unit, *until_reset(slot + FILTER_START + 1, slot + model.SLOT_CYCLES, origin))
+        else:
+            for unit in (UNIT_FILTER, UNIT_COEFFICIENTS):
+                work(unit, *until_reset(slot + 1, slot + BLOCK_CLEAR, origin))
+    for first, last, count in group_edges(block.coefficient_writes, 10):
+        work(UNIT_COEFFICIENTS, first, last, STREAM_DOUBT, STREAM_DOUBT, every=False)
+        required[UNIT_COEFFICIENTS].append((count, first - STREAM_DOUBT, last + STREAM_DOUBT, first - STREAM_DOUBT))
+
+    # front end
+    for decision in block.decisions:
+        reads = LOAD_GRID_READS if decision.processed and decision.enabled and not decision.underrun else 2
+        work(UNIT_FRONT, decision.edge + 1, decision.edge + reads + FRONT_DRAIN, every=False)
+        required[UNIT_FRONT].append((None, decision.edge + 1, decision.edge + 2 + FRONT_DRAIN, decision.edge))
+    for release in block.releases:
+        work(UNIT_FRONT, release + 1, release + 1 + FRONT_DRAIN)
+    for first, last in flushes:
+        work(UNIT_FRONT, first, last, 0, FRONT_HOLD, every=False)
+    for first, last, _ in group_edges(block.parse_edges, 10):
+        work(UNIT_FRONT, first - STREAM_DOUBT, last, 0, FRONT_HOLD, every=False)
+        required[UNIT_FRONT].append((None, first + STREAM_DOUBT, last + 10, first - STREAM_DOUBT))
+    for record in block.packet_records:
+        if record.blocked_edge is not None:
+            end = record.gate_edge
+            if end is None:
+                later = [fall - 1 for fall in all_falls if fall > record.blocked_edge]
+                end = min(later + [last_edge])
+            work(UNIT_FRONT, record.blocked_edge, end, 0, FRONT_HOLD, every=False)
+            required[UNIT_FRONT].append((None, record.blocked_edge + STREAM_DOUBT, end, record.blocked_edge))
+
+    # settings banks
+    for edge, carrier in block.bank_writes:
+        work(UNIT_BANK + carrier, edge, edge, STREAM_DOUBT, STREAM_DOUBT, every=False)
+        required[UNIT_BANK + carrier].append((1, edge - STREAM_DOUBT, edge + STREAM_DOUBT, edge - STREAM_DOUBT))
+    for edge, carrier in block.pending_decisions:
+        work(UNIT_BANK + carrier, edge + 1, edge + 1)
+
+    # Every gate is open in a core reset, so the windows leave it out.
+    outside = in_reset + [(0, FIRST_JUDGED_EDGE - 1), (last_edge + 1, block.end_edge + model.END_DELAY + 1024)]
+    windows = []
+    for unit in GATE_UNITS:
+        for first, last in gaps(allowed[unit] + outside, FIRST_JUDGED_EDGE, last_edge):
+            windows.append((GATE_CLOSED, unit, first, last))
+        for count, first, last, origin in required[unit]:
+            first, last = until_reset(first, last, origin)
+            pieces = gaps(outside, first, last)
+            if count is None:
+                windows += [(GATE_OPEN, unit, start, end) for start, end in pieces]
+            elif pieces == [(first, last)]:
+                windows.append((GATE_PASSES, unit | count << 8, first, last))
+    windows.sort(key=lambda window: (window[2], window[1] & 0xFF))
+    windows.append((GATE_END, 0, last_edge, 0))
+    return windows
+
+
 # FILES
 
 def write_stimulus(path, records):
@@ -642,6 +880,13 @@ def write_stimulus(path, records):
         stream.write("// generated by %s\n" % GENERATOR)
         for kind, argument, edge, data in records:
             stream.write("%02x%06x%08x%08x\n" % (kind, argument, edge, data))
+
+
+def write_gates(path, windows):
+    with open(path, "w") as stream:
+        stream.write("// generated by %s\n" % GENERATOR)
+        for kind, argument, first, last in windows:
+            stream.write("%02x%06x%08x%08x\n" % (kind, argument, first, last))
 
 
 def write_expected(path, words):
@@ -700,6 +945,7 @@ def main():
             continue
         write_stimulus(os.path.join(HERE, scenario.name + ".stim"), records)
         write_expected(os.path.join(HERE, scenario.name + ".expect"), expected)
+        write_gates(os.path.join(HERE, scenario.name + ".gates"), gate_windows(records))
         summary(scenario.name, block, block.end_edge)
         total_edges += block.end_edge
     print("total %d core edges" % total_edges)

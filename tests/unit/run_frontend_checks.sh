@@ -8,9 +8,11 @@ failures=0
 
 # BUILD AND RUN ONE CHECK
 run_check() {
-  local top=$1
-  shift
-  local build_dir=$build_root/$top
+  local name=$1
+  local top=$2
+  local plusargs=$3
+  shift 3
+  local build_dir=$build_root/$name
   mkdir -p "$build_dir"
   if ! verilator --binary --timing --assert -Wno-fatal -j 4 \
       --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
@@ -24,18 +26,22 @@ run_check() {
     return
   fi
   local status=0
-  timeout 300 "$build_dir/obj/$top" > "$build_dir/run.log" 2>&1 || status=$?
+  timeout 300 "$build_dir/obj/$top" $plusargs > "$build_dir/run.log" 2>&1 || status=$?
   if [ $status -eq 0 ] && grep -q "PASS" "$build_dir/run.log" && ! grep -q "FAIL" "$build_dir/run.log"; then
-    echo "PASS $top"
+    echo "PASS $name"
   else
     grep -v '^- ' "$build_dir/run.log" | tail -n 6
-    echo "FAIL $top"
+    echo "FAIL $name"
     failures=$((failures + 1))
   fi
 }
 
-run_check txm_cdc_fifo_check rtl/txm_sync.sv rtl/txm_reset_sync.sv rtl/txm_cdc_fifo.sv
-run_check txm_input_parser_check rtl/txm_clock_gate.sv rtl/txm_input_parser.sv rtl/txm_config.sv
+run_check txm_cdc_fifo_check txm_cdc_fifo_check "" rtl/txm_sync.sv rtl/txm_reset_sync.sv rtl/txm_cdc_fifo.sv
 
-echo "front-end checks: $((2 - failures)) passed, $failures failed"
+# The stand-in synchronizer skews the bits of each Gray pointer by up to one edge.
+run_check txm_cdc_fifo_skew txm_cdc_fifo_check "+coder_resets" \
+  tests/unit/txm_sync_random_delay.sv rtl/txm_reset_sync.sv rtl/txm_cdc_fifo.sv
+run_check txm_input_parser_check txm_input_parser_check "" rtl/txm_clock_gate.sv rtl/txm_input_parser.sv rtl/txm_config.sv
+
+echo "front-end checks: $((3 - failures)) passed, $failures failed"
 [ $failures -eq 0 ]

@@ -9,6 +9,7 @@ module txm_cdc_fifo_check;
   localparam realtime CODER_PERIOD = 20.0ns;
   localparam realtime RESET_MINIMUM = 60.0ns;
   localparam int RESETS = 400;
+  localparam int CODER_RESETS = 600;
 
   logic core_clk = 1'b0;
   logic coder_clk = 1'b0;
@@ -95,6 +96,9 @@ module txm_cdc_fifo_check;
   int      ready_low_cycles = 0;
   bit      steady = 1'b0;
   bit      running = 1'b0;
+  int      resets_empty = 0;
+  int      resets_moved = 0;                // of those, write pointer not at zero
+  int      resets_holding = 0;
 
   function automatic bit reset_between(realtime from_time, realtime to_time);
     foreach (reset_times[k]) begin
@@ -216,11 +220,66 @@ module txm_cdc_fifo_check;
     endcase
   endtask
 
+  // Ready rises within a few coder cycles of the later release.
+  task automatic wait_ready();
+    realtime ready_wait;
+    ready_wait = 0ns;
+    while (!write_ready && ready_wait < 10 * CODER_PERIOD) begin
+      @(posedge coder_clk);
+      ready_wait += CODER_PERIOD;
+    end
+    if (!write_ready && write_valid) begin
+      fail("write_ready still low ten coder cycles after reset");
+    end
+  endtask
+
+  // Coder resets alone at random phases of both clocks, half of them with the FIFO drained and
+  // half with words still in it.
+  task automatic coder_resets();
+    realtime length;
+    realtime drain_wait;
+    for (int count = 0; count < CODER_RESETS; count++) begin
+      #(1ns * (200 + $urandom % 1000) + 1ps * ($urandom % 1000));
+      if (count % 2 == 0) begin
+        write_percent = 0;
+        drain_wait = 0ns;
+        while ((write_valid || read_valid || last_read != last_accepted) && drain_wait < 1us) begin
+          #(CORE_PERIOD);
+          drain_wait += CORE_PERIOD;
+        end
+        if (write_valid || read_valid || last_read != last_accepted) begin
+          fail("FIFO not drained before a coder reset");
+        end
+        #(1ps * ($urandom % 40000));
+        resets_empty++;
+        if (dut.write_pointer != '0) begin
+          resets_moved++;
+        end
+      end else begin
+        write_percent = 100;
+        read_percent = 20;
+        #(1ns * (100 + $urandom % 200) + 1ps * ($urandom % 1000));
+        if (last_accepted > last_read + 1) begin
+          resets_holding++;
+        end
+      end
+      length = ($urandom % 2) == 1 ? RESET_MINIMUM : RESET_MINIMUM + 1ps * ($urandom % 100000);
+      apply_reset(0, length, 0ns);
+      write_percent = 80;
+      read_percent = 70;
+      wait_ready();
+    end
+    $display("coder resets: %0d with the FIFO empty (%0d of them with the write pointer away from zero), %0d with words in it",
+             resets_empty, resets_moved, resets_holding);
+    if (resets_moved == 0 || resets_holding == 0) begin
+      fail("the coder resets missed the empty or the filled FIFO");
+    end
+  endtask
+
   initial begin
     int kind;
     realtime length;
     realtime gap;
-    realtime ready_wait;
 
     break_flush = $test$plusargs("break_flush");
     core_rst_n = 1'b0;
@@ -233,25 +292,20 @@ module txm_cdc_fifo_check;
 
     // Resets of either domain, both and overlapping, at random phases, most at the
     // minimum length.
-    for (int count = 0; count < RESETS; count++) begin
-      gap = 1ns * (200 + $urandom % 2000) + 1ps * ($urandom % 1000);
-      #(gap);
-      kind = $urandom % 4;
-      if (($urandom % 2) == 1) begin
-        length = RESET_MINIMUM;
-      end else begin
-        length = RESET_MINIMUM + 1ps * ($urandom % 100000);
-      end
-      apply_reset(kind, length, length / 2);
-
-      // Ready rises within a few coder cycles of the later release.
-      ready_wait = 0ns;
-      while (!write_ready && ready_wait < 10 * CODER_PERIOD) begin
-        @(posedge coder_clk);
-        ready_wait += CODER_PERIOD;
-      end
-      if (!write_ready && write_valid) begin
-        fail("write_ready still low ten coder cycles after reset");
+    if ($test$plusargs("coder_resets")) begin
+      coder_resets();
+    end else begin
+      for (int count = 0; count < RESETS; count++) begin
+        gap = 1ns * (200 + $urandom % 2000) + 1ps * ($urandom % 1000);
+        #(gap);
+        kind = $urandom % 4;
+        if (($urandom % 2) == 1) begin
+          length = RESET_MINIMUM;
+        end else begin
+          length = RESET_MINIMUM + 1ps * ($urandom % 100000);
+        end
+        apply_reset(kind, length, length / 2);
+        wait_ready();
       end
     end
 
