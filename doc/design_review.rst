@@ -111,9 +111,14 @@ Second review
      - After a coder-only reset the cleared write pointer can reach the core before the flush, so a stale FIFO entry completes a packet.
      - serious
      - The core-side flush is asserted asynchronously with the reset, so reads stop at once, while the cleared pointer needs two core edges to cross.
-     - ``reset_coder`` with an empty FIFO in mid-packet. The RTL simulation cannot vary the synchronizer delays, so the order rests on the flush's structure.
+     - ``reset_coder`` with an empty FIFO in mid-packet, and the FIFO's unit check with a stand-in synchronizer that delays each bit by 0 to 10 ns: 600 coder resets alone at random phases, half with the FIFO drained and half with words in it, pass with no stale, lost or repeated word.
    * - S5
      - After a core-only reset the parser can take a coefficient payload word for a header.
      - serious
      - Bit 31 marks headers and is 0 in every payload word, with one 16-bit tap per coefficient word.
      - ``malformed``, ``reset_core`` in mid coefficient packet.
+   * - S6
+     - A core reset that falls near a ``coder_clk`` edge in mid-packet: nothing says whether the word at that edge is taken, and a ``cin_ready`` that followed the core reset only through its synchronized flush would take words at the next two coder edges while the core side is in reset.
+     - minor
+     - Either reset clears ``cin_ready`` through clear pins alone. A word on offer at an edge after the fall waits for the release, a word taken before the fall is lost with the cut packet, a fall within the coder's output budget of the edge may give either, and ``cin_ready`` returns at the fourth or fifth coder edge after the release, one later where a synchronizer resolves late.
+     - ``reset_phase``: eleven falls across one coder period, 0.1 ns after and before the edges, with the next header taken first after each release; ``reset_core``.

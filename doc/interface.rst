@@ -136,6 +136,42 @@ header (a grid for a full ring, or carrier settings whose pending bank holds
 another tag). Once the block is out of reset and nothing waits, the FIFO empties
 faster than the coder can fill it, so ``cin_ready`` stays 1.
 
+Resets at the stream
+--------------------
+
+Either reset clears ``cin_ready`` as soon as it falls, without a ``coder_clk``
+edge. ``coder_rst_n`` clears the flops of its reset synchronizer and
+``core_rst_n`` those of the coder domain's flush synchronizer, and the output of
+either clears the ready register, so both reach ``cin_ready`` through clear pins
+alone. Since a word is taken only at a rising edge where ``cin_ready`` is 1, the
+word on offer at ``coder_clk`` edge ``k`` has this outcome when ``core_rst_n``
+falls near that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` falls
+     - word on offer at edge ``k``
+   * - before edge ``k``
+     - not taken. It stays on offer and is the first word taken after the
+       release.
+   * - after edge ``k``
+     - taken at ``k``, and lost when the reset empties the FIFO, with the rest
+       of the packet that the reset cuts
+   * - so near edge ``k`` that ``cin_ready`` changes within the coder's 8.0 ns
+       output budget
+     - either of the two
+
+Either outcome at the edge is correct, because each leaves a state that the
+stream could have made: the packet of that word is lost whole with the reset,
+or taken whole after it.
+
+After ``core_rst_n`` rises, ``cin_ready`` stays 0 until the core side has left
+reset and the FIFO's running flag has crossed back to the coder domain. It rises
+at the fourth or fifth ``coder_clk`` edge after the rise, or one edge later
+where a synchronizer resolves late, so a word held on offer through the release
+is taken at the fifth, sixth or seventh edge.
+
 Registers reached through the stream
 ------------------------------------
 

@@ -607,9 +607,50 @@ to 7 the ``core_clk`` flip-flops, balanced to within one. ``test_mode`` bypasses
 the reset synchronizers, and ``scan_en`` drives the test enable of every clock
 gate. There is no multicycle or false path inside a clock.
 
+Clock gating
+~~~~~~~~~~~~
+
 Clock gates sit in front of every unit and of each carrier's settings banks.
+Only the input FIFO runs ungated, since it watches its pointers on both clocks.
 The engine's gates (transform, limiter, filter, mapper) open only for the passes
 of processed slots, so an idle carrier keeps its time with its gates closed.
+
+A gate passes every edge at which its unit works and no edge at which it is
+idle. The work of each unit is given below, with ``E`` an accepted strobe, ``D``
+the load decision of a carrier and ``S = D + 160`` the start of its slot (see
+Schedule). Every gate is open during a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - edges at which the unit works
+   * - scheduler
+     - from a strobe to the edge after the end of the schedule that it starts
+       (``E`` to ``E + 31,361 + O``), and an ignored strobe's edge and the next
+   * - transform, mapper
+     - processed slot: from ``D + 3``, where its load starts, to ``S + 3,888``
+   * - limiter
+     - the 88 edges after the start of each clip and constraint pass of a
+       processed slot
+   * - filter
+     - processed slot: from ``S + 3,732``, after its start pulse, to
+       ``S + 3,888``. Idle slot: ``S + 1`` to ``S + 4``, which clear the
+       carrier's past blocks.
+   * - coefficient memory
+     - the filter's edges, and one edge for each coefficient tap written
+   * - settings bank of carrier ``c``
+     - one edge for each settings packet written to it, and ``D + 1`` at each
+       load decision of ``c`` while its pending bank holds settings
+   * - front end (parser, configuration and slot grid, on one enable)
+     - each word that the FIFO hands over, a wait at a header, each load
+       decision and its answer (``D + 1`` and ``D + 2``), the grid reads of a
+       processed, enabled slot whose grid is present (to ``D + 15``), the edge
+       after a release and the core side of a coder reset, each followed by the
+       15 edges in which its pipelines drain
+
+Because the stream's timing is not fixed to the edge, the front end's gate may
+pass edges up to 24 edges after its last event, and none after that.
 
 Units
 -----

@@ -10,8 +10,12 @@ drives the ports, and compares every output in every cycle.
 Runs
 ----
 
-The testbench has at most twelve runs, selected by ``+test=NAME``. Each ends in
-``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog.
+The testbench has thirteen runs, selected by ``+test=NAME``. Each ends in
+``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog. The sign-off bench takes
+at most twelve runs and may not reach inside the design, so it runs all but
+``reset_phase``, and a second bench of the sign-off configuration runs
+``reset_phase``, ``workload`` and ``enable`` with the clock-gate check (see
+Checks).
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +38,8 @@ The testbench has at most twelve runs, selected by ``+test=NAME``. Each ends in
      - ``coder_rst_n`` alone in mid-packet, with the FIFO empty and full, at the minimum length, a reset in each cycle of a word's transfer between the clocks
    * - ``reset_both``
      - both resets together and overlapping, at the minimum length, a transfer in the first cycle after each ends
+   * - ``reset_phase``
+     - ``core_rst_n`` alone in mid-packet at eleven points of one ``coder_clk`` period, from 0.1 ns after the edge that takes a word to 0.1 ns before the next, at the minimum length, with the next header held on offer through the reset; prints the coder edge of the first transfer after each release
    * - ``strobe``
      - strobes early (during a schedule), late and missing, offset 0 and 1,023
    * - ``malformed``
@@ -102,6 +108,47 @@ testbench asserts both resets at time 0 and releases them 1 ns after core edge
 the core edge at which ``smp_first`` is 1, a word ``{underrun, carrier[2:0]}``
 in its low four bits, and 144 words ``{smp_i, smp_q}``.
 
+``NAME.gates`` holds the windows of the clock-gate check, as 96-bit records of
+the same layout ended by an ``END`` record. A window runs from core edge
+``edge`` to core edge ``data``, and ``argument`` holds the unit in bits 7:0 and
+a count in bits 23:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - the unit's gates in the window
+   * - 1
+     - ``CLOSED``
+     - pass no edge
+   * - 2
+     - ``OPEN``
+     - pass every edge
+   * - 3
+     - ``PASSES``
+     - pass at least ``count`` edges
+   * - 255
+     - ``END``
+     - ``edge`` is the last edge judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+   * - 0
+     - ``u_parser_gate``, ``u_config_gate``, ``u_slot_grid_gate`` (front end)
+   * - 1 to 6
+     - ``u_scheduler_gate``, ``u_transform_gate``, ``u_mapper_gate``, ``u_limiter_gate``, ``u_filter_gate``, ``u_coef_gate``
+   * - 8 + ``c``
+     - ``u_config.g_bank[c].g_present.u_bank_gate``
+
+The generator derives the windows from the events of the model and the work of
+each unit (Vanderhoof-TXM plan and specification, section Clock gating). Events
+that follow the stream's timing, such as words, settings writes and coefficient
+writes, get six edges of doubt on each side, and core resets are left out.
+
 Checks
 ------
 
@@ -111,6 +158,12 @@ every other ``smp_*`` output 0. It fails on any mismatch, on a burst missing by
 the end, and on its watchdog. The throughput figure is the largest spacing
 between the ``smp_first`` edges of consecutive carriers' bursts in the sustained
 window.
+
+At every ``coder_clk`` edge the testbench fails if ``cin_ready`` is 1 while a
+reset that fell before the edge is still low. After a core reset that is the
+last reset to fall and to rise, it also fails unless the word on offer is taken
+at the fifth, sixth or seventh ``coder_clk`` edge after the release, and prints
+that edge (Vanderhoof-TXM interface, section Resets at the stream).
 
 Assertions in the RTL cover the rules that the ports cannot show:
 
@@ -123,11 +176,40 @@ Assertions in the RTL cover the rules that the ports cannot show:
 The butterfly latency is also measured by a short unit check of its own
 (``tests/unit``), since the testbench does not reach inside the block.
 
+Clock gates
+~~~~~~~~~~~
+
+The clock-gate check (``tb/txm_gate_check.sv``) binds a monitor to every
+clock-gate cell of the design and a judge to the testbench. The monitors record
+each edge that their gate passes. At the end of the run the judge maps every
+gate to its unit by instance name, which holds in the RTL and in the flat
+netlist that the mutant check simulates. It fails on a gate without a unit or a
+unit without its gates, and holds each gate to the windows of ``NAME.gates``.
+The check is listed in ``tb/bench.f``, so both simulator scripts run it in every
+run, and it prints one line of totals. A gate-level simulation of the sign-off
+command flattens the cells away, so the check does not run there.
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO's unit check runs twice. The first run uses the design's synchronizer
+and makes 400 resets of either domain, both and overlapping, at random phases.
+The second uses a stand-in synchronizer (``tests/unit/txm_sync_random_delay.sv``)
+that delays each transition of each bit by a random 0 to 10 ns, the crossing
+bound of the timing constraints, so the bits of a Gray pointer reach the other
+side up to one edge apart. It makes 600 coder resets alone at random phases,
+half of them with the FIFO drained and half with words in it. Both runs fail on
+a stale word read after a reset, a word lost with no reset since it was
+written, a word repeated or out of order, and a write to a full FIFO (the
+FIFO's own assertion). A stand-in that holds bits back by a whole edge without
+that bound fails the last check, because it can show a later step of the read
+pointer before an earlier one, which the bound rules out.
+
 Mutants that survive
 --------------------
 
 The mutant check of the sign-off command draws its mutants anew from the RTL.
-Four of the 50 drawn in the current draw survive the testbench, and each was
+Three of the 50 drawn in the current draw survive both benches, and each was
 traced to a change that the ports cannot show:
 
 .. list-table::
@@ -139,9 +221,12 @@ traced to a change that the ports cannot show:
      - the first flop is held at 0 in reset and the core clock copies it through before the read side leaves reset, which takes at least two core edges
    * - grid packet opened in any grid wait of the parser
      - differs only in the first cycle of a coder flush, when the flush has already cleared the word and done signals, so the ring ends in the same state
-   * - front-end clock-gate enable stuck at 1
-     - power only: the enable already covers every input that can change a register behind the gate
    * - reset lost on one stage of the filter's valid pipeline
      - the filter gate is open during reset, so that stage loads the cleared stage before it at the first reset edge
 
-They stay listed here as known weaknesses of the testbench.
+They stay listed here as known weaknesses of the testbench. The clock-gate
+check catches none of them. It does catch a fourth, the front-end clock-gate
+enable stuck at 1, which changes power only and so survives the first bench: in
+``reset_phase`` the front end's gates pass all 251 edges of an idle window. With
+the second bench, 29 of the 30 mutants drawn over all modules and 18 of the 20
+in control logic are caught, against 17 of 20 before.
