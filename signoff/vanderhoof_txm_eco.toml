@@ -9,20 +9,26 @@ gds = "build/vanderhoof_txm_eco/final.gds"
 
 # UPDATED KIT
 # Liberty without the banned cells, and extraction rules with met1 to met4 capacitance
-# raised by 10%, both derived from the installed kit at build time.
+# raised by 10%, both derived from the installed kit at build time. The banned cells stay
+# readable from a library of their own, since the synthesized netlist and the frozen start,
+# against which equivalence and the frozen logic are proved, still hold them.
+# scripts/check_eco.py refuses any banned cell in the ECO layout.
 [[corner]]
 name = "ss_100C_1v60"
 lib = ["build/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"]
+extra_lib = ["build/kit/banned_cells_ss_100C_1v60.lib"]
 rcx = "build/kit/rules.openrcx.sky130A.max.calibre"
 
 [[corner]]
 name = "tt_025C_1v80"
 lib = ["build/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"]
+extra_lib = ["build/kit/banned_cells_tt_025C_1v80.lib"]
 rcx = "build/kit/rules.openrcx.sky130A.nom.calibre"
 
 [[corner]]
 name = "ff_n40C_1v95"
 lib = ["build/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
+extra_lib = ["build/kit/banned_cells_ff_n40C_1v95.lib"]
 rcx = "build/kit/rules.openrcx.sky130A.min.calibre"
 
 # FROZEN DESIGN
