@@ -41,7 +41,7 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl) $(SDC_FILE)
 
 .PHONY: all ci views synth floorplan place detail_place clock_tree global_route detail_route \
-	finish gds handoff eqcheck early check-floorplan test-check-floorplan signoff signoff-bench unit \
+	finish gds handoff eqcheck early check-floorplan test-check-floorplan signoff-bench unit \
 	bench clean
 .DELETE_ON_ERROR:
 
@@ -204,17 +204,60 @@ eqcheck: $(BLOCK_DIR)/4_detail_place.odb
 early: $(BLOCK_DIR)/4_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def --out $(BUILD)/signoff/early
 
+# ECO AND ITS CHECK
+include eco/eco.mk
+include eco/check.mk
+
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks on its netlist.
-signoff: $(BLOCK_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
-	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(BUILD)/checks/scan_shift
-	tools/check_reset_x.sh --netlist $(BLOCK_DIR)/final.v --build $(BUILD)/checks/reset_x
-	tests/scan/run_bad_chain.sh $(BLOCK_DIR)/final.v
+# Both designs, each rebuilt from this checkout: the frozen layout, and its ECO under the
+# derived kit. Each gets the whole sign-off with its figures recorded, its hand-off views and
+# the project's own checks on its netlist. The ECO's layout may be built while the frozen
+# design is being signed off (make -j 2 signoff), but the two sign-off runs go one after
+# the other. make release runs both with the release bars instead of the record.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+SRAM_GDS_ARGS = $(foreach sram,$(SRAMS),--gds $(sram)=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds --lef $(sram)=$(VIEW_DIR)/$(sram).lef)
+
+# The project's own checks on one finished layout: $(1) its folder, $(2) its cell Liberty.
+define OWN_CHECKS
+	tools/check_scan_shift.sh $(1)/final.v $(BUILD)/checks/$(notdir $(1))/scan_shift
+	tools/check_reset_x.sh --netlist $(1)/final.v --build $(BUILD)/checks/$(notdir $(1))/reset_x
+	tests/scan/run_bad_chain.sh $(1)/final.v
+	BLOCK_DIR=$(1) KIT_LIB_DIR=$(2) sta -no_splash -exit scripts/check_clock_arrival.tcl
+	tests/clock/run_bad_arrival.sh $(1) $(BUILD)/checks/$(notdir $(1))/clock_arrival_bad
+	python3 scripts/check_ring_joins.py --def $(1)/final.def --report $(1)/reports/7_route_drc.rpt $(SRAM_GDS_ARGS)
+endef
+
+.PHONY: signoff signoff-frozen signoff-eco release check-ring-joins-bad
+
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: $(BLOCK_DIR)/final.gds
+	$(call SIGNOFF_RUN,$(DESIGN))
+	$(MAKE) handoff
+	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR))
+	$(MAKE) check-ring-joins-bad
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
-	BLOCK_DIR=$(BLOCK_DIR) sta -no_splash -exit scripts/check_clock_arrival.tcl
-	tests/clock/run_bad_arrival.sh $(BLOCK_DIR)
+
+signoff-eco: eco | signoff-frozen
+	$(call SIGNOFF_RUN,$(DESIGN)_eco)
+	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
+	$(MAKE) check-eco test-check-eco
+	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR))
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
+check-ring-joins-bad: $(BLOCK_DIR)/final.def
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/check_ring_joins.py --def $(BLOCK_DIR)/final.def --report tests/cases/bad_ring_marker.rpt \
+	    $(SRAM_GDS_ARGS) > $(BUILD)/checks/bad_ring_marker.log 2>&1; then \
+	    echo "check_ring_joins passed a marker on SRAM metal"; exit 1; \
+	else \
+	    echo "check_ring_joins refused the marker on SRAM metal:"; grep FAIL $(BUILD)/checks/bad_ring_marker.log | head -2; \
+	fi
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
