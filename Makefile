@@ -218,14 +218,15 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 SRAM_GDS_ARGS = $(foreach sram,$(SRAMS),--gds $(sram)=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds --lef $(sram)=$(VIEW_DIR)/$(sram).lef)
 
-# The project's own checks on one finished layout: $(1) its folder, $(2) its cell Liberty.
+# The project's own checks on one finished layout: $(1) its folder, $(2) its cell Liberty,
+# $(3) the router's last violation report.
 define OWN_CHECKS
 	tools/check_scan_shift.sh $(1)/final.v $(BUILD)/checks/$(notdir $(1))/scan_shift
 	tools/check_reset_x.sh --netlist $(1)/final.v --build $(BUILD)/checks/$(notdir $(1))/reset_x
 	tests/scan/run_bad_chain.sh $(1)/final.v
 	BLOCK_DIR=$(1) KIT_LIB_DIR=$(2) sta -no_splash -exit scripts/check_clock_arrival.tcl
 	tests/clock/run_bad_arrival.sh $(1) $(BUILD)/checks/$(notdir $(1))/clock_arrival_bad
-	python3 scripts/check_ring_joins.py --def $(1)/final.def --report $(1)/reports/7_route_drc.rpt $(SRAM_GDS_ARGS)
+	python3 scripts/check_ring_joins.py --def $(1)/final.def --report $(3) $(SRAM_GDS_ARGS)
 endef
 
 .PHONY: signoff signoff-frozen signoff-eco release check-ring-joins-bad
@@ -235,7 +236,7 @@ signoff: signoff-frozen signoff-eco
 signoff-frozen: $(BLOCK_DIR)/final.gds
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
-	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR))
+	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR),$(BLOCK_DIR)/reports/7_route_drc.rpt)
 	$(MAKE) check-ring-joins-bad
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
@@ -244,7 +245,8 @@ signoff-eco: eco | signoff-frozen
 	$(call SIGNOFF_RUN,$(DESIGN)_eco)
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	$(MAKE) check-eco test-check-eco
-	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR))
+	ln -sfn ../$(DESIGN)/views $(ECO_DIR)/views
+	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR),$(ECO_DIR)/reports/1_swap_route_drc.rpt)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
