@@ -241,7 +241,7 @@ signoff-frozen: $(BLOCK_DIR)/final.gds
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
 
-signoff-eco: eco | signoff-frozen
+signoff-eco: eco kit-record | signoff-frozen
 	$(call SIGNOFF_RUN,$(DESIGN)_eco)
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	$(MAKE) check-eco test-check-eco

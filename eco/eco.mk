@@ -7,7 +7,7 @@ KIT_DIR ?= $(BUILD)/kit
 KIT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-.PHONY: kit eco
+.PHONY: kit eco kit-record
 
 kit: $(KIT_DIR)/kit.log
 
@@ -72,3 +72,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
 	@tail -1 $(ECO_DIR)/gds.log
+
+# WIRE CAPACITANCE RECORD
+# One routed wire of the frozen layout, estimated and extracted with the kit's values and
+# with the derived ones, for the ECO record.
+kit-record: $(KIT_DIR)/wire_capacitance.log
+
+$(KIT_DIR)/wire_capacitance.log: $(KIT_DIR)/kit.log $(BLOCK_DIR)/final.odb scripts/wire_capacitance.tcl
+	KIT_DIR=$(KIT_DIR) RECORD_DB=$(BLOCK_DIR)/final.odb $(call RUN_LAYOUT,scripts/wire_capacitance.tcl,$@) > /dev/null || (tail -20 $@; exit 1)
+	@grep -E "^(net|placement estimate|extraction at)" $@
