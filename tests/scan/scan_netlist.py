@@ -129,28 +129,44 @@ def count(arguments):
 # SHORTEN
 # The last flop of a core_clk chain is taken out of it: scan_out reads the net that fed
 # its scan data input, so the chain comes out one flop short. The chain is the first of
-# 1 to 7 whose scan_out is written as an assign, which is the line that changes.
+# 1 to 7 whose scan_out is written as an assign or driven by a port buffer, and that line
+# or the buffer's input is what changes.
 def shorten(arguments):
     netlist = Netlist(arguments.netlist)
-    chain = next((chain for chain in range(1, 8) if f"scan_out[{chain}]" in netlist.assigns), None)
+    chain = None
+    for candidate in range(1, 8):
+        driver = netlist.drivers.get(f"scan_out[{candidate}]")
+        if driver is None:
+            continue
+        if driver[0] == "assign" or BUFFER.match(netlist.instances[driver[0]][0]):
+            chain = candidate
+            break
     if chain is None:
-        print(f"no scan_out of chains 1 to 7 is an assign in {arguments.netlist}", file=sys.stderr)
+        print(f"no scan_out of chains 1 to 7 is an assign or a buffer in {arguments.netlist}", file=sys.stderr)
         return 1
     port = f"scan_out[{chain}]"
-    _, last = netlist.driver_through(net_name(netlist.assigns[port]), [(BUFFER, "A")])
+    _, last = netlist.driver_through(port, [(BUFFER, "A")])
     if last is None or last[1] != "Q" or not FLOP.match(netlist.instances[last[0]][0]):
         print(f"{port} is not driven by a flop", file=sys.stderr)
         return 1
     _, _, pins = netlist.instances[last[0]]
-    before = r"\s*".join(re.escape(token) for token in netlist.assigns[port])
     after = " ".join(pins["SCD"])
 
     with open(arguments.netlist) as handle:
         text = handle.read()
-    line = re.compile(r"assign\s+" + re.escape(port) + r"\s*=\s*" + before + r"\s*;")
-    text, replaced = line.subn(lambda match: f"assign {port} = {after} ;", text)
+    driver = netlist.drivers[port]
+    if driver[0] == "assign":
+        before = r"\s*".join(re.escape(token) for token in netlist.assigns[port])
+        line = re.compile(r"assign\s+" + re.escape(port) + r"\s*=\s*" + before + r"\s*;")
+        text, replaced = line.subn(lambda match: f"assign {port} = {after} ;", text)
+    else:
+        name = driver[0]
+        written = ("\\" + name + " ") if not re.fullmatch(r"[A-Za-z_][\w$]*", name) else name
+        line = re.compile(r"(" + re.escape(written) + r"\s*\(\s*\.A\()([^()]*(?:\([^()]*\))?[^()]*)(\))")
+        # An escaped name ends at white space, so one must stand before the bracket.
+        text, replaced = line.subn(lambda match: match.group(1) + after + " " + match.group(3), text)
     if replaced != 1:
-        print(f"found {replaced} assigns of {port}", file=sys.stderr)
+        print(f"found {replaced} drivers of {port} to rewrite", file=sys.stderr)
         return 1
     with open(arguments.output, "w") as handle:
         handle.write(text)
