@@ -35,6 +35,28 @@ proc verdict {ok text} {
     }
 }
 
+# Registers reached from the pins through at most four cells without a clock pin.
+proc capture_registers {pins} {
+    set registers [dict create]
+    set front $pins
+    for {set depth 0} {$depth < 5 && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach pin $front {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"] {
+                set cell [get_cells -of_objects $load]
+                set cell_name [get_full_name $cell]
+                if {[llength [get_pins -quiet $cell_name/CLK]] > 0} {
+                    dict set registers $cell_name $cell
+                } elseif {$depth < 4} {
+                    lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction==output"]
+                }
+            }
+        }
+        set front $next
+    }
+    dict values $registers
+}
+
 # DESIGN
 read_liberty $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $block_dir/views/*.lib] {
@@ -81,7 +103,9 @@ foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
         set wrapper [string range $name 0 [expr {[string length $name] - [string length ".u_macro"] - 1}]]
         foreach port {0 1} {
             set macro_arrival [get_property [get_pins $name/clk$port] arrival_max_rise]
-            set captures [get_cells -quiet "$wrapper.port${port}_read_data*"]
+            # The registers that capture the read data are found by following the nets,
+            # since synthesis may name them after the nets that they drive.
+            set captures [capture_registers [get_pins -quiet $name/dout$port*]]
             set worst 0.0
             foreach capture $captures {
                 set pin [get_pins [get_full_name $capture]/CLK]
