@@ -4,8 +4,9 @@ Vanderhoof-TXM integration notes
 Vanderhoof-TXM is one flat sky130hd block that lies in the chip between the
 channel coder to the north and the up-converter to the south. The chip places it
 as a hard macro from the hand-off views listed at the end. Unless a section says
-otherwise, the figures come from the layout of the first whole sign-off run
-(Runs, First whole sign-off run).
+otherwise, the figures come from the frozen layout of the closing sign-off run
+(Runs, Closing sign-off run). The ECO layout has the same outline, pins, macros,
+grid and scan chains.
 
 Outline and layers
 ------------------
@@ -91,7 +92,7 @@ block. The met4 straps are the block's supply pins in the abstract.
 The chip must run met5 straps of both nets across the block at a pitch of
 180 um, the first at y = 90 um, with a via stack to every met4 strap of the same
 net that they cross. The block's static IR drop was computed with its feed
-points at exactly those crossings and came to 0.39% (7.1 mV) in the first whole
+points at exactly those crossings and came to 0.39% (7.1 mV) in the closing
 sign-off run. That figure rests on the specified SRAM powers, so it is an
 estimate. The drops of block and chip add, so the chip must keep its own drop
 down to met5 within the 2.6% that is left of the 3% per rail.
@@ -105,16 +106,16 @@ tree inside the block. The port budgets count from the mean clock arrival at
 the block's registers, so the chip should balance its own tree against the mean
 insertion delay below.
 
-The insertion delay runs from the clock pin to the register clock pins, with an
-ideal edge at the pin and without derates (midway between the early and the late
-arrival). The timing views carry the same figures as their clock tree paths, as
-a function of the slew at the pin. The sign-off clock arrival check reads the
-late arrival with the 5% derate and with a buf_4 driving the clock pin, which
-gives 5.21 to 5.42 ns for ``core_clk`` at ss.
+The insertion delay runs from the clock pin to the register clock pins. The
+table gives the late arrival as the clock arrival check
+(``scripts/check_clock_arrival.tcl``) reads it in the closing sign-off run, with
+the 5% derate and a buf_4 driving the clock pin, over 6,458 register clock pins
+of ``core_clk`` and 279 of ``coder_clk``. The SRAM clock pins are left out, as
+the port budgets leave them out, and each SRAM clock pin lies within 0.1 ns of
+the registers that capture its read data. The timing views carry the tree's
+delay as a function of the slew at the pin.
 
-.. list-table:: Clock insertion delay in ns. Read with the timer from the layout
-   of the first whole sign-off run, which still had the placer's pin order, to be
-   read again from the final layout.
+.. list-table:: Clock insertion delay in ns (closing sign-off run)
    :header-rows: 1
 
    * - corner
@@ -125,30 +126,42 @@ gives 5.21 to 5.42 ns for ``core_clk`` at ss.
      - ``coder_clk`` mean
      - ``coder_clk`` max
    * - ss_100C_1v60
-     - 4.811
-     - 4.925
-     - 5.012
-     - 1.254
-     - 1.261
-     - 1.267
+     - 5.139
+     - 5.315
+     - 5.474
+     - 1.303
+     - 1.307
+     - 1.318
    * - tt_025C_1v80
-     - 2.656
-     - 2.722
-     - 2.770
-     - 0.709
-     - 0.714
-     - 0.718
+     - 2.831
+     - 2.928
+     - 3.002
+     - 0.732
+     - 0.735
+     - 0.739
    * - ff_n40C_1v95
-     - 1.760
-     - 1.818
-     - 1.855
-     - 0.482
-     - 0.485
-     - 0.488
+     - 1.876
+     - 1.950
+     - 1.988
+     - 0.497
+     - 0.501
+     - 0.504
 
-The means are taken over 6,344 register clock pins of ``core_clk`` and 279 of
-``coder_clk``. The SRAM clock pins are not counted, since the port budgets leave
-them out too.
+The ECO leaves the trees as they are apart from the swapped drive-1 clock
+buffers, and its check reads the same figures within 0.05 ns (runs, Kit-update
+ECO).
+
+The ``core_clk`` insertion is set by the gated branches. The pin is on the west
+edge, the tree's trunk runs some 5 mm along the strip, and each unit's clock
+gate drives a tree of its own of four or five levels of clkbuf_8 and clkbuf_16.
+The tree builder balances the ungated registers against the deepest gated
+branch by adding a chain of clkbuf_4 stages of about 0.21 ns each on the ungated
+side, so every register sees about the delay of the trunk, a gate and a gated
+tree. ``coder_clk`` drives only the FIFO's 279 flops near the west edge and has
+no gate. A later job could lower the ``core_clk`` figure by a trunk of larger
+buffers on met4 with the gates placed at its ends near their loads, or by
+entering the clock at the middle of the strip, which would need a pin on the
+north or south edge and so a change of the chip's plan.
 
 Port budgets
 ------------
@@ -252,7 +265,7 @@ operation.
      - ``core_clk``
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
-     - 906 or 907 (907 on chains 4 and 7)
+     - 920 each
 
 The chains are stitched by placement, so their lengths are read again from each
 layout.

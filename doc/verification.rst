@@ -209,8 +209,8 @@ Mutants that survive
 --------------------
 
 The mutant check of the sign-off command draws its mutants anew from the RTL.
-Three of the 50 drawn in the current draw survive both benches, and each was
-traced to a change that the ports cannot show:
+Four of the 50 drawn in the current draw survive both benches in the closing
+sign-off run, and each was traced to a change that the ports cannot show:
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +223,15 @@ traced to a change that the ports cannot show:
      - differs only in the first cycle of a coder flush, when the flush has already cleared the word and done signals, so the ring ends in the same state
    * - reset lost on one stage of the filter's valid pipeline
      - the filter gate is open during reset, so that stage loads the cleared stage before it at the first reset edge
+   * - reset lost on one stage of the filter's first-sample pipeline
+     - as for the valid pipeline, the stage loads the cleared stage before it at the first reset edge. In an earlier run of the same draw the check proved this mutant equivalent and left it out of the count, and in the closing run it did not
 
 They stay listed here as known weaknesses of the testbench. The clock-gate
 check catches none of them. It does catch a fourth, the front-end clock-gate
 enable stuck at 1, which changes power only and so survives the first bench: in
 ``reset_phase`` the front end's gates pass all 251 edges of an idle window. With
-the second bench, 29 of the 30 mutants drawn over all modules and 18 of the 20
-in control logic are caught, against 17 of 20 before.
+the second bench, 29 of the 30 mutants drawn over all modules and 17 of the 20
+in control logic are caught in the closing run (18 of 20 in the earlier run,
+where one was proved equivalent). The design's own bench alone catches 16 of the
+20 in control logic (80%), which is the figure that binds at a release, against
+a bar of 70%.
