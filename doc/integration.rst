@@ -147,9 +147,11 @@ delay as a function of the slew at the pin.
      - 0.501
      - 0.504
 
-The ECO leaves the trees as they are apart from the swapped drive-1 clock
-buffers, and its check reads the same figures within 0.05 ns (runs, Kit-update
-ECO).
+The ECO keeps the trees, with their drive-1 clock buffers swapped, and the 10%
+of wire capacitance makes them slower. Its clock arrival check reads a mean of
+5.487 ns for ``core_clk`` and 1.335 ns for ``coder_clk`` at ss, 3.021 and 0.751
+ns at tt, and 2.010 and 0.512 ns at ff, so the chip balances against the figures
+of the design that it takes.
 
 The ``core_clk`` insertion is set by the gated branches. The pin is on the west
 edge, the tree's trunk runs some 5 mm along the strip, and each unit's clock

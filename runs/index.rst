@@ -49,6 +49,22 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 35,862 placed cells, 0.421 mm2, 45.1% of the core
+   * - closing sign-off, frozen design
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +1.167
+     - 0
+     - +0.130 at ff
+     - 0
+     - 0
+     - 35,539 placed cells, 0.425 mm2, 45.2% of the core
+   * - closing sign-off, ECO
+     - ECO to GDS, whole sign-off (SIGNOFF PASS)
+     - +1.108
+     - 0
+     - +0.134 at ff
+     - 0
+     - 0
+     - 35,540 placed cells, 0.426 mm2, 45.2% of the core
 
 Records
 -------
@@ -56,3 +72,5 @@ Records
 * First synthesis and the number of carriers
 * First placement
 * First whole sign-off run (with the report's summary lines beside it)
+* Closing sign-off run (with the report's verdict lines beside it)
+* Kit-update ECO
