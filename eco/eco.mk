@@ -78,6 +78,6 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 # with the derived ones, for the ECO record.
 kit-record: $(KIT_DIR)/wire_capacitance.log
 
-$(KIT_DIR)/wire_capacitance.log: $(KIT_DIR)/kit.log $(BLOCK_DIR)/final.odb scripts/wire_capacitance.tcl
-	KIT_DIR=$(KIT_DIR) RECORD_DB=$(BLOCK_DIR)/final.odb $(call RUN_LAYOUT,scripts/wire_capacitance.tcl,$@) > /dev/null || (tail -20 $@; exit 1)
+$(KIT_DIR)/wire_capacitance.log: $(KIT_DIR)/kit.log $(ECO_FROZEN) scripts/wire_capacitance.tcl
+	KIT_DIR=$(KIT_DIR) RECORD_DB=$(ECO_START) $(call RUN_LAYOUT,scripts/wire_capacitance.tcl,$@) > /dev/null || (tail -20 $@; exit 1)
 	@grep -E "^(net|placement estimate|extraction at)" $@
