@@ -65,6 +65,14 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 35,540 placed cells, 0.426 mm2, 45.2% of the core
+   * - release 1.0, both designs
+     - both to GDS, whole sign-off with the release bars (SIGNOFF PASS twice)
+     - +1.167, +1.108
+     - 0
+     - +0.130, +0.134 at ff
+     - 0
+     - 0
+     - as in the closing run
 
 Records
 -------
@@ -74,3 +82,4 @@ Records
 * First whole sign-off run (with the report's summary lines beside it)
 * Closing sign-off run (with the report's verdict lines beside it)
 * Kit-update ECO
+* Release 1.0 (with the report's verdict lines beside it)
