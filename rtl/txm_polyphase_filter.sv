@@ -1,7 +1,9 @@
 // Three-tap polyphase filter over a carrier's current block and its two past blocks.
 module txm_polyphase_filter
   import txm_pkg::*;
-(
+#(
+  parameter int FILTER_MACROS = 4           // 4, or 3 for at most six carriers
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -179,8 +181,10 @@ module txm_polyphase_filter
   endfunction
 
   // PAST BLOCKS
-  // Block m of a carrier is kept rotated by 16m samples in macro 2(c/4) + (m mod 2),
-  // so the rotation count need only be known modulo 8.
+  // Block m of carrier c is kept rotated by 16m samples, so the rotation count need only
+  // be known modulo 8. With four macros it lies in macro 2(c/4) + (m mod 2) at slot c mod 4.
+  // With three it lies in macro (c + m) mod 3 at slot 2(m mod 2) + c/3, so the two past
+  // blocks of a carrier are in different macros but at different slots.
   logic [2:0] rotation [CARRIERS_MAX];
   logic       tap1_valid [CARRIERS_MAX];   // block m-1 holds data
   logic       tap2_valid [CARRIERS_MAX];   // block m-2 holds data
@@ -214,6 +218,8 @@ module txm_polyphase_filter
   logic       pass_tap2_valid;
   logic [1:0] current_macro;   // holds block m-2, receives block m
   logic [1:0] previous_macro;  // holds block m-1
+  logic [1:0] write_slot;
+  logic [1:0] previous_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,8 +237,20 @@ module txm_polyphase_filter
     end
   end
 
-  assign current_macro = {pass_carrier[2], pass_rotation[0]};
-  assign previous_macro = {pass_carrier[2], ~pass_rotation[0]};
+  if (FILTER_MACROS == 4) begin : g_four_macros
+    assign current_macro = {pass_carrier[2], pass_rotation[0]};
+    assign previous_macro = {pass_carrier[2], ~pass_rotation[0]};
+    assign write_slot = pass_carrier[1:0];
+    assign previous_slot = pass_carrier[1:0];
+  end else begin : g_three_macros
+    logic [1:0] carrier_residue;   // pass_carrier mod 3
+
+    assign carrier_residue = pass_carrier >= 3'd3 ? 2'(pass_carrier - 3'd3) : pass_carrier[1:0];
+    assign current_macro = pass_rotation[0] ? (carrier_residue == 2'd2 ? 2'd0 : carrier_residue + 2'd1) : carrier_residue;
+    assign previous_macro = pass_rotation[0] ? carrier_residue : (carrier_residue == 2'd2 ? 2'd0 : carrier_residue + 2'd1);
+    assign write_slot = {pass_rotation[0], pass_carrier >= 3'd3};
+    assign previous_slot = {~pass_rotation[0], pass_carrier >= 3'd3};
+  end
 
   // READ ISSUE
   // The reads for output n are presented two cycles before stream sample n, so their
@@ -253,7 +271,7 @@ module txm_polyphase_filter
     end
   end
 
-  logic       state_read_enable [4];
+  logic       state_read_enable [FILTER_MACROS];
   logic [8:0] state_read_address;
   logic       request_valid;
   logic [7:0] request_index;
@@ -261,7 +279,7 @@ module txm_polyphase_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int macro = 0; macro < 4; macro++) begin
+      for (int macro = 0; macro < FILTER_MACROS; macro++) begin
         state_read_enable[macro] <= 1'b0;
       end
       state_read_address <= 9'd0;
@@ -269,12 +287,12 @@ module txm_polyphase_filter
       request_index <= 8'd0;
       coef_address1 <= 8'd0;
     end else begin
-      for (int macro = 0; macro < 4; macro++) begin
+      for (int macro = 0; macro < FILTER_MACROS; macro++) begin
         state_read_enable[macro] <= issue_running
                                     && ((2'(macro) == current_macro && pass_tap2_valid)
                                      || (2'(macro) == previous_macro && pass_tap1_valid));
       end
-      state_read_address <= {pass_carrier[1:0], 3'(issue_count[6:4] + pass_rotation), issue_count[3:0]};
+      state_read_address <= {write_slot, 3'(issue_count[6:4] + pass_rotation), issue_count[3:0]};
       request_valid <= issue_running;
       request_index <= issue_count;
       coef_address1 <= 8'(BURST_SAMPLES) + 8'(issue_count[7:1]);
@@ -284,11 +302,32 @@ module txm_polyphase_filter
   assign state0_port1_enable = state_read_enable[0];
   assign state1_port1_enable = state_read_enable[1];
   assign state2_port1_enable = state_read_enable[2];
-  assign state3_port1_enable = state_read_enable[3];
-  assign state0_port1_address = state_read_address;
-  assign state1_port1_address = state_read_address;
-  assign state2_port1_address = state_read_address;
-  assign state3_port1_address = state_read_address;
+
+  // With three macros the two past blocks lie at different slots, so the macro of the
+  // older block gets an address of its own.
+  if (FILTER_MACROS == 4) begin : g_four_macro_reads
+    assign state3_port1_enable = state_read_enable[3];
+    assign state0_port1_address = state_read_address;
+    assign state1_port1_address = state_read_address;
+    assign state2_port1_address = state_read_address;
+    assign state3_port1_address = state_read_address;
+  end else begin : g_three_macro_reads
+    logic [8:0] previous_read_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_read_address <= 9'd0;
+      end else begin
+        previous_read_address <= {previous_slot, 3'(issue_count[6:4] + pass_rotation), issue_count[3:0]};
+      end
+    end
+
+    assign state3_port1_enable = 1'b0;
+    assign state0_port1_address = previous_macro == 2'd0 ? previous_read_address : state_read_address;
+    assign state1_port1_address = previous_macro == 2'd1 ? previous_read_address : state_read_address;
+    assign state2_port1_address = previous_macro == 2'd2 ? previous_read_address : state_read_address;
+    assign state3_port1_address = 9'd0;
+  end
 
   assign coef_port0_enable = request_valid;
   assign coef_port0_address = request_index;
@@ -316,7 +355,7 @@ module txm_polyphase_filter
   end
 
   // OPERANDS
-  logic [31:0] state_read_data [4];
+  logic [31:0] state_read_data [FILTER_MACROS];
   logic [31:0] current_sample;
   logic [31:0] past_sample [1:2];
   logic [15:0] coefficient [3];
@@ -324,7 +363,10 @@ module txm_polyphase_filter
   assign state_read_data[0] = state0_port1_read_data;
   assign state_read_data[1] = state1_port1_read_data;
   assign state_read_data[2] = state2_port1_read_data;
-  assign state_read_data[3] = state3_port1_read_data;
+
+  if (FILTER_MACROS == 4) begin : g_four_macro_data
+    assign state_read_data[3] = state3_port1_read_data;
+  end
 
   always_ff @(posedge clk) begin
     current_sample <= stream_data;
@@ -338,29 +380,34 @@ module txm_polyphase_filter
   // NEW BLOCK WRITE
   // Stream samples 128 to 143 repeat samples 0 to 15, which go in then, after the
   // second read of their addresses.
-  logic       state_write_enable [4];
+  logic       state_write_enable [FILTER_MACROS];
   logic [8:0] state_write_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int macro = 0; macro < 4; macro++) begin
+      for (int macro = 0; macro < FILTER_MACROS; macro++) begin
         state_write_enable[macro] <= 1'b0;
       end
       state_write_address <= 9'd0;
     end else begin
-      for (int macro = 0; macro < 4; macro++) begin
+      for (int macro = 0; macro < FILTER_MACROS; macro++) begin
         state_write_enable[macro] <= arrive_valid
                                      && arrive_index >= 8'(NEW_BLOCK_WRITE_FIRST)
                                      && 2'(macro) == current_macro;
       end
-      state_write_address <= {pass_carrier[1:0], 3'(arrive_index[6:4] + pass_rotation), arrive_index[3:0]};
+      state_write_address <= {write_slot, 3'(arrive_index[6:4] + pass_rotation), arrive_index[3:0]};
     end
   end
 
   assign state0_port0_enable = state_write_enable[0];
   assign state1_port0_enable = state_write_enable[1];
   assign state2_port0_enable = state_write_enable[2];
-  assign state3_port0_enable = state_write_enable[3];
+
+  if (FILTER_MACROS == 4) begin : g_four_macro_writes
+    assign state3_port0_enable = state_write_enable[3];
+  end else begin : g_three_macro_writes
+    assign state3_port0_enable = 1'b0;
+  end
   assign state0_port0_address = state_write_address;
   assign state1_port0_address = state_write_address;
   assign state2_port0_address = state_write_address;
@@ -526,8 +573,9 @@ module txm_polyphase_filter
   always_ff @(posedge clk) begin
     if (rst_n) begin
       pass_drained: assert (!filter_start || !busy);
+      blocks_apart: assert (!issue_running || current_macro != previous_macro);
       stream_in_step: assert (stream_valid == arrive_valid && (!stream_valid || stream_index == arrive_index));
-      for (int macro = 0; macro < 4; macro++) begin
+      for (int macro = 0; macro < FILTER_MACROS; macro++) begin
         ports_apart: assert (!(state_write_enable[macro] && state_read_enable[macro]
                                && state_write_address == state_read_address));
       end

@@ -681,6 +681,8 @@ module vanderhoof_txm
   );
 
   // POLYPHASE FILTER AND OUTPUT
+  localparam int FILTER_MACROS = (NUM_CARRIERS + 1) / 2;   // two carriers a macro
+
   logic        state_port0_enable [4];
   logic        state_port0_write [4];
   logic [3:0]  state_port0_mask [4];
@@ -697,7 +699,9 @@ module vanderhoof_txm
   logic [7:0]  coef_port1_address;
   logic [31:0] coef_port1_read_data;
 
-  txm_polyphase_filter u_filter (
+  txm_polyphase_filter #(
+    .FILTER_MACROS(FILTER_MACROS)
+  ) u_filter (
     .clk                    (filter_clk),
     .rst_n                  (core_reset_n),
     .filter_start           (filter_start),
@@ -793,6 +797,10 @@ module vanderhoof_txm
     .port1_read_data (state_port1_read_data[2])
   );
 
+  // Six carriers need three macros, and the derivative's file list defines
+  // TXM_THREE_FILTER_MACROS. A generate block would rename the instances of the
+  // eight-carrier netlist, so the fourth macro is left out by the define.
+`ifndef TXM_THREE_FILTER_MACROS
   txm_sram_512x32 u_filter_ram3 (
     .clk             (filter_clk),
     .port0_enable    (state_port0_enable[3]),
@@ -805,6 +813,7 @@ module vanderhoof_txm
     .port1_address   (state_port1_address[3]),
     .port1_read_data (state_port1_read_data[3])
   );
+`endif
 
   // COEFFICIENT MEMORY
   // Configuration writes and filter reads share port 0. They never meet, because a
