@@ -7,6 +7,7 @@ build=${1:-$root/build/unit/filter}
 # another copy of the RTL
 rtl=${RTL_DIR:-$root/rtl}
 seed=${SEED:-1}
+macros=${FILTER_MACROS:-4}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
@@ -26,7 +27,7 @@ LIST
 status=0
 poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -f "$build/files.f" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
-    --top filter_tb --seed "$seed" > "$build/sim.log" 2>&1 || status=$?
+    --top filter_tb -G FILTER_MACROS="$macros" --seed "$seed" > "$build/sim.log" 2>&1 || status=$?
 grep -v ': warning: ' "$build/sim.log" | tail -n 20
 if [ "$status" -ne 0 ]; then
     echo "filter unit check: simulator exit $status"
