@@ -279,6 +279,7 @@ signoff-bench:
 unit:
 	tools/unit_limiter.sh
 	tools/unit_filter.sh
+	FILTER_MACROS=3 tools/unit_filter.sh $(BUILD)/unit/filter_three_macros
 	tests/unit/run_grid_checks.sh
 	tests/unit/run_frontend_checks.sh
 	tests/unit/run_butterfly_latency.sh

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--lib", action="append", default=[], help="Liberty of cells and macros that the RTL instantiates")
 parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
+parser.add_argument("--define", action="append", default=[], help="NAME or NAME=VALUE for the preprocessor")
 parser.add_argument("--output", required=True)
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
@@ -22,6 +23,7 @@ with tempfile.TemporaryDirectory() as folder:
     json_path = os.path.join(folder, "rtl.json")
     commands = [f"read_liberty -lib {lib}" for lib in args.lib]
     parameters = " ".join(f"-G {parameter}" for parameter in args.parameter)
+    parameters += "".join(f" -D {define}" for define in args.define)
     commands += [
         f"read_slang --top {args.top} --keep-hierarchy --ignore-assertions {parameters} {' '.join(args.files)}",
         f"hierarchy -top {args.top}",

@@ -2,10 +2,12 @@
 module filter_tb;
   import txm_pkg::*;
 
+  parameter int FILTER_MACROS = 4;     // 3 for the six-carrier map
+
   localparam int PASSES = 240;
   localparam int SAMPLES = 144;
   localparam int BLOCK = 128;
-  localparam int CARRIERS = 8;
+  localparam int CARRIERS = 2 * FILTER_MACROS;
 
   // Vanderhoof-TXM plan and specification, Unit interfaces: the stream starts four
   // cycles after the start pulse and each output follows its stream sample by eight.
@@ -64,7 +66,9 @@ module filter_tb;
   logic [15:0] smp_i;
   logic [15:0] smp_q;
 
-  txm_polyphase_filter dut (
+  txm_polyphase_filter #(
+    .FILTER_MACROS(FILTER_MACROS)
+  ) dut (
     .clk(filter_clk),
     .rst_n(rst_n),
     .filter_start(filter_start),
