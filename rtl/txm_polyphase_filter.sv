@@ -183,21 +183,23 @@ module txm_polyphase_filter
   // PAST BLOCKS
   // Block m of carrier c is kept rotated by 16m samples, so the rotation count need only
   // be known modulo 8. With four macros it lies in macro 2(c/4) + (m mod 2) at slot c mod 4.
-  // With three it lies in macro (c + m) mod 3 at slot 2(m mod 2) + c/3, so the two past
+  // With three it lies in macro (c + m mod 2) mod 3 at slot 2(m mod 2) + c/3, so the two past
   // blocks of a carrier are in different macros but at different slots.
-  logic [2:0] rotation [CARRIERS_MAX];
-  logic       tap1_valid [CARRIERS_MAX];   // block m-1 holds data
-  logic       tap2_valid [CARRIERS_MAX];   // block m-2 holds data
+  localparam int CARRIERS = 2 * FILTER_MACROS;
+
+  logic [2:0] rotation [CARRIERS];
+  logic       tap1_valid [CARRIERS];   // block m-1 holds data
+  logic       tap2_valid [CARRIERS];   // block m-2 holds data
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         rotation[carrier] <= 3'd0;
         tap1_valid[carrier] <= 1'b0;
         tap2_valid[carrier] <= 1'b0;
       end
     end else begin
-      for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         if (block_clear && block_clear_carrier == 3'(carrier)) begin
           tap1_valid[carrier] <= 1'b0;
           tap2_valid[carrier] <= 1'b0;

@@ -1,7 +1,9 @@
 // Slot-grid ring with the symbol count, header decisions and the mapper read port.
 module txm_slot_grid
   import txm_pkg::*;
-(
+#(
+  parameter int NUM_CARRIERS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -69,7 +71,11 @@ module txm_slot_grid
   end
 
   // LOADS DECIDED FOR THIS SYMBOL
-  logic [CARRIERS_MAX-1:0] decided;
+  // A header may name a carrier beyond NUM_CARRIERS, which is never decided.
+  logic [NUM_CARRIERS-1:0] decided;
+  logic [CARRIERS_MAX-1:0] decided_all;
+
+  assign decided_all = CARRIERS_MAX'(decided);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,7 +120,7 @@ module txm_slot_grid
   always_comb begin
     distance_near = distance < 6'(POSITIONS);
     distance_late = distance[5];
-    carrier_decided = decided[grid_header_carrier]
+    carrier_decided = decided_all[grid_header_carrier]
                       || (decision_valid && decision_carrier == grid_header_carrier);
     accept = distance_near && !(distance == 6'd0 && carrier_decided);
     drop = distance_late || (distance == 6'd0 && carrier_decided);
@@ -179,8 +185,9 @@ module txm_slot_grid
   end
 
   // PRESENT MARKS AND BURST TYPES
-  logic [CARRIERS_MAX-1:0] present [POSITIONS];
-  logic [1:0]              burst_type [POSITIONS][CARRIERS_MAX];
+  // A grid of a carrier beyond NUM_CARRIERS is written to the ring but never marked.
+  logic [NUM_CARRIERS-1:0] present [POSITIONS];
+  logic [1:0]              burst_type [POSITIONS][NUM_CARRIERS];
   logic                    completed;
 
   assign completed = grid_done && target_active;
@@ -192,7 +199,7 @@ module txm_slot_grid
       end
     end else begin
       for (int ring_position = 0; ring_position < POSITIONS; ring_position++) begin
-        for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+        for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
           if (symbol_release && base == 4'(ring_position)) begin
             present[ring_position][carrier] <= 1'b0;
           end else if (accepted && position == 4'(ring_position) && grid_header_carrier == 3'(carrier)) begin
@@ -207,7 +214,7 @@ module txm_slot_grid
 
   always_ff @(posedge clk) begin
     for (int ring_position = 0; ring_position < POSITIONS; ring_position++) begin
-      for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+      for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
         if (completed && target_position == 4'(ring_position) && target_carrier == 3'(carrier)) begin
           burst_type[ring_position][carrier] <= target_burst_type;
         end
@@ -216,18 +223,18 @@ module txm_slot_grid
   end
 
   // STATUS ANSWER
-  logic [CARRIERS_MAX-1:0] base_present;
-  logic [1:0]              base_burst_type [CARRIERS_MAX];
+  logic [NUM_CARRIERS-1:0] base_present;
+  logic [1:0]              base_burst_type [NUM_CARRIERS];
 
   always_comb begin
     base_present = '0;
-    for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+    for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
       base_burst_type[carrier] = '0;
     end
     for (int ring_position = 0; ring_position < POSITIONS; ring_position++) begin
       if (base == 4'(ring_position)) begin
         base_present = present[ring_position];
-        for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+        for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
           base_burst_type[carrier] = burst_type[ring_position][carrier];
         end
       end

@@ -417,7 +417,9 @@ module vanderhoof_txm
   logic [8:0]  ring1_port1_address;
   logic [31:0] ring1_port1_read_data;
 
-  txm_slot_grid u_slot_grid (
+  txm_slot_grid #(
+    .NUM_CARRIERS(NUM_CARRIERS)
+  ) u_slot_grid (
     .clk                   (slot_grid_clk),
     .rst_n                 (core_reset_n),
     .grid_header_valid     (grid_header_valid),

@@ -4,6 +4,8 @@
 module slot_grid_tb;
   import txm_pkg::*;
 
+  parameter int NUM_CARRIERS = 8;      // headers still name all eight carriers
+
   localparam int SCHEDULES = 150;
   localparam int RESET_AT_SCHEDULE = 75;
   localparam int DECISION_LATENCY_MAX = 4;
@@ -52,7 +54,7 @@ module slot_grid_tb;
   logic [8:0]  ring1_port1_address;
   logic [31:0] ring1_port1_read_data = '0;
 
-  txm_slot_grid dut (.*);
+  txm_slot_grid #(.NUM_CARRIERS(NUM_CARRIERS)) dut (.*);
 
   int errors = 0;
 
@@ -500,7 +502,7 @@ module slot_grid_tb;
         stimulus_pause = 1'b0;
       end
 
-      for (int carrier = 0; carrier < CARRIERS_MAX; carrier++) begin
+      for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
         next_carrier = carrier;
         repeat ($urandom_range(10, 250)) @(negedge clk);
 
@@ -528,7 +530,7 @@ module slot_grid_tb;
 
       for (int extra = 0; extra < 12; extra++) begin
         int carrier;
-        carrier = $urandom_range(0, CARRIERS_MAX - 1);
+        carrier = $urandom_range(0, NUM_CARRIERS - 1);
         repeat ($urandom_range(1, 40)) @(negedge clk);
         if (present_carriers[carrier]) begin
           read_words(carrier);
