@@ -63,8 +63,9 @@ leaves as a burst of 144 samples on consecutive cycles, and the up-converter
 buffers the burst.
 
 ``NUM_CARRIERS`` sets the number of configuration banks and carrier slots. The
-filter-state memory is sized for eight carriers (four macros) at any setting, so
-the nine macros stay. It is set once, after the first synthesis, to 7 or 8, and
+filter-state memory has four macros at seven or eight carriers, so the block
+keeps nine macros. Six carriers need three (see Derivative: six carriers).
+``NUM_CARRIERS`` is set once, after the first synthesis, to 7 or 8, and
 a cell difference under 2% between the two keeps 8. The first synthesis gave
 30,237 cells at 8 carriers and 29,996 at 7, a difference of 0.8%, so
 ``NUM_CARRIERS`` is 8. The block's size is therefore about 30,000 cells and nine
@@ -982,3 +983,187 @@ The frozen design keeps room for the kit update: setup slack at the slow corner
 of 0.3 ns or more, slew and capacitance 10% under their limits, clock-pin slew
 at typical under 135 ps, and local density well under the legalizer's limit so
 a drive-1 cell can grow in place.
+
+Derivative: six carriers
+------------------------
+
+``vanderhoof_txm6`` serves carriers 0 to 5 for the smaller base station. It is
+the same RTL with ``NUM_CARRIERS`` = 6, laid out as a block of its own. Its top
+module ``vanderhoof_txm6`` holds the eight-carrier module as ``u_core`` with
+that parameter, so the top module, the layout cell, the LEF macro and the GDS
+cell all differ from the eight-carrier block's, and both can stand on one chip.
+Clocks, modes, ports, widths, port budgets, pin edges and pin order are the
+eight-carrier block's. ``smp_carrier`` keeps three bits and carries 0 to 5.
+
+The derivative's file list defines ``TXM_THREE_FILTER_MACROS``, which leaves
+out the fourth filter-state macro. A generate block would have renamed the
+instances of the eight-carrier netlist, whose synthesized netlist and routed
+DEF stay byte for byte those of release 1.1.
+
+Schedule
+~~~~~~~~
+
+The schedule keeps the eight-carrier slot of 3,888 cycles and runs the six
+slots back to back from the strobe, as the Schedule section gives with
+``NUM_CARRIERS`` = 6. Symbol ``S`` is released at ``E + 23,424 + O`` and the
+schedule ends at ``E + 23,584 + O``. For the rest of the symbol time, about
+9,400 cycles, every gate of the engine and the scheduler's own gate stay closed
+until the next strobe. The throughput figure is the slot length, 3,888 cycles
+per carrier-symbol, as at eight carriers. A 5,500-cycle share of the symbol
+time would read 5,500 against the target of 4,000, and the scheduler's 12-bit
+slot counter could not hold it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - eight carriers
+     - six carriers
+   * - slots per symbol
+     - 8
+     - 6
+   * - cycles of the symbol time in slots
+     - 31,104
+     - 23,328
+   * - end of schedule
+     - ``E + 31,360 + O``
+     - ``E + 23,584 + O``
+   * - scheduler gate open (see Clock gating)
+     - ``E`` to ``E + 31,361 + O``
+     - ``E`` to ``E + 23,585 + O``
+
+Carriers 6 and 7
+~~~~~~~~~~~~~~~~
+
+The stream format is unchanged, so a header can still name carriers 6 and 7.
+
+* A carrier settings packet for carrier 6 or 7 is read whole and has no effect.
+  It never waits at its header, because these carriers have no pending bank.
+* A grid packet for carrier 6 or 7 is read whole, under the ring rules of
+  Slot-grid ring and symbol count, and is never played. The ring keeps room for
+  eight carriers, so such a grid takes no room from carriers 0 to 5.
+* Global settings and coefficient packets act as on the eight-carrier block.
+  A coefficient packet needs carriers 0 to 5 idle.
+
+No output shows carriers 6 and 7. The units that decode a carrier number take
+it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - carrier number from
+     - 6 and 7
+   * - parser
+     - packet header
+     - never waits at the header (no pending bank)
+   * - configuration
+     - packet header, load decision
+     - no bank, packet dropped at its last word
+   * - slot grid
+     - packet header, load decision
+     - grid written to the ring and never read
+   * - scheduler
+     - its period count
+     - never decided
+   * - mapper, filter, output
+     - the scheduler's slot carrier
+     - never reached
+
+Filter-state map
+~~~~~~~~~~~~~~~~
+
+Six carriers keep twelve past blocks, four to a macro in three macros. The two
+past blocks of a carrier must lie in different macros, so that both are read in
+one cycle while the new block is written over the older one on that macro's
+port 0. Block ``m`` of carrier ``c`` lies in
+
+* macro ``(c + (m mod 2)) mod 3``, at slot ``2 (m mod 2) + c / 3`` (addresses
+  ``128 slot`` onwards), with three macros, and
+* macro ``2 (c / 4) + (m mod 2)``, at slot ``c mod 4``, with four, which is the
+  map of Memories.
+
+The rotation of Memories is unchanged. Blocks ``m`` and ``m - 2`` share a macro
+and a slot, so the new block replaces the older past block in place. Blocks
+``m - 1`` and ``m - 2`` have different parities, so they lie in macros
+``c mod 3`` and ``(c + 1) mod 3``, which always differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+   * - 0
+     - carrier 0, even block
+     - carrier 3, even block
+     - carrier 2, odd block
+     - carrier 5, odd block
+   * - 1
+     - carrier 1, even block
+     - carrier 4, even block
+     - carrier 0, odd block
+     - carrier 3, odd block
+   * - 2
+     - carrier 2, even block
+     - carrier 5, even block
+     - carrier 1, odd block
+     - carrier 4, odd block
+
+With four macros both past blocks of a carrier lie at one slot, so one read
+address serves every macro. With three they lie at different slots, so the
+macro that holds block ``m - 1`` gets a read address of its own, and the others
+take that of block ``m - 2``. Both addresses come from registers of the filter,
+and the choice between them is fixed for the pass. An assertion in the filter
+checks that the two macros of a pass differ, and the filter unit check runs both
+maps against its reference (``make unit``).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - instances
+   * - slot grid
+     - 2 x 32x512
+     - ``u_core.u_slot_grid_ram0``, ``u_core.u_slot_grid_ram1``
+   * - filter state
+     - 3 x 32x512
+     - ``u_core.u_filter_ram0`` to ``u_core.u_filter_ram2``
+   * - coefficients
+     - 1 x 32x256
+     - ``u_core.u_coef_ram``
+   * - working banks
+     - 2 x 32x256
+     - ``u_core.u_work_ram0``, ``u_core.u_work_ram1``
+
+The eight macros cover 1.995 mm2 (five at 683.1 x 416.54 um and three at 479.78
+x 397.5 um). A third of a slot for six carriers is 816 grid words, so the slot
+grid keeps its two macros, and its ring layout is the eight-carrier one.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative is taken after the kit update, so it is built on the updated kit
+from synthesis on, as the kit-update ECO derives it (``make kit``):
+
+* The banned cells (drive-1 buf, inv, clkbuf and clkinv, and every dlygate4sd1
+  and dlymetal6s2s) are dont_use in synthesis and in every layout step that can
+  add a cell: repair, the clock tree, hold repair, antenna repair and fill.
+* Wire estimates in placement, the clock tree and repair, and the extraction,
+  carry met1 to met4 capacitance raised by 10%.
+* The sign-off corners take the derived Liberty and extraction rules, with no
+  library of banned cells beside them, so a netlist that holds a banned cell
+  cannot link.
+* A banned-cell check runs on the synthesized and the final netlist.
+
+Hold at ff is closed with the delay cells that the kit keeps (dlygate4sd2 and
+sd3, dlymetal6s4s and s6s, clkdlybuf4s) and buffers of drive 2 and up.
+
+The block needs no kit ECO, but keeps its own ECO settings
+(``flow/vanderhoof_txm6/eco.tcl``) for later changes.
