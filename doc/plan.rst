@@ -1146,6 +1146,93 @@ The eight macros cover 1.995 mm2 (five at 683.1 x 416.54 um and three at 479.78
 x 397.5 um). A third of a slot for six carriers is 816 grid words, so the slot
 grid keeps its two macros, and its ring layout is the eight-carrier one.
 
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as for the eight-carrier block. At the first placement
+the cells and taps covered 0.453 mm2, so the core needs (1.995 + 0.453) / 0.44
+= 5.564 mm2, and a 5:1 strip gives about 5,275 x 1,055 um. The die is
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 5,310
+     - 1,061
+     - 5.634
+   * - core
+     - 5,299.66
+     - 1,049.92
+     - 5.564
+
+which lies inside the specification's goal of 5.45 to 5.75 mm2. The height of
+1,061 um rather than 1,062 keeps the north macros' top edges on the routing grid
+(a multiple of 6.9 um plus 0.8) at a row phase where their ring joins clear the
+rail vias.
+
+The floorplan follows the data flow as before. The north row holds the two
+slot-grid macros west of the ``cin_*`` gap's east end and the two working banks
+on either side of the centre. The south row is built around the output gap, a
+stretch of 690 um east of the centre over the ``smp_*`` pins, where the filter
+and the output stage sit. The filter reads the coefficient macro on both ports
+in every output cycle, and each filter-state macro on one or two, so the
+coefficient macro stands west of the gap, ``u_filter_ram1`` east of it, and
+``u_filter_ram0`` and ``u_filter_ram2`` next out on either side. Channels,
+spacing, halos, orientations, the grid and the pins are the eight-carrier
+block's, and the pins keep their edges and order.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The derivative keeps the block's structure (``flow/vanderhoof_txm6/clock.tcl``):
+a run from the west pin to the hub at the middle of the strip, four spine
+drivers, a gate copy per group of loads, SRAM pin buffers on the band, local
+trees and the balance. The strip is 260 um shorter, so the run is about 2,650
+um and each stretch 663 um, but every wire carries the updated kit's 10% more
+capacitance. The estimate, with the figures of the eight-carrier estimate and
+met3 at 0.237 fF per um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - load and input
+     - estimate (ns)
+   * - pin and input wire
+     - one clkbuf_16
+     - 0.04
+   * - run driver and run
+     - 2,650 um of met3 (416 ohm) and four spine drivers, 0.66 pF
+     - 1.07
+   * - spine driver and lead
+     - up to 1,660 um of lead, 0.44 to 0.83 pF, with a 1.0 ns edge from the run
+     - 1.10 to 1.50
+   * - gate copy
+     - the root of its tree
+     - 0.72
+   * - local tree
+     - two levels of clkbuf_16
+     - 0.90
+   * - latest branch
+     -
+     - 4.23
+
+The balance of the eight-carrier block only adds delay, and its latest branch
+of release 1.1 carried two delay cells (0.76 ns) that its routed wires showed
+it did not need. The derivative's balance therefore first trims on the global
+routes: a root that ends later than the latest root would without its own delay
+cells gives up its largest cells first, each taken out or swapped for a shorter
+cell of the balance's list, where that brings it nearer. The nets are routed
+again before the roots are measured and evened out.
+
+With the units gated for the 9,400 idle cycles of each symbol time, clock power
+at the workload should fall from 6.4 mW to about 5.7 mW. The always-running
+run, spines and buffers take the same power as in the eight-carrier block.
+
 Updated kit
 ~~~~~~~~~~~
 
