@@ -60,24 +60,27 @@
       "tb/vanderhoof_txm_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "TXM_SIX_CARRIERS": 1
+    },
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=settings",
-      "+test=underrun",
-      "+test=enable",
-      "+test=coefficients",
-      "+test=reset_core",
-      "+test=reset_coder",
-      "+test=reset_both",
-      "+test=strobe",
-      "+test=malformed",
-      "+test=narrow",
-      "+test=limits"
+      "+test=six_workload",
+      "+test=six_unserved",
+      "+test=six_settings",
+      "+test=six_underrun",
+      "+test=six_enable",
+      "+test=six_coefficients",
+      "+test=six_reset_core",
+      "+test=six_reset_coder",
+      "+test=six_reset_both",
+      "+test=six_strobe",
+      "+test=six_malformed",
+      "+test=six_limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,10 +7,19 @@ note, and it produces the expected bursts of every testbench case. The
 testbench (``tb/``) reads a stimulus file and an expected file for each run,
 drives the ports, and compares every output in every cycle.
 
+The six-carrier derivative ``vanderhoof_txm6`` is verified by the same
+testbench and model. The model takes the number of carriers (``Block(records,
+carriers=6)``), which sets the carrier slots, the release and the end of the
+schedule, and makes packets for carriers 6 and 7 pass through the parser
+without effect. The testbench takes the bench define ``TXM_SIX_CARRIERS``,
+which the derivative's design file sets. It then instantiates
+``vanderhoof_txm6`` as ``dut`` and the clock-gate check expects six settings
+bank gates. The eight-carrier runs are unchanged.
+
 Runs
 ----
 
-The testbench has thirteen runs, selected by ``+test=NAME``. Each ends in
+The eight-carrier testbench has thirteen runs, selected by ``+test=NAME``. Each ends in
 ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog. The sign-off bench takes
 at most twelve runs and may not reach inside the design, so it runs all but
 ``reset_phase``, and a second bench of the sign-off configuration runs
@@ -49,11 +58,79 @@ Checks).
    * - ``limits``
      - low clip thresholds and EVM radii, radius 0, saturation in the transforms and the filter
 
+Six-carrier runs
+~~~~~~~~~~~~~~~~
+
+The derivative's bench has twelve runs, all in its design file, and the
+sign-off command runs them. Their cases are named ``six_*``. Most follow an
+eight-carrier run with the roles of carriers 6 and 7 moved to carriers 4 and 5,
+and each also drives some event into the idle part of the symbol time, after
+the sixth slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``six_workload``
+     - six carriers at 150 kHz in mixed modulations over eight symbol times of
+       33,000 cycles, every sample compared, ring positions 5 to 7 played
+       (carriers 3 to 5 of position 5 lie in the second slot-grid macro), a
+       replaced grid of carrier 3 at position 7 cut by a header, and
+       ``FIGURE carrier_symbol_cycles N`` over the six bursts of the last
+       symbol
+   * - ``six_unserved``
+     - grid and settings packets for carriers 6 and 7 in the traffic of
+       carriers 0 to 5. Each gets two settings packets of different tags, which
+       must not wait, a grid for the played symbol, a late grid and grids for
+       every count that the ring takes. A grid for carrier 6 ten symbols ahead
+       waits at its header for the release, with global settings and a grid for
+       carrier 5 behind it. Carriers 0 to 5 run at widths of 8, 16 and 32 tones
+       with reserved tones 2 to 7, every burst type and set ignored bits
+   * - ``six_settings``
+     - as ``settings``, with carrier 4 enabled from a future tag that headers
+       of other tags follow, and a settings change of carrier 5 sent after the
+       sixth slot
+   * - ``six_underrun``
+     - as ``underrun``, with the replaced grid of carrier 5 counting as absent
+       from its second header, and a replacement for carrier 3 cut by a header
+   * - ``six_enable``
+     - as ``enable`` on carriers 0 to 5
+   * - ``six_coefficients``
+     - as ``coefficients``, with carriers 6 and 7 enabled by settings packets,
+       which must not hold off a coefficient load
+   * - ``six_reset_core``
+     - as ``reset_core``, and a core reset at the minimum length in the idle
+       part of the symbol time
+   * - ``six_reset_coder``
+     - as ``reset_coder``, with the FIFO full behind a waiting grid for carrier
+       7, and a coder reset after the sixth slot with words offered during it
+   * - ``six_reset_both``
+     - as ``reset_both``
+   * - ``six_strobe``
+     - as ``strobe``: the strobe two edges after the end of the shorter
+       schedule (``E + 23,586``) is accepted, where an eight-carrier schedule
+       would still run
+   * - ``six_malformed``
+     - as ``malformed``, with bad lengths on grids for carrier 6, settings for
+       carrier 7 cut after their first word and a grid for carrier 7 cut by a
+       header
+   * - ``six_limits``
+     - as ``limits``, which used carriers 0 to 5 already, with grids for every
+       carrier in all three symbols
+
+We saw the six-carrier cases fail on the eight-carrier block (``six_strobe``,
+``six_workload`` and ``six_unserved`` each stop at their first difference), and
+``six_underrun`` failed on the derivative until the model made a replaced grid
+absent from its second header, as the plan requires.
+
 Case files
 ----------
 
 The cases are made by ``tests/cases/generate.py`` from the model and are
-committed with it. Each run ``NAME`` has ``tests/cases/NAME.stim`` and
+committed with it. ``python3 tests/cases/generate.py`` writes every case, and
+names given on its command line write those alone. The model change for the
+derivative leaves every eight-carrier case byte for byte as it was. Each run ``NAME`` has ``tests/cases/NAME.stim`` and
 ``tests/cases/NAME.expect``, read with ``$readmemh``. Times are counted in
 rising edges of ``core_clk`` from the start of the simulation (the first rising
 edge is edge 1). Core edge ``n`` is at ``n`` x 12.626 ns and coder edge ``k`` at ``k`` x 20 ns. The
@@ -186,7 +263,10 @@ gate to its unit by instance name, which holds in the RTL and in the flat
 netlist that the mutant check simulates. It fails on a gate without a unit or a
 unit without its gates, and holds each gate to the windows of ``NAME.gates``.
 The check is listed in ``tb/bench.f``, so both simulator scripts run it in every
-run, and it prints one line of totals. A gate-level simulation of the sign-off
+run of both designs, and it prints one line of totals. For the derivative it
+takes six settings bank gates from the bench define, and its windows come from
+the model at six carriers, with the engine and scheduler gates closed from the
+end of the shorter schedule to the next strobe. A gate-level simulation of the sign-off
 command flattens the cells away, so the check does not run there.
 
 Input FIFO
@@ -225,15 +305,46 @@ release 1.1, five of the 50 drawn survive both benches:
    * - reset lost on one stage of the filter's valid pipeline
      - the filter gate is open during reset, so that stage loads the cleared stage before it at the first reset edge
    * - bit 0 of the limiter's low radius product stuck at 0 (new in 1.1)
-     - the bit is bit 0 of the radius, and every radius and clip threshold that the bench configures is even (700, 420 and 260 and the thresholds of its cases)
-   * - top bit of the butterfly's imaginary carry row stuck at 0 (new in 1.1)
-     - not traced yet; the bench's products may never set the top carry of the carry-save tree
+     - shows only for a vector exactly on an odd circle with a part of 16,384 or more, which the limiter never receives (see below)
+   * - bit 31 of the butterfly's imaginary carry row stuck at 0 (new in 1.1)
+     - the bit rises only for multiplicands of 24,700 or more, which the transforms never reach (see below)
 
-The last two need new bench inputs, an odd radius and operands that set the top
-carry, and the bench and its cases are locked for release 1.1, so they stay
-here as known weaknesses of the testbench. The clock-gate check of the second
-bench catches none of them. It does catch the front-end clock-gate enable stuck
-at 1, which changes power only and so survives the first bench.
+We looked for inputs that show the two new survivors and found none within the
+specification's numbers, so they stay as known weaknesses of the testbench:
+
+* The radius square feeds only the compare ``M <= r*r``, and its bit 0 is bit 0
+  of the radius. With the bit stuck at 0 an odd radius compares one lower, which
+  changes a result only for a vector that lies exactly on the circle. The
+  limiter then scales it by 32,767/32,768, and that returns the same vector
+  unless one of its parts is 16,384 or more in magnitude. We checked every
+  lattice point on every odd circle up to 16,385 with the model. The limiter's
+  inputs never come near that. Over 750 carrier-symbols in the model (random
+  and in-phase grids of every width, clip thresholds 0 to 65,535, radii 0 to
+  65,535) the largest part of a limiter input was 12,718, and the in-phase
+  64-QAM grid of 48 tones gives at most 12,885 after synthesis. Odd radii alone
+  are therefore not enough, and ``limits`` already has odd thresholds (1 and
+  65,535) and radii (1 and 65,535).
+* The top carry that the mutant holds at 0 is bit 31 of the carry row, which
+  only rises when the multiplicand of the imaginary product is 24,700 or more
+  in magnitude (a scratch bit-exact copy of the Booth rows and carry-save
+  tree, not kept in the project, swept
+  over every twiddle, both directions and multiplicands from 14,000 to
+  32,000). No multiplicand of 18,000 or less set it in 600,000 random draws.
+  The transforms' multiplicands stay far below that, because the inverse
+  transform combines at most four occupied bins before it starts to scale and
+  the forward transform scales its first three stages. The largest in 450 of
+  those carrier-symbols was 16,773.
+
+We also built each mutant by hand on a copy of the RTL outside the repository
+and ran the eight-carrier testbench on it (all thirteen runs). As expected,
+every run passed with both mutants, while the same bit stuck at 1 in the
+butterfly failed all thirteen runs (``workload`` at its first burst), so the
+copy and the bit were the right ones. A test for either mutant would need inputs that the block
+never receives, so none was added.
+
+The clock-gate check of the second bench catches none of them. It does catch
+the front-end clock-gate enable stuck at 1, which changes power only and so
+survives the first bench.
 
 With the second bench, 27 of the 30 mutants drawn over all modules (one more
 proved equivalent) and 18 of the 20 in control logic (one more proved
@@ -241,3 +352,77 @@ equivalent) are caught. The design's own bench alone, which is what binds at a
 release, catches 27 of 30 and 17 of 20 (85%), against bars of 26 and 14. Release
 1.0 caught 29 of 30 and 17 of 20 by its own bench, so the mutants over all
 modules are two fewer than at 1.0, which are the two new survivors above.
+
+Six-carrier derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's function checks on the derivative's design file
+(``--only design,bench,coverage,mutants``, design file with the twelve
+``six_*`` runs) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - bench
+     - 12 of 12 runs pass, 12.0 s of simulation, ``carrier_symbol_cycles`` 3,888
+     - goal 4,000
+   * - lines
+     - 99.6% (1,556 of 1,563)
+     - 90%
+   * - branches
+     - 99.0% (611 of 617)
+     - 90%
+   * - mutants over all modules
+     - 26 of 30 (two more proved equivalent)
+     - 26
+   * - mutants in control logic
+     - 14 of 20 (one more proved equivalent)
+     - 14
+
+Both mutant counts sit on their bars. The first draw caught 25 and 13. The
+cut replacement grid of carrier 3 at ring position 7 in ``six_workload`` and the
+future tag of carrier 4 in ``six_settings`` were added for the two survivors
+that a test could reach (the present mark of one ring position not cleared by
+a new header, and the pending tag of bank 4 written by every header). The rest
+survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the bench does not show it
+   * - every gate enable of the core held by the reset term
+     - power only, which the clock-gate check would catch, but it is not part
+       of the sign-off configuration's bench
+   * - read enable of port 1 of the coefficient and second working-bank macro stuck at 1
+     - the extra reads are never used
+   * - ``smp_q`` never reset
+     - it holds a sample only if a core reset cuts a burst, which the case
+       format cannot express
+   * - the filter's block rotation kept through an idle slot
+     - the writer and the reader of the past blocks still agree, so the
+       outputs do not change
+   * - a slot start in the scheduler's first period
+     - not traced
+   * - a grid header read at the release taken with the old symbol count
+     - the stream's timing is not fixed to the edge, so no case can place a
+       header on the release edge
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The derivative's mutant counts have no margin, so a new draw or an RTL
+  change may take either below its bar.
+* The clock-gate check runs in ``make bench`` for both designs but is not a
+  bench of either sign-off configuration for the derivative.
+* ``limits`` and ``six_limits`` saturate the filter (four samples each) but
+  never the transforms. The model counts no transform saturation in any case,
+  and by the bounds above the transforms cannot saturate on a mapped grid.
+* Packets for carriers 6 and 7 show only through the stream's timing and
+  through the outputs of carriers 0 to 5. A wrong write of their grids into the
+  entries of carriers 0 to 5 is caught only where those entries are played
+  afterwards.
+

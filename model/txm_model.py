@@ -20,14 +20,25 @@ END = 255
 LOAD_DECISION_DELAY = 96
 FIRST_SAMPLE_DELAY = 4000
 SLOT_CYCLES = 3888
-RELEASE_DELAY = 31200
-END_DELAY = 31360
+SLOT_START_DELAY = 160
 RING_POSITIONS = 10
 
 # INITIAL RESET
 INITIAL_RESET_RELEASE_PS = 8 * CORE_PERIOD_PS + 1000
 
 BLOCK_CACHE = {}
+
+
+def release_delay(carriers=CARRIERS):
+    return LOAD_DECISION_DELAY + SLOT_CYCLES * carriers
+
+
+def end_delay(carriers=CARRIERS):
+    return release_delay(carriers) + SLOT_START_DELAY
+
+
+RELEASE_DELAY = release_delay()
+END_DELAY = end_delay()
 
 
 def core_time(edge):
@@ -126,8 +137,9 @@ class Burst:
 class Block:
     """The block at its ports, advanced one core edge at a time."""
 
-    def __init__(self, records, timing=None):
+    def __init__(self, records, timing=None, carriers=CARRIERS):
         self.timing = timing or Timing()
+        self.carrier_count = carriers
         self.words = []
         self.strobes = set()
         self.resets = [Reset(0, INITIAL_RESET_RELEASE_PS, True, True)]
@@ -178,7 +190,7 @@ class Block:
 
     def clear_core(self):
         self.symbol = 0
-        self.carriers = [CarrierState() for _ in range(CARRIERS)]
+        self.carriers = [CarrierState() for _ in range(self.carrier_count)]
         self.radii = [0, 0, 0]
         self.offset_pending = 0
         self.offset = 0
@@ -291,8 +303,14 @@ class Block:
         fields = pending["fields"]
         if fields["type"] == packets.GRID:
             return (fields["count"] - self.symbol) % 64 < RING_POSITIONS
+        if not self.served(fields["carrier"]):
+            return True
         held = self.carriers[fields["carrier"]].pending
         return held is None or held.tag == fields["count"]
+
+    def served(self, carrier):
+        # A block with fewer carriers takes their packets from the stream without effect.
+        return carrier < self.carrier_count
 
     def start_packet(self, pending, edge, recheck):
         fields = pending["fields"]
@@ -308,9 +326,12 @@ class Block:
             if distance >= 32:
                 accepted = False
                 record.outcome = "late"
-            elif distance == 0 and self.carriers[fields["carrier"]].decided:
+            elif distance == 0 and self.served(fields["carrier"]) and self.carriers[fields["carrier"]].decided:
                 accepted = False
                 record.outcome = "late"
+            if accepted:
+                # a second packet for the same carrier and count makes the grid absent from its header on
+                self.ring.pop((fields["carrier"], fields["count"]), None)
         elif fields["type"] == packets.CARRIER_SETTINGS:
             if recheck and not self.wait_over(pending):
                 record.blocked_edge = edge
@@ -333,6 +354,9 @@ class Block:
         record = packet["record"]
         payload = packet["payload"]
         if not packet["accepted"]:
+            return
+        if fields["type"] in (packets.GRID, packets.CARRIER_SETTINGS) and not self.served(fields["carrier"]):
+            record.outcome = "ignored"
             return
         if fields["type"] == packets.GRID:
             points = []
@@ -376,10 +400,11 @@ class Block:
         start = edge
         offset = self.offset
         events = {}
-        for carrier in range(CARRIERS):
+        for carrier in range(self.carrier_count):
             events[start + LOAD_DECISION_DELAY + offset + SLOT_CYCLES * carrier] = ("decision", carrier)
-        events[start + RELEASE_DELAY + offset] = ("release", None)
-        self.schedule = {"start": start, "offset": offset, "events": events, "end": start + END_DELAY + offset}
+        events[start + release_delay(self.carrier_count) + offset] = ("release", None)
+        self.schedule = {"start": start, "offset": offset, "events": events,
+                         "end": start + end_delay(self.carrier_count) + offset}
         self.accepted_strobes.append(edge)
 
     def schedule_edge(self, edge):

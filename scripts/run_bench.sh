@@ -2,41 +2,63 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build_dir=${BENCH_BUILD_DIR:-build/bench}
+design=${DESIGN_TOP:-vanderhoof_txm}
+design_json=design.json
+if [ "$design" != vanderhoof_txm ]; then
+  design_json=designs/$design.json
+fi
+build_dir=${BENCH_BUILD_DIR:-build/bench/$design}
 period_ns=12.626
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# SOURCES
-# The package goes first; the kit's cell models are libraries, so only the cells in use are built.
-rtl_files=(rtl/txm_pkg.sv)
-for file in rtl/*.sv; do
-  if [ "$file" != rtl/txm_pkg.sv ]; then
-    rtl_files+=("$file")
-  fi
-done
+# SOURCES AND DEFINES
+# Both come from the design file, so the derivative's RTL is read with its own defines.
+design_field() {
+  python3 - "$design_json" "$1" <<'PYTHON'
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+if sys.argv[2] == "files":
+    print(" ".join(design["files"]))
+else:
+    defines = dict(design.get("defines") or {})
+    defines.update(design["bench"].get("defines") or {})
+    print(" ".join("-D%s=%s" % item for item in defines.items()))
+PYTHON
+}
+read -r -a rtl_files <<< "$(design_field files)"
+read -r -a defines <<< "$(design_field defines)"
 
 # BUILD
+# The kit's cell models are libraries, so only the cells in use are built.
 mkdir -p "$build_dir"
-verilator --binary --timing --assert -Wno-fatal -j 6 \
-  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+verilator --binary --timing --assert -Wno-fatal -j "${THREADS:-4}" \
+  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
   --top-module vanderhoof_txm_tb --Mdir "$build_dir/obj" -o vanderhoof_txm_tb \
   "${rtl_files[@]}" -f tb/bench.f \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
   > "$build_dir/build.log" 2>&1 || { tail -30 "$build_dir/build.log"; exit 1; }
 
 # RUNS
+# The derivative's cases are named six_*, and the eight-carrier block runs all others.
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=()
   for file in tests/cases/*.stim; do
-    if [ -e "$file" ]; then
-      runs+=("$(basename "$file" .stim)")
+    run=$(basename "$file" .stim)
+    owner=vanderhoof_txm
+    if [[ $run == six_* ]]; then
+      owner=vanderhoof_txm6
+    fi
+    if [ -e "$file" ] && [ "$owner" = "$design" ]; then
+      runs+=("$run")
     fi
   done
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "no cases in tests/cases"
+  echo "no cases of $design in tests/cases"
   exit 1
 fi
 
@@ -55,11 +77,11 @@ for run in "${runs[@]}"; do
     verdict=FAIL
     failures=$((failures + 1))
   fi
-  printf '%-14s %-4s %3d s  %s\n' "$run" "$verdict" $((SECONDS - run_start)) "$(grep -m 1 '^FIGURE' "$log" || true)"
+  printf '%-18s %-4s %3d s  %s\n' "$run" "$verdict" $((SECONDS - run_start)) "$(grep -m 1 '^FIGURE' "$log" || true)"
   if [ $verdict = FAIL ]; then
     grep -v '^- ' "$log" | tail -n 4 | sed 's/^/    /'
   fi
 done
-echo "testbench runs took $((SECONDS - start)) s"
+echo "$design testbench runs took $((SECONDS - start)) s"
 echo "bench: $((${#runs[@]} - failures)) passed, $failures failed"
 [ $failures -eq 0 ]

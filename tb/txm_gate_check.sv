@@ -3,7 +3,12 @@
 // EDGES PASSED BY EACH CLOCK GATE
 package txm_gate_check_pkg;
 
-  localparam int GATES = 17;
+`ifdef TXM_SIX_CARRIERS
+  localparam int CARRIERS = 6;
+`else
+  localparam int CARRIERS = 8;
+`endif
+  localparam int GATES = 9 + CARRIERS;
   localparam int EDGE_LIMIT = 400001;
 
   string  gate_name [GATES];
@@ -134,7 +139,7 @@ module txm_gate_judge (
     if (contains(name, "u_limiter_gate.")) return 4;
     if (contains(name, "u_filter_gate.")) return 5;
     if (contains(name, "u_coef_gate.")) return 6;
-    for (int carrier = 0; carrier < 8; carrier++) begin
+    for (int carrier = 0; carrier < txm_gate_check_pkg::CARRIERS; carrier++) begin
       if (contains(name, $sformatf("g_bank[%0d].", carrier)) && contains(name, "u_bank_gate.")) begin
         return 8 + carrier;
       end
@@ -175,7 +180,7 @@ module txm_gate_judge (
     int expected [UNITS];
     int found [UNITS];
     for (int unit = 0; unit < UNITS; unit++) begin
-      expected[unit] = unit == 0 ? 3 : (unit == 7 ? 0 : 1);
+      expected[unit] = unit == 0 ? 3 : (unit == 7 || unit >= 8 + txm_gate_check_pkg::CARRIERS ? 0 : 1);
       found[unit] = 0;
     end
     if (txm_gate_check_pkg::gate_overflow != 0) begin

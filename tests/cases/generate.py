@@ -45,9 +45,10 @@ class ScenarioError(Exception):
 # SCHEDULE ARITHMETIC
 
 class Schedule:
-    def __init__(self, start, offset=0):
+    def __init__(self, start, offset=0, carriers=model.CARRIERS):
         self.start = start
         self.offset = offset
+        self.carriers = carriers
 
     def decision(self, carrier):
         return self.start + model.LOAD_DECISION_DELAY + self.offset + model.SLOT_CYCLES * carrier
@@ -60,11 +61,11 @@ class Schedule:
 
     @property
     def release(self):
-        return self.start + model.RELEASE_DELAY + self.offset
+        return self.start + model.release_delay(self.carriers) + self.offset
 
     @property
     def end(self):
-        return self.start + model.END_DELAY + self.offset
+        return self.start + model.end_delay(self.carriers) + self.offset
 
 
 # PROTOTYPES
@@ -109,8 +110,9 @@ def peak_points(modulation, width, peak_sample):
 # SCENARIO
 
 class Scenario:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, carriers=model.CARRIERS):
         self.name = name
+        self.carriers = carriers
         self.random = random.Random(seed)
         self.records = []
         self.word_edge = 0
@@ -127,7 +129,7 @@ class Scenario:
 
     def strobe(self, edge, offset=0):
         self.records.append((STROBE, 0, edge, 0))
-        return Schedule(edge, offset)
+        return Schedule(edge, offset, self.carriers)
 
     def stray_strobe(self, edge):
         self.records.append((STROBE, 0, edge, 0))
@@ -572,8 +574,429 @@ def reset_phase():
     return scenario
 
 
+# SIX-CARRIER DERIVATIVE
+
+SIX = 6
+
+
+def six_workload():
+    scenario = Scenario("six_workload", 21, SIX)
+    rng = scenario.random
+    offset = 40
+    modulations = [2, 1, 0, 2, 1, 0]
+    thresholds = [2000, 2100, 1900, 2050, 2150, 1950]
+    reserved = [3, 2, 4, 1, 3, 5]
+    carriers = [(carrier, 0, thresholds[carrier], 3, modulations[carrier], reserved[carrier], True)
+                for carrier in range(SIX)]
+
+    def burst_type(carrier, count):
+        return 3 if (carrier, count) == (4, 1) else (carrier + count) % 3
+
+    grids = [(carrier, count, burst_type(carrier, count), random_points(rng))
+             for count in (0, 1) for carrier in range(SIX)]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, offset, carriers, grids)
+
+    # Eight symbol times, so that ring positions 5 to 7 are played. Carriers 3 to 5 of position 5
+    # lie in the second slot-grid memory.
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index, offset) for index in range(8)]
+    for index, schedule in enumerate(schedules[:6]):
+        count = index + 2
+        for carrier in range(SIX):
+            scenario.send(schedule.start + 2000,
+                          grid_packet(carrier, count, burst_type(carrier, count), random_points(rng)))
+
+    # carrier 3 again for symbol 7, cut by a header, so its grid is absent
+    replacement = grid_packet(3, 7, 0, random_points(rng))
+    scenario.send(schedules[6].start + 3000, replacement[:5] + global_settings_packet(STANDARD_RADII, offset))
+
+    last = schedules[-1]
+    scenario.figure_window(last.burst(0) - 1, last.burst(SIX - 1) + 1)
+    scenario.end(last.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_unserved():
+    scenario = Scenario("six_unserved", 22, SIX)
+    rng = scenario.random
+    widths = [0, 1, 2, 0, 1, 2]
+    modulations = [0, 0, 1, 2, 2, 1]
+    thresholds = [800, 1150, 1650]
+    carriers = [(carrier, 0, thresholds[widths[carrier]], widths[carrier], modulations[carrier], carrier + 2, True)
+                for carrier in range(SIX)]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carriers, [])
+
+    # settings for carriers 6 and 7 between those of the served carriers, two tags each
+    for carrier in (6, 7):
+        scenario.send(SETUP_EDGE, carrier_settings_packet(carrier, 0, 3000, 3, 2, 1, True))
+        scenario.send(SETUP_EDGE, carrier_settings_packet(carrier, 5, 500, 1, 0, 7, False))
+    for count in (0, 1, 2):
+        for carrier in range(8):
+            ignored = [rng.randrange(1 << 32) for _ in range(12)]
+            words = grid_packet(carrier, count, (carrier + count) % 4, random_points(rng), ignored)
+            scenario.send(SETUP_EDGE, words)
+    first = scenario.strobe(FIRST_STROBE)
+
+    # carriers 6 and 7 during the schedule: a grid for the played symbol, a late one, settings
+    # with a third tag, and one grid for every count the ring takes
+    scenario.send(first.decision(2) + 300, grid_packet(6, 0, 1, random_points(rng)))
+    scenario.send(first.decision(2) + 300, grid_packet(7, 40, 0, random_points(rng)))
+    scenario.send(first.decision(2) + 300, carrier_settings_packet(7, 1, 100, 0, 1, 0, True))
+    for count in range(3, 10):
+        scenario.send(first.decision(3) + 300, grid_packet(7, count, 2, random_points(rng)))
+
+    # a grid for carrier 6 ten symbols ahead waits at its header for the release, with the
+    # global settings and a grid for carrier 5 behind it
+    scenario.send(first.decision(4) + 300, grid_packet(6, 10, 0, random_points(rng)))
+    scenario.send(first.decision(4) + 300, global_settings_packet([650, 410, 250], 0))
+    scenario.send(first.decision(4) + 300, grid_packet(5, 3, 0, random_points(rng)))
+    second = scenario.strobe(first.start + SYMBOL_CYCLES)
+    third = scenario.strobe(second.start + SYMBOL_CYCLES)
+    scenario.end(third.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_settings():
+    scenario = Scenario("six_settings", 23, SIX)
+    rng = scenario.random
+    carriers = carrier_rows([0, 1, 3, 5])
+    carriers.append((2, 0, 2000, 3, 1, 2, True))
+    carriers.append((2, 0, 2500, 2, 2, 5, True))
+
+    # carrier 4 starts at symbol 2, with headers of other tags after its packet
+    carriers.append((4, 2, 1700, 3, 2, 4, True))
+    grids = grid_rows(rng, [0, 1, 3, 5], [0, 1, 2]) + grid_rows(rng, [4], [2]) + grid_rows(rng, [2], range(10))
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carriers, grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(3)]
+    first, second, third = schedules
+
+    # radii change between the loads of carriers 1 and 2
+    scenario.send(first.decision(1) + 1000, global_settings_packet([500, 300, 150], 0))
+
+    # while carrier 2 is processed: a tag in the past, then a future tag that waits on it
+    scenario.send(first.decision(2) + 1500, carrier_settings_packet(2, 63, 1800, 3, 0, 7, True))
+    scenario.send(first.decision(2) + 1600, carrier_settings_packet(2, 2, 900, 1, 1, 0, True))
+
+    # queued behind the wait
+    scenario.send(first.decision(3) + 100, global_settings_packet([600, 250, 200], 0))
+    scenario.send(first.decision(3) + 100, carrier_settings_packet(3, 1, 1600, 3, 0, 4, True))
+
+    # carrier 5 changes after the last slot, in the idle part of the symbol time
+    scenario.send(first.end + 2000, carrier_settings_packet(5, 1, 1400, 2, 2, 6, True))
+
+    # the same tag again while carrier 2 is processed replaces the waiting packet
+    scenario.send(second.decision(2) + 2000, carrier_settings_packet(2, 2, 1200, 1, 2, 1, True))
+
+    # the current tag during the filter pass waits for the next load
+    scenario.send(third.burst(2) + 50, carrier_settings_packet(2, 2, 700, 0, 0, 3, True))
+    scenario.end(third.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_underrun():
+    scenario = Scenario("six_underrun", 24, SIX)
+    rng = scenario.random
+    carriers = carrier_rows(range(SIX))
+    grids = grid_rows(rng, [0, 3, 4], [0]) + grid_rows(rng, [0], [1])  # none for carrier 5
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carriers, grids)
+    first = scenario.strobe(FIRST_STROBE)
+    second = scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+
+    # carrier 1: eight words before its load, the last four after it
+    late = grid_packet(1, 0, 0, random_points(rng))
+    scenario.send(first.decision(1) - 600, late[:9])
+    scenario.send(first.decision(1) + 50, late[9:])
+
+    # carrier 2: a grid for the played symbol after its load is dropped
+    scenario.send(first.decision(2) + 300, grid_packet(2, 0, 1, random_points(rng)))
+
+    # carrier 0 fills its ring, and count 10 waits for the release
+    for count in range(2, 10):
+        scenario.send(first.decision(2) + 400, grid_packet(0, count, 2, random_points(rng)))
+    scenario.send(first.decision(2) + 400, grid_packet(0, 10, 0, random_points(rng)))
+    for carrier, count, burst_type, points in grid_rows(rng, [1, 2, 3, 5], [1], 2):
+        scenario.send(first.decision(2) + 400, grid_packet(carrier, count, burst_type, points))
+
+    # a grid 63 symbols ahead is late
+    scenario.send(first.release + 400, grid_packet(3, 0, 0, random_points(rng)))
+
+    # carrier 3 again for symbol 1, cut by a header, so its grid is absent
+    replacement = grid_packet(3, 1, 0, random_points(rng))
+    scenario.send(first.release + 1500, replacement[:6] + global_settings_packet(STANDARD_RADII, 0))
+
+    # carrier 4 again for symbol 1: header alone, so the payload starts on an empty FIFO
+    replacement = grid_packet(4, 1, 0, random_points(rng))
+    scenario.send(second.decision(2), replacement[:1])
+    scenario.send(second.decision(2) + 200, replacement[1:])
+
+    # carrier 5 again for symbol 1: header before its load, last word after it
+    late = grid_packet(5, 1, 0, random_points(rng))
+    scenario.send(second.decision(5) - 40, late[:12])
+    scenario.send(second.decision(5) + 30, late[12:])
+    scenario.end(second.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_enable():
+    scenario = Scenario("six_enable", 25, SIX)
+    rng = scenario.random
+    carriers = carrier_rows([0, 1, 2, 4, 5]) + carrier_rows([3], tag=1)
+    grids = grid_rows(rng, range(SIX), [0, 1, 2]) + grid_rows(rng, [0, 2, 3, 5], [3]) + grid_rows(rng, [0], [4])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carriers, grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(5)]
+
+    # carriers 0, 1 and 4 run their tails and go idle, carrier 2 is enabled again during its tails
+    for carrier in (0, 1, 2):
+        scenario.send(schedules[0].decision(2) + 200, carrier_settings_packet(carrier, 1, 2100, 3, 1, 2, False))
+    scenario.send(schedules[0].decision(5) + 200, carrier_settings_packet(4, 1, 2100, 3, 1, 2, False))
+    scenario.send(schedules[1].decision(2) + 200, carrier_settings_packet(2, 2, 2100, 3, 2, 2, True))
+
+    # carrier 0 is enabled again after an idle slot
+    scenario.send(schedules[1].decision(2) + 200, carrier_settings_packet(0, 4, 2100, 3, 0, 3, True))
+    scenario.end(schedules[4].burst_end(0) + 100)
+    return scenario
+
+
+def six_coefficients():
+    scenario = Scenario("six_coefficients", 26, SIX)
+    rng = scenario.random
+    carriers = carrier_rows(range(4), tag=1)
+    grids = grid_rows(rng, range(4), [0, 1])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carriers, grids)
+
+    # carriers 6 and 7 enabled by settings that have no bank, so they never hold a coefficient load
+    scenario.send(SETUP_EDGE, carrier_settings_packet(6, 0, 2100, 3, 1, 2, True))
+    scenario.send(SETUP_EDGE, carrier_settings_packet(7, 0, 2100, 3, 1, 2, True))
+    first = scenario.strobe(FIRST_STROBE)
+    second = scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+
+    # every carrier idle: a load cut by a header, then a complete one
+    replacement = [int(0.8 * tap) - 37 for tap in prototype_taps()]
+    partial = coefficient_packet([rng.randrange(-30000, 30000) for _ in range(dsp.TAPS)])[:201]
+    scenario.send(first.decision(4), partial)
+    scenario.send(first.decision(4), global_settings_packet(STANDARD_RADII, 0))
+    scenario.send(first.decision(4), coefficient_packet(replacement))
+
+    # carriers enabled: a load during traffic is dropped whole
+    scenario.send(second.decision(0) + 200, coefficient_packet(hot_taps()))
+    scenario.end(second.burst_end(3) + 100)
+    return scenario
+
+
+def six_reset_core():
+    scenario = Scenario("six_reset_core", 27, SIX)
+    rng = scenario.random
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 30, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0, 1]))
+    first = scenario.strobe(FIRST_STROBE, 30)
+
+    # between the bursts of carriers 3 and 4, inside a grid packet
+    fall, release = cut_grid(scenario, first.burst_end(3) + 500, 0, 2, rng, CORE_RESET, 5000, 250000)
+    release_edge = first_core_edge_after(release)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0, 1]))
+
+    # strobe on the third edge after the release
+    second = scenario.strobe(release_edge + 2, 0)
+
+    # minimum length, between the bursts of carriers 2 and 3
+    fall, release = cut_grid(scenario, second.burst_end(2) + 500, 4, 1, rng, CORE_RESET, 7000, MINIMUM_RESET_PS,
+                             word=5)
+    release_edge = first_core_edge_after(release)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 500, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    third = scenario.strobe(release_edge + 1500, 500)
+
+    # Minimum length, once the filter pass of carrier 3 has started but before its first sample
+    # leaves. The burst is lost whole.
+    fall = core_time(third.burst(3) - 5) + 1000
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    fourth = scenario.strobe(first_core_edge_after(release) + 1500)
+
+    # minimum length in the idle part of the symbol time, after the sixth slot
+    fall = core_time(fourth.end + 3000) + 3000
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(release) + 20, prototype_taps(), STANDARD_RADII, 0,
+                   carrier_rows(range(SIX)), grid_rows(rng, range(SIX), [0]))
+    fifth = scenario.strobe(first_core_edge_after(release) + 1500)
+    scenario.end(fifth.burst_end(1) + 100)
+    return scenario
+
+
+def six_reset_coder():
+    scenario = Scenario("six_reset_coder", 28, SIX)
+    rng = scenario.random
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    first = scenario.strobe(FIRST_STROBE)
+    second = scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+
+    # one pulse in each cycle around the transfer of word 6, each followed by the whole packet again
+    for carrier, offset_ps in enumerate([-25000, -5000, 3000, 15000, 28000, 41000]):
+        edge = first.start + 2000 + 1500 * carrier
+        cut_grid(scenario, edge, carrier, 1, rng, CODER_RESET, offset_ps, MINIMUM_RESET_PS)
+        scenario.send(edge, grid_packet(carrier, 1, 1, random_points(rng)))
+
+    # FIFO full behind a grid for carrier 7 that waits for the ring, then radii for carriers 4 and 5
+    edge = first.decision(3) + 300
+    header_edge = scenario.send(edge, grid_packet(7, 10, 0, random_points(rng)))
+    scenario.reset(CODER_RESET, take_time(header_edge, 40), MINIMUM_RESET_PS)
+    scenario.send(edge, global_settings_packet([900, 150, 120], 0))
+
+    # FIFO empty after the last slot, a word offered during the reset
+    edge = first.end + 300
+    scenario.reset(CODER_RESET, core_time(edge) - 20000, MINIMUM_RESET_PS)
+    scenario.send(edge, grid_packet(4, 1, 2, random_points(rng)))
+    scenario.send(edge, grid_packet(5, 1, 0, random_points(rng)))
+    scenario.end(second.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_reset_both():
+    scenario = Scenario("six_reset_both", 29, SIX)
+    rng = scenario.random
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0, 1]))
+    first = scenario.strobe(FIRST_STROBE)
+
+    # both at once, minimum length
+    fall, release = cut_grid(scenario, first.burst_end(3) + 500, 0, 2, rng, BOTH_RESET, 5000, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    second = scenario.strobe(first_core_edge_after(release) + 2)
+
+    # overlapping, core first
+    edge = second.burst_end(2) + 500
+    header_edge = scenario.send(edge, grid_packet(5, 1, 0, random_points(rng)))
+    fall = take_time(header_edge, 6) + 5000
+    core_release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+    scenario.reset(CODER_RESET, fall + 30000, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    third = scenario.strobe(first_core_edge_after(core_release) + 2)
+
+    # overlapping, coder first
+    edge = third.burst_end(2) + 500
+    header_edge = scenario.send(edge, grid_packet(4, 1, 0, random_points(rng)))
+    fall = take_time(header_edge, 6) + 5000
+    scenario.reset(CODER_RESET, fall, MINIMUM_RESET_PS)
+    core_release = scenario.reset(CORE_RESET, fall + 20000, MINIMUM_RESET_PS)
+    scenario.setup(first_core_edge_after(fall), prototype_taps(), STANDARD_RADII, 100, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0]))
+    fourth = scenario.strobe(first_core_edge_after(core_release) + 1500, 100)
+    scenario.end(fourth.burst_end(1) + 100)
+    return scenario
+
+
+def six_strobe():
+    scenario = Scenario("six_strobe", 30, SIX)
+    rng = scenario.random
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, range(SIX), [0, 1, 2]))
+    first = scenario.strobe(FIRST_STROBE)
+
+    # early strobes: inside the schedule, then on its last edge; the next is accepted two
+    # edges later, where an eight-carrier schedule would still run
+    scenario.stray_strobe(first.start + 20000)
+    scenario.stray_strobe(first.end)
+    second = scenario.strobe(first.end + 2)
+
+    # offset 1023 from the next accepted strobe
+    scenario.send(second.decision(1) + 300, global_settings_packet(STANDARD_RADII, 1023))
+
+    # the nominal strobe is missing, so the ring fills and the stream waits with radii behind it
+    for count in range(3, 12):
+        scenario.send(second.release + 500, grid_packet(0, count, 0, random_points(rng)))
+    scenario.send(second.release + 500, grid_packet(0, 12, 0, random_points(rng)))
+    scenario.send(second.release + 500, global_settings_packet([60, 40, 30], 1023))
+    third = scenario.strobe(second.start + 40000, 1023)
+    scenario.end(third.burst_end(1) + 100)
+    return scenario
+
+
+def six_malformed():
+    scenario = Scenario("six_malformed", 31, SIX)
+    rng = scenario.random
+    scenario.send(SETUP_EDGE, [0x00000000, 0x12345678, 0x7FFFFFFF])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                   grid_rows(rng, [0, 1, 2, 3, 5], [0, 1]))
+
+    # grid for carrier 4 cut by a bit-31 word that is not a header, then cut by a settings header
+    cut = grid_packet(4, 0, 0, random_points(rng))
+    scenario.send(SETUP_EDGE, cut[:7] + [0x80000000] + cut[7:])
+    cut = grid_packet(4, 0, 0, random_points(rng))
+    scenario.send(SETUP_EDGE, cut[:5] + carrier_settings_packet(4, 0, 1500, 3, 2, 4, True))
+    scenario.send(SETUP_EDGE, grid_packet(4, 0, 1, random_points(rng)) + grid_packet(4, 1, 0, random_points(rng)))
+
+    # headers with bad sync, check and length, each followed by its payload
+    bad = grid_packet(2, 0, 0, random_points(rng))
+    bad[0] = header(GRID, 2, 0, 0, sync=0b100)
+    scenario.send(SETUP_EDGE, bad + [0x0000ABCD])
+    bad = grid_packet(3, 0, 0, random_points(rng))
+    bad[0] = header(GRID, 3, 0, 0, check_flip=0x5)
+    scenario.send(SETUP_EDGE, bad)
+    bad = grid_packet(6, 0, 0, random_points(rng))
+    scenario.send(SETUP_EDGE, [header(GRID, 6, 0, 0, length=11)] + bad[1:12])
+    scenario.send(SETUP_EDGE, [header(GRID, 6, 0, 0, length=13)] + bad[1:] + [0x00000101])
+    scenario.send(SETUP_EDGE, [header(GRID, 6, 0, 0, length=432)] + bad[1:])
+
+    # unused fields set
+    scenario.send(SETUP_EDGE, [header(CARRIER_SETTINGS, 5, 0, 1)] + carrier_settings_packet(5, 0, 100, 3, 2, 0, False)[1:])
+    scenario.send(SETUP_EDGE, [header(GLOBAL_SETTINGS, 3, 0, 0)] + global_settings_packet([0, 0, 0], 700)[1:])
+    scenario.send(SETUP_EDGE, [header(COEFFICIENTS, 0, 5, 0)] + coefficient_packet(hot_taps())[1:])
+
+    # modulation code 3, settings for carrier 7 cut after the threshold word, and a grid for
+    # carrier 7 whose payload holds a header for carrier 5
+    scenario.send(SETUP_EDGE, carrier_settings_packet(1, 0, 300, 3, 3, 1, False))
+    settings_words = carrier_settings_packet(7, 0, 50, 3, 1, 6, False)
+    scenario.send(SETUP_EDGE, settings_words[:2] + grid_packet(5, 2, 0, random_points(rng)))
+    cut = grid_packet(7, 0, 0, random_points(rng))
+    scenario.send(SETUP_EDGE, cut[:4] + carrier_settings_packet(5, 0, 2100, 3, 2, 2, True))
+    first = scenario.strobe(FIRST_STROBE)
+    second = scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+
+    # during traffic: bad check on settings and bad sync on a grid, both for symbol 1
+    bad = carrier_settings_packet(0, 1, 2100, 3, 0, 2, False)
+    bad[0] ^= 0x1
+    scenario.send(first.decision(3), [0x00001234] + bad)
+    bad = grid_packet(1, 1, 3, random_points(rng))
+    bad[0] = header(GRID, 1, 1, 3, sync=0b111)
+    scenario.send(first.decision(3), bad + [0x00000007, 0x7FFFFFFF])
+    scenario.end(second.burst_end(1) + 100)
+    return scenario
+
+
+def six_limits():
+    scenario = Scenario("six_limits", 32, SIX)
+    rng = scenario.random
+    carriers = [
+        (0, 0, 65535, 3, 2, 0, True),
+        (1, 0, 65535, 3, 2, 0, True),
+        (2, 0, 0, 3, 0, 7, True),
+        (3, 0, 1, 3, 1, 3, True),
+        (4, 0, 100, 2, 0, 2, True),
+        (5, 0, 300, 1, 1, 5, True),
+    ]
+    peak = 40
+    grids = []
+    for count in range(3):
+        sample = (peak - 16 * count) % dsp.POINTS
+        grids.append((0, count, 0, peak_points(2, 3, sample)))
+        grids.append((1, count, 0, [point ^ 0x24 for point in peak_points(2, 3, sample)]))
+    grids += grid_rows(rng, [2, 3, 4, 5], [0, 1, 2])
+    scenario.setup(SETUP_EDGE, hot_taps(), [0, 1, 65535], 0, carriers, grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(3)]
+    scenario.end(schedules[2].burst_end(SIX - 1) + 100)
+    return scenario
+
+
+SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, six_coefficients, six_reset_core,
+            six_reset_coder, six_reset_both, six_strobe, six_malformed, six_limits]
+
+
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
-        malformed, narrow, limits, reset_phase]
+        malformed, narrow, limits, reset_phase] + SIX_RUNS
 
 
 # CHECKS
@@ -653,10 +1076,10 @@ def check_resets(block, name):
     return problems
 
 
-def check_variants(records, expected, name):
+def check_variants(records, expected, name, carriers):
     problems = []
     for label, timing in TIMING_VARIANTS.items():
-        block = model.Block(records, timing)
+        block = model.Block(records, timing, carriers)
         block.run()
         if block.expect_words() != expected:
             problems.append("%s: the bursts change with %s" % (name, label))
@@ -678,7 +1101,6 @@ UNIT_LIMITER = 4
 UNIT_FILTER = 5
 UNIT_COEFFICIENTS = 6
 UNIT_BANK = 8                    # plus the carrier
-GATE_UNITS = list(range(UNIT_COEFFICIENTS + 1)) + [UNIT_BANK + carrier for carrier in range(model.CARRIERS)]
 
 SLOT_START = 160                 # load decision to slot start
 SYNTHESIS_WINDOW = 464
@@ -701,8 +1123,8 @@ BENCH_TIMING = model.Timing(offer_delay=0, resume_edges=5)
 class GatedBlock(model.Block):
     """The model, keeping the events that make each unit work."""
 
-    def __init__(self, records):
-        super().__init__(records, BENCH_TIMING)
+    def __init__(self, records, carriers):
+        super().__init__(records, BENCH_TIMING, carriers)
         self.schedules = []
         self.parse_edges = []
         self.coefficient_writes = []
@@ -775,10 +1197,11 @@ def group_edges(edges, spacing):
     return groups
 
 
-def gate_windows(records):
+def gate_windows(records, carriers):
     """Windows in which each clock gate must pass no edge, every edge, or a number of edges."""
-    block = GatedBlock(records)
+    block = GatedBlock(records, carriers)
     block.run()
+    units = list(range(UNIT_COEFFICIENTS + 1)) + [UNIT_BANK + carrier for carrier in range(carriers)]
     last_edge = block.end_edge - 1
     core_falls = [first_core_edge_after(reset.fall_ps) for reset in block.resets if reset.core]
     all_falls = [first_core_edge_after(reset.fall_ps) for reset in block.resets]
@@ -786,8 +1209,8 @@ def gate_windows(records):
                 for reset in block.resets if reset.core]
     flushes = [(first_core_edge_after(reset.fall_ps), first_core_edge_after(reset.rise_ps) + 2)
                for reset in block.resets if reset.coder]
-    allowed = {unit: [] for unit in GATE_UNITS}
-    required = {unit: [] for unit in GATE_UNITS}
+    allowed = {unit: [] for unit in units}
+    required = {unit: [] for unit in units}
 
     def until_reset(first, last, origin):
         for fall in core_falls:
@@ -858,7 +1281,7 @@ def gate_windows(records):
     # Every gate is open in a core reset, so the windows leave it out.
     outside = in_reset + [(0, FIRST_JUDGED_EDGE - 1), (last_edge + 1, block.end_edge + model.END_DELAY + 1024)]
     windows = []
-    for unit in GATE_UNITS:
+    for unit in units:
         for first, last in gaps(allowed[unit] + outside, FIRST_JUDGED_EDGE, last_edge):
             windows.append((GATE_CLOSED, unit, first, last))
         for count, first, last, origin in required[unit]:
@@ -916,10 +1339,12 @@ def summary(name, block, end_edge):
              " ".join("%s=%d" % item for item in sorted(outcomes.items()))))
 
 
-def main():
+def main(names):
     failed = False
     total_edges = 0
     for build in RUNS:
+        if names and build.__name__ not in names:
+            continue
         try:
             scenario = build()
         except ScenarioError as error:
@@ -927,7 +1352,7 @@ def main():
             failed = True
             continue
         records = scenario.sorted_records()
-        block = model.Block(records)
+        block = model.Block(records, carriers=scenario.carriers)
         try:
             block.run()
             expected = block.expect_words()
@@ -937,7 +1362,7 @@ def main():
             continue
         problems = check_load_windows(block, scenario.name)
         problems += check_resets(block, scenario.name)
-        problems += check_variants(records, expected, scenario.name)
+        problems += check_variants(records, expected, scenario.name, scenario.carriers)
         for problem in problems:
             print("FAIL " + problem)
         if problems:
@@ -945,7 +1370,7 @@ def main():
             continue
         write_stimulus(os.path.join(HERE, scenario.name + ".stim"), records)
         write_expected(os.path.join(HERE, scenario.name + ".expect"), expected)
-        write_gates(os.path.join(HERE, scenario.name + ".gates"), gate_windows(records))
+        write_gates(os.path.join(HERE, scenario.name + ".gates"), gate_windows(records, scenario.carriers))
         summary(scenario.name, block, block.end_edge)
         total_edges += block.end_edge
     print("total %d core edges" % total_edges)
@@ -953,4 +1378,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:]))

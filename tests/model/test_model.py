@@ -235,5 +235,52 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(set(block.bursts[0].samples), {(0, 0)})
 
 
+class SixCarrierTest(unittest.TestCase):
+    def run_block(self, words, strobes, end):
+        records = [(model.WORD, 0, 20, word) for word in words]
+        records += [(model.STROBE, 0, strobe, 0) for strobe in strobes] + [(model.END, 0, end, 0)]
+        block = model.Block(records, carriers=6)
+        block.run()
+        return block
+
+    def test_schedule(self):
+        words = packets.coefficient_packet([1000] * dsp.TAPS)
+        for carrier in range(8):
+            words += packets.carrier_settings_packet(carrier, 0, 3000, 3, 1, 0, True)
+        strobe = 2000
+        next_strobe = strobe + 23584 + 2
+        block = self.run_block(words, [strobe, strobe + 23584, next_strobe], next_strobe + 30000)
+        self.assertEqual(block.accepted_strobes, [strobe, next_strobe])
+        self.assertEqual(block.releases, [strobe + 23424, next_strobe + 23424])
+        self.assertEqual([burst.carrier for burst in block.bursts], list(range(6)) * 2)
+        self.assertEqual(block.bursts[5].edge, strobe + 4000 + 5 * 3888)
+
+    def test_unserved_carriers(self):
+        rng = random.Random(15)
+        served = packets.coefficient_packet([1000] * dsp.TAPS)
+        served += packets.carrier_settings_packet(1, 0, 3000, 3, 1, 0, True)
+        served += packets.grid_packet(1, 0, 0, [rng.randrange(64) for _ in range(48)])
+        unserved = []
+        for carrier in (6, 7):
+            unserved += packets.carrier_settings_packet(carrier, 0, 3000, 3, 1, 0, True)
+            unserved += packets.carrier_settings_packet(carrier, 9, 100, 0, 2, 7, False)
+            unserved += packets.grid_packet(carrier, 0, 0, [rng.randrange(64) for _ in range(48)])
+        plain = self.run_block(served, [2000], 30000)
+        mixed = self.run_block(unserved + served, [2000], 30000)
+        self.assertEqual([(burst.edge, burst.samples) for burst in mixed.bursts],
+                         [(burst.edge, burst.samples) for burst in plain.bursts])
+        self.assertEqual({record.outcome for record in mixed.packet_records[:6]}, {"ignored"})
+        self.assertTrue(all(record.blocked_edge is None for record in mixed.packet_records))
+
+    def test_replaced_grid_is_absent(self):
+        rng = random.Random(16)
+        words = packets.coefficient_packet([1000] * dsp.TAPS)
+        words += packets.carrier_settings_packet(0, 0, 3000, 3, 1, 0, True)
+        words += packets.grid_packet(0, 0, 0, [rng.randrange(64) for _ in range(48)])
+        words += packets.grid_packet(0, 0, 0, [rng.randrange(64) for _ in range(48)])[:6]
+        block = self.run_block(words, [2000], 30000)
+        self.assertTrue(block.bursts[0].underrun)
+
+
 if __name__ == "__main__":
     unittest.main()
