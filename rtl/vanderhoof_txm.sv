@@ -837,4 +837,11 @@ module vanderhoof_txm
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     !(coef_write_enable && (coef_port0_enable || coef_port1_enable)));
 
+  // The define that leaves out the fourth filter-state macro must match the carrier count.
+`ifdef TXM_THREE_FILTER_MACROS
+  initial filter_macros_match: assert (FILTER_MACROS == 3);
+`else
+  initial filter_macros_match: assert (FILTER_MACROS == 4);
+`endif
+
 endmodule
