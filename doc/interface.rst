@@ -1,7 +1,8 @@
 Vanderhoof-TXM interface
 ========================
 
-This note gives what is seen at the ports of ``vanderhoof_txm``. The packet
+This note gives what is seen at the ports of ``vanderhoof_txm`` and of its
+six-carrier derivative ``vanderhoof_txm6``, which has the same ports. The packet
 format, the numeric processing and the schedule are in the plan and
 specification (Vanderhoof-TXM plan and specification, sections Stream format,
 Grid mapping, Processing of one carrier-symbol and Schedule), and together the
@@ -286,3 +287,39 @@ Where requests meet
      - no schedule, no bursts, ``S`` does not step, the ring fills and the stream waits
    * - reset during a transfer between the clocks
      - the FIFO contents are lost, the packet in progress is dropped whole, and the stream resumes at the next valid header
+
+Six-carrier derivative
+----------------------
+
+``vanderhoof_txm6`` serves carriers 0 to 5 with the same ports, packet format
+and timing as ``vanderhoof_txm`` (Vanderhoof-TXM plan and specification,
+section Derivative: six carriers). What differs at its ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - eight carriers
+     - six carriers
+   * - ``smp_carrier``
+     - 0 to 7
+     - 0 to 5
+   * - bursts of one schedule
+     - carriers 0 to 7, ``smp_first`` at ``E + 4000 + O + 3888c``
+     - carriers 0 to 5, at the same edges
+   * - release of ``S``
+     - ``E + 31200 + O``
+     - ``E + 23424 + O``
+   * - end of schedule, after which a strobe event is accepted
+     - ``E + 31360 + O``
+     - ``E + 23584 + O``
+   * - carrier settings packet for carrier 6 or 7
+     - written to that carrier's pending bank
+     - taken whole with no effect, and never waits at its header
+   * - grid packet for carrier 6 or 7
+     - played at that carrier's load
+     - taken whole under the ring rules and never played
+   * - coefficient packet
+     - accepted while carriers 0 to 7 are idle
+     - accepted while carriers 0 to 5 are idle
+

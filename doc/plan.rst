@@ -1006,9 +1006,9 @@ Schedule
 The schedule keeps the eight-carrier slot of 3,888 cycles and runs the six
 slots back to back from the strobe, as the Schedule section gives with
 ``NUM_CARRIERS`` = 6. Symbol ``S`` is released at ``E + 23,424 + O`` and the
-schedule ends at ``E + 23,584 + O``. For the rest of the symbol time, about
-9,400 cycles, every gate of the engine and the scheduler's own gate stay closed
-until the next strobe. The throughput figure is the slot length, 3,888 cycles
+schedule ends at ``E + 23,584 + O``. For the rest of the symbol time, from
+9,415 cycles at ``O`` = 0 down to 8,392 at ``O`` = 1,023, every gate of the
+engine and the scheduler's own gate stay closed until the next strobe. The throughput figure is the slot length, 3,888 cycles
 per carrier-symbol, as at eight carriers. A 5,500-cycle share of the symbol
 time would read 5,500 against the target of 4,000, and the scheduler's 12-bit
 slot counter could not hold it.
@@ -1229,8 +1229,9 @@ cells gives up its largest cells first, each taken out or swapped for a shorter
 cell of the balance's list, where that brings it nearer. The nets are routed
 again before the roots are measured and evened out.
 
-With the units gated for the 9,400 idle cycles of each symbol time, clock power
-at the workload should fall from 6.4 mW to about 5.7 mW. The always-running
+With the units gated for the idle part of each symbol time (9,415 cycles at
+``O`` = 0, as in the workload), clock power at the workload should fall from
+6.4 mW to about 5.7 mW. The always-running
 run, spines and buffers take the same power as in the eight-carrier block.
 
 Updated kit
