@@ -3,6 +3,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 source_root=$root
+design=vanderhoof_txm
+case_name=workload
 netlist=
 build_dir=$root/build/checks/reset_x
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -26,20 +28,33 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=${2:-}; shift 2 ;;
     --source-root) source_root=${2:-}; shift 2 ;;
+    --design) design=${2:-}; shift 2 ;;
+    --case) case_name=${2:-}; shift 2 ;;
     --build) build_dir=${2:-}; shift 2 ;;
-    *) refuse "unknown argument $1: tools/check_reset_x.sh [--netlist FILE] [--source-root DIR] [--build DIR]" ;;
+    *) refuse "unknown argument $1: tools/check_reset_x.sh [--netlist FILE] [--design NAME] [--case NAME] [--source-root DIR] [--build DIR]" ;;
   esac
 done
 
 # INPUTS
 # The words and strobes of the workload case bring the first bursts out by edge 10,000.
-stimulus=$root/tests/cases/workload.stim
+# The derivative's design file also gives the defines of its RTL and its bench.
+stimulus=$root/tests/cases/$case_name.stim
 edges=10000
-[ -f "$source_root/design.json" ] || refuse "no design.json in $source_root"
-file_list=$(cd "$source_root" && python3 -c 'import json, os
-for name in json.load(open("design.json"))["files"]:
-    print(os.path.abspath(name))') || refuse "cannot read the file list of $source_root/design.json"
+design_file=design.json
+if [ "$design" != vanderhoof_txm ]; then
+  design_file=designs/$design.json
+fi
+[ -f "$source_root/$design_file" ] || refuse "no $design_file in $source_root"
+file_list=$(cd "$source_root" && python3 -c 'import json, os, sys
+for name in json.load(open(sys.argv[1]))["files"]:
+    print(os.path.abspath(name))' "$design_file") || refuse "cannot read the file list of $source_root/$design_file"
 mapfile -t rtl_files <<< "$file_list"
+define_list=$(cd "$source_root" && python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+defines = dict(design.get("defines") or {})
+defines.update(design["bench"].get("defines") or {})
+print(" ".join("-D%s=%s" % item for item in defines.items()))' "$design_file") || refuse "cannot read the defines of $source_root/$design_file"
+read -r -a defines <<< "$define_list"
 for file in "${rtl_files[@]}" "$stimulus" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
   [ -f "$file" ] || refuse "$file not found"
 done
@@ -63,7 +78,7 @@ run() {
   local start=$SECONDS
   local status=0
   (cd "$build_dir" && timeout 600 poppy sim --threads 3 --seed 1 \
-    --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' \
+    --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' "${defines[@]}" \
     --top reset_x_tb "$root/tests/reset/reset_x_tb.sv" "$@" \
     "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv" \
     "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv" \
