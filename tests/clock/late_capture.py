@@ -15,8 +15,9 @@ for match in INSTANCE.finditer(text):
     pins = {pin: value.strip() for pin, value in PIN.findall(match.group(3))}
     instances.append((match.group(1), match.group(2).strip(), pins, match))
 
-# The first read data net of working bank 0's second port.
-macro = next((pins for cell, name, pins, _ in instances if name == "\\u_work_ram0.u_macro"), None)
+# The first read data net of working bank 0's second port, at the top or inside u_core.
+macro = next((pins for cell, name, pins, _ in instances
+              if name in ("\\u_work_ram0.u_macro", "\\u_core.u_work_ram0.u_macro")), None)
 if macro is None or "dout1" not in macro:
     sys.exit("late_capture: u_work_ram0.u_macro or its dout1 pins not found")
 read_net = macro["dout1"].strip("{} \n").split(",")[0].strip()

@@ -34,7 +34,12 @@ module reset_x_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // The derivative has the same ports.
+`ifdef TXM_SIX_CARRIERS
+  vanderhoof_txm6 dut (
+`else
   vanderhoof_txm dut (
+`endif
       .core_clk    (core_clk),
       .coder_clk   (coder_clk),
       .core_rst_n  (core_rst_n),
