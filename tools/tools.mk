@@ -7,10 +7,13 @@ EQUIV_TOOL  ?= eqcheck
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
 # Reference for the equivalence check: the RTL as word-level cells, with the scan outputs
-# taken off, since the RTL ties them low and the layout drives them from the chains.
+# taken off, since the RTL ties them low and the layout drives them from the chains. Bits of
+# unpacked arrays are named as synthesis names them (--names slang, as -arrays bits), or the
+# check pairs the derivative's filter-state enables wrongly and ends without a proof.
 # $(1) is the output file.
 RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
-	$(foreach parameter,$(DESIGN_PARAMETER_WORDS),-G $(parameter)) --remove-port scan_out \
+	$(foreach parameter,$(DESIGN_PARAMETER_WORDS),-G $(parameter)) $(foreach define,$(DESIGN_DEFINES),-D $(define)) \
+	--names slang --remove-port scan_out \
 	--findings $(1).findings -o $(1) $(RTL_FILES)
 
 # LAYOUT
