@@ -4,22 +4,51 @@ BLOCK_DIR := $(BUILD)/$(DESIGN)
 THREADS ?= 8
 
 # DESIGN
+# The eight-carrier block keeps the root design file. The six-carrier derivative,
+# vanderhoof_txm6, has its own design file with the preprocessor defines of its RTL.
+ifeq ($(DESIGN),vanderhoof_txm)
+DESIGN_FILE := design.json
 DESIGN_PARAMETERS ?= NUM_CARRIERS 8
+else
+DESIGN_FILE := designs/$(DESIGN).json
+DESIGN_PARAMETERS :=
+endif
 DESIGN_PARAMETER_WORDS = $(shell echo $(DESIGN_PARAMETERS) | awk '{for (i = 1; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}')
-RTL_FILES := $(shell tclsh flow/design_files.tcl design.json rtl)
-SDC_FILE := constraints/$(DESIGN).sdc
+RTL_FILES := $(shell tclsh flow/design_files.tcl $(DESIGN_FILE) rtl)
+DESIGN_DEFINES := $(shell tclsh flow/design_files.tcl $(DESIGN_FILE) defines)
+SDC_FILE := $(shell tclsh flow/design_files.tcl $(DESIGN_FILE) sdc)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # KIT
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
-KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+INSTALLED_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+INSTALLED_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+KIT_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+KIT_DIR ?= $(BUILD)/kit
+
+# The eight-carrier block keeps the installed kit. The derivative is built on the updated
+# kit from synthesis on: the derived Liberty, wire values and extraction rules of make kit,
+# with every banned cell that the kit derivation lists kept out of use.
+ifeq ($(DESIGN),vanderhoof_txm)
+KIT_LIB_DIR := $(INSTALLED_LIB_DIR)
+RULES_DIR := $(INSTALLED_RULES_DIR)
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+DONT_USE_CELLS := $(KIT_DONT_USE)
+KIT_DEPENDENCY :=
+else
+KIT_LIB_DIR := $(KIT_DIR)
+RULES_DIR := $(KIT_DIR)
+RC_FILE := $(KIT_DIR)/setRC.tcl
+BANNED_CELL_NAMES = $(shell awk -F'\t' 'NR > 1 {print $$1}' $(KIT_DIR)/banned_cells.tsv 2> /dev/null)
+DONT_USE_CELLS = $(KIT_DONT_USE) $(BANNED_CELL_NAMES)
+KIT_DEPENDENCY := $(KIT_DIR)/kit.log
+endif
+LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # SRAM views, copied at run time (flow/macro_views.tcl)
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -33,8 +62,8 @@ comma := ,
 space := $(subst ,, )
 
 export DESIGN_TOP := $(DESIGN)
-export BLOCK_DIR PLATFORM_DIR PDK_ROOT THREADS DESIGN_PARAMETERS RTL_FILES SDC_FILE
-export KIT_LIB_DIR LIB_SLOW LIB_FAST TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+export BLOCK_DIR PLATFORM_DIR PDK_ROOT THREADS DESIGN_PARAMETERS DESIGN_DEFINES RTL_FILES SDC_FILE
+export KIT_LIB_DIR LIB_SLOW LIB_FAST TECH_LEF SC_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS RULES_DIR RC_FILE
 export SYNTH_DIR := $(BLOCK_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
@@ -51,8 +80,14 @@ all: gds
 
 # CONTINUOUS INTEGRATION
 # The flow through placement, its netlist against the RTL, the floorplan and scan check
-# with its own test, and the sign-off checks that need no routing.
-ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early
+# with its own test, and the sign-off checks that need no routing. The derivative gets the
+# same from its bench checks on, with the banned-cell check on its synthesized netlist.
+ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early ci-derivative
+
+.PHONY: ci-derivative
+ci-derivative: kit
+	$(MAKE) DESIGN=vanderhoof_txm6 signoff-bench check-banned-synth test-check-banned-cells detail_place \
+	    equivalence check-floorplan early
 
 # VIEWS
 views: $(MACRO_LEFS) $(MACRO_LIBS)
@@ -66,12 +101,13 @@ synth: $(NETLIST)
 # Register names as Yosys reads them from the RTL, which synthesis gives its flip-flops.
 export REGISTER_NAMES := $(SYNTH_DIR)/register_names.txt
 
-$(REGISTER_NAMES): $(RTL_FILES) scripts/register_names.py $(MACRO_LIBS)
+$(REGISTER_NAMES): $(RTL_FILES) scripts/register_names.py $(MACRO_LIBS) $(KIT_DEPENDENCY)
 	@mkdir -p $(SYNTH_DIR)
 	python3 scripts/register_names.py --top $(DESIGN) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
-	    $(foreach parameter,$(DESIGN_PARAMETER_WORDS),--parameter $(parameter)) --output $@ $(RTL_FILES)
+	    $(foreach parameter,$(DESIGN_PARAMETER_WORDS),--parameter $(parameter)) \
+	    $(foreach define,$(DESIGN_DEFINES),--define $(define)) --output $@ $(RTL_FILES)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(REGISTER_NAMES)
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(REGISTER_NAMES) $(KIT_DEPENDENCY)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
@@ -178,21 +214,23 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/final.def flow/write_sdc.tcl $(
 	SIGNOFF_MODE=$* $(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_BUILD)/handoff_$*.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_$*.log; exit 1)
 
 # INTEGRATION TABLES
-# The pin and macro tables of the integration notes, read from a DEF of the layout.
+# The pin and macro tables of the integration notes, read from a DEF of the layout. The
+# derivative's tables carry its name in front, beside the eight-carrier block's.
 DOC_TABLE_DEF ?= $(HANDOFF_BUILD)/final.def
+DOC_PREFIX := $(if $(filter vanderhoof_txm,$(DESIGN)),,$(DESIGN)_)
 
 .PHONY: doc-tables
 doc-tables: $(DOC_TABLE_DEF) scripts/pin_table.py $(MACRO_LEFS)
 	@mkdir -p doc/generated
 	python3 scripts/pin_table.py $(DOC_TABLE_DEF) --lef $(MACRO_LEFS) \
-	    --pins doc/generated/pin_table.rst --macros doc/generated/macro_table.rst
+	    --pins doc/generated/$(DOC_PREFIX)pin_table.rst --macros doc/generated/$(DOC_PREFIX)macro_table.rst
 
 # The clock loads of each unit gate by stretch of the strip, from the placed database
 # before the tree, for the plan's clock structure.
 .PHONY: clock-loads
 clock-loads: $(BLOCK_DIR)/4_detail_place.odb scripts/clock_loads.tcl
 	@mkdir -p doc/generated
-	CLOCK_LOADS_DB=$(BLOCK_DIR)/4_detail_place.odb CLOCK_LOADS_TABLE=doc/generated/clock_loads.rst \
+	CLOCK_LOADS_DB=$(BLOCK_DIR)/4_detail_place.odb CLOCK_LOADS_TABLE=doc/generated/$(DOC_PREFIX)clock_loads.rst \
 	    $(call RUN_LAYOUT,scripts/clock_loads.tcl,$(BLOCK_DIR)/clock_loads.log) > /dev/null
 	@tail -1 $(BLOCK_DIR)/clock_loads.log
 
@@ -211,22 +249,78 @@ equivalence: $(BLOCK_DIR)/4_detail_place.odb
 	    $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIV)
 
+# SIGN-OFF SETTINGS
+# The derivative's configuration names its build folder as a variable, so that a build
+# outside build/ can be judged. It runs its bench checks alone in CI.
+ifeq ($(DESIGN),vanderhoof_txm)
+SIGNOFF_VARS :=
+SIGNOFF_BENCH_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_OUT := $(BUILD)/signoff/function
+EARLY_OUT := $(BUILD)/signoff/early
+else
+SIGNOFF_VARS := -D build=$(BUILD)
+SIGNOFF_BENCH_CHECKS := lock,design,bench
+FUNCTION_OUT := $(BUILD)/signoff/$(DESIGN)_function
+EARLY_OUT := $(BUILD)/signoff/$(DESIGN)_early
+endif
+
 # SIGN-OFF CHECKS BEFORE ROUTING
 early: $(BLOCK_DIR)/4_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/placed.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(BLOCK_DIR)/placed.def --out $(EARLY_OUT)
 
 # ECO AND ITS CHECK
 include eco/eco.mk
 include eco/check.mk
 
+# BANNED CELLS
+# The derivative's netlists must hold none of the cells that the kit update bans, and the
+# check must refuse a netlist that holds one.
+BANNED_CELL_TABLE := $(KIT_DIR)/banned_cells.tsv
+
+.PHONY: check-banned-synth check-banned-cells test-check-banned-cells
+
+check-banned-synth: $(NETLIST)
+	python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) $(NETLIST)
+
+check-banned-cells: $(NETLIST) $(BLOCK_DIR)/final.def
+	python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) $(NETLIST) $(BLOCK_DIR)/final.v
+
+test-check-banned-cells: $(KIT_DIR)/kit.log
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) tests/cases/banned_cell.v \
+	    > $(BUILD)/checks/banned_cell.log 2>&1; then \
+	    echo "check_banned_cells passed a netlist that holds a buf_1"; exit 1; \
+	elif ! grep -q "^FAIL .*u_banned (sky130_fd_sc_hd__buf_1)" $(BUILD)/checks/banned_cell.log; then \
+	    cat $(BUILD)/checks/banned_cell.log; echo "check_banned_cells refused the netlist without naming its buf_1"; exit 1; \
+	else \
+	    echo "check_banned_cells refused the netlist that holds a buf_1:"; cat $(BUILD)/checks/banned_cell.log; \
+	fi
+
+# FEED POINTS
+# Sign-off feeds each supply where the chip's met5 straps cross the block's met4 straps.
+# The points are written from the routed DEF into signoff/DESIGN_power.toml, which is
+# committed, and compared with it before a sign-off run of the derivative.
+POWER_SOURCES := signoff/$(DESIGN)_power.toml
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(BLOCK_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(BLOCK_DIR)/final.def --output $(POWER_SOURCES)
+
+check-power-sources: $(BLOCK_DIR)/final.def scripts/power_sources.py
+	@mkdir -p $(BUILD)/checks/$(DESIGN)
+	python3 scripts/power_sources.py --def $(BLOCK_DIR)/final.def --output $(BUILD)/checks/$(DESIGN)/power.toml
+	@cmp $(BUILD)/checks/$(DESIGN)/power.toml $(POWER_SOURCES) || { echo "$(POWER_SOURCES) is not that of this layout: make power-sources"; exit 1; }
+
 # SIGN-OFF
-# Both designs, each rebuilt from this checkout: the frozen layout, and its ECO under the
-# derived kit. Each gets the whole sign-off with its figures recorded, its hand-off views and
-# the project's own checks on its netlist. The ECO's layout may be built while the frozen
-# design is being signed off (make -j 2 signoff), but the two sign-off runs go one after
-# the other. make release runs both with the release bars instead of the record.
+# The three designs, each rebuilt from this checkout: the frozen eight-carrier layout, its
+# ECO under the derived kit and the six-carrier derivative. Each gets the whole sign-off with
+# its figures recorded, its hand-off views and the project's own checks on its netlist. The
+# ECO's layout and the derivative's may be built while the frozen design is being signed off
+# (make -j 3 signoff), but the sign-off runs go one after the other. make release runs all
+# three with the release bars instead of the record.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+SIGNOFF_RUN = signoff run signoff/$(1).toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 SRAM_GDS_ARGS = $(foreach sram,$(SRAMS),--gds $(sram)=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds --lef $(sram)=$(VIEW_DIR)/$(sram).lef)
 
 # The project's own checks on one finished layout: $(1) its folder, $(2) its cell Liberty,
@@ -240,11 +334,12 @@ define OWN_CHECKS
 	python3 scripts/check_ring_joins.py --def $(1)/final.def --report $(3) $(SRAM_GDS_ARGS)
 endef
 
-.PHONY: signoff signoff-frozen signoff-eco release check-ring-joins-bad
+.PHONY: signoff signoff-frozen signoff-eco signoff-derivative derivative-gds signoff-block release \
+	check-ring-joins-bad
 
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-derivative
 
-signoff-frozen: $(BLOCK_DIR)/final.gds
+signoff-frozen: $(BLOCK_DIR)/final.gds released
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
 	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR),$(BLOCK_DIR)/reports/7_route_drc.rpt)
@@ -259,8 +354,55 @@ signoff-eco: eco kit-record | signoff-frozen
 	ln -sfn ../$(DESIGN)/views $(ECO_DIR)/views
 	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR),$(ECO_DIR)/reports/1_swap_route_drc.rpt)
 
+# The kit is derived once here, for the ECO and the derivative alike.
+derivative-gds: kit
+	$(MAKE) DESIGN=vanderhoof_txm6 gds
+
+signoff-derivative: derivative-gds | signoff-eco
+	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block
+
+# The derivative's sign-off. The scan bench drives a module named vanderhoof_txm, so it reads
+# a copy of the netlist with its top module renamed, whose ports are those of the
+# eight-carrier block. The reset check builds the derivative by its own design file. The
+# ring-join check's bad marker is the eight-carrier case moved onto the derivative's
+# u_filter_ram0, which both place in R0.
+CHECK_DIR := $(BUILD)/checks/$(DESIGN)
+CHECK_NETLIST := $(CHECK_DIR)/final_as_vanderhoof_txm.v
+
+signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
+	$(call SIGNOFF_RUN,$(DESIGN))
+	$(MAKE) handoff
+	$(MAKE) check-banned-cells test-check-banned-cells
+	@mkdir -p $(CHECK_DIR)
+	sed -e 's/^module $(DESIGN) /module vanderhoof_txm /' $(BLOCK_DIR)/final.v > $(CHECK_NETLIST)
+	tools/check_scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift
+	tools/check_reset_x.sh --design $(DESIGN) --case six_workload --netlist $(BLOCK_DIR)/final.v --build $(CHECK_DIR)/reset_x
+	tests/scan/run_bad_chain.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad
+	sta -no_splash -exit scripts/check_clock_arrival.tcl
+	tests/clock/run_bad_arrival.sh $(BLOCK_DIR) $(CHECK_DIR)/clock_arrival_bad
+	python3 scripts/check_ring_joins.py --def $(BLOCK_DIR)/final.def --report $(BLOCK_DIR)/reports/7_route_drc.rpt $(SRAM_GDS_ARGS)
+	python3 scripts/move_marker.py tests/cases/bad_ring_marker.rpt --def $(BLOCK_DIR)/final.def \
+	    --from-origin 40.0 46.56 --instance u_core.u_filter_ram0.u_macro > $(CHECK_DIR)/bad_ring_marker.rpt
+	@if python3 scripts/check_ring_joins.py --def $(BLOCK_DIR)/final.def --report $(CHECK_DIR)/bad_ring_marker.rpt \
+	    $(SRAM_GDS_ARGS) > $(CHECK_DIR)/bad_ring_marker.log 2>&1; then \
+	    echo "check_ring_joins passed a marker on SRAM metal"; exit 1; \
+	else \
+	    echo "check_ring_joins refused the marker on SRAM metal:"; grep FAIL $(CHECK_DIR)/bad_ring_marker.log | head -2; \
+	fi
+
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# RELEASED BLOCK
+# The eight-carrier netlist and routed DEF against those that the commit of release 1.1
+# builds in a clone of its own, and a layout with one cell moved, which must be refused.
+RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
+RELEASED_DIR := $(BUILD)/released
+
+.PHONY: released
+released: $(NETLIST) $(BLOCK_DIR)/final.def
+	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(THREADS)
+	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(RELEASED_DIR)/moved_cell
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def
@@ -273,7 +415,7 @@ check-ring-joins-bad: $(BLOCK_DIR)/final.def
 	fi
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(SIGNOFF_BENCH_CHECKS) -j $(THREADS) --out $(FUNCTION_OUT)
 
 # UNIT CHECKS
 unit:

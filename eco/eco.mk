@@ -3,7 +3,6 @@
 # banned cells at each corner, the record of those cells and their replacements, and wire
 # values and extraction rules with 10% more capacitance on met1 to met4. The banned cells
 # alone also get a Liberty file for each corner, for reading the frozen netlist.
-KIT_DIR ?= $(BUILD)/kit
 KIT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -11,11 +10,11 @@ KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 kit: $(KIT_DIR)/kit.log
 
-$(KIT_DIR)/kit.log: scripts/derive_kit.py $(KIT_CORNERS:%=$(KIT_LIB_DIR)/sky130_fd_sc_hd__%.lib) \
+$(KIT_DIR)/kit.log: scripts/derive_kit.py $(KIT_CORNERS:%=$(INSTALLED_LIB_DIR)/sky130_fd_sc_hd__%.lib) \
 	    $(PLATFORM_DIR)/setRC.tcl $(KIT_RULES).min.calibre $(KIT_RULES).nom.calibre $(KIT_RULES).max.calibre
 	python3 scripts/derive_kit.py --pdk-root $(PDK_ROOT) --platform-dir $(PLATFORM_DIR) \
 	    --tech-lef $(TECH_LEF) --cell-lef $(SC_LEF) --corners $(KIT_CORNERS) \
-	    --dont-use $(foreach pattern,$(DONT_USE_CELLS),'$(pattern)') --out $(KIT_DIR)
+	    --dont-use $(foreach pattern,$(KIT_DONT_USE),'$(pattern)') --out $(KIT_DIR)
 
 # ECO
 # The frozen design's final database, in a folder of its own, under the derived kit: banned
@@ -56,7 +55,7 @@ $(ECO_DIR)/reports/eco_changes.txt: $(ECO_DIR)/final.def $(ECO_SCRIPTS)
 # keeps the kit's Liberty, since the derived one lacks its banned cells.
 $(ECO_DIR)/reports/0_frozen_%_summary.txt: $(ECO_FROZEN) $(KIT_DIR)/kit.log $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_DIR)
-	$(ECO_ENV) KIT_LIB_DIR=$(KIT_LIB_DIR) ECO_STEP=report ECO_STAGE=0_frozen ECO_DB=$(ECO_START) SIGNOFF_MODE=$* \
+	$(ECO_ENV) KIT_LIB_DIR=$(INSTALLED_LIB_DIR) ECO_STEP=report ECO_STAGE=0_frozen ECO_DB=$(ECO_START) SIGNOFF_MODE=$* \
 	    $(call RUN_LAYOUT,flow/eco.tcl,$(ECO_DIR)/report_0_frozen_$*.log) > /dev/null || (tail -20 $(ECO_DIR)/report_0_frozen_$*.log; exit 1)
 
 $(ECO_DIR)/reports/1_swap_%_summary.txt: $(ECO_DIR)/1_swap.odb $(ECO_SCRIPTS)

@@ -1,13 +1,26 @@
-lassign $argv design_json rtl_dir
-if {[file exists $design_json]} {
-    package require json
-    set channel [open $design_json r]
-    set design [json::json2dict [read $channel]]
-    close $channel
-    puts [join [dict get $design files] " "]
-} else {
-    set files [lsort [glob -nocomplain -directory $rtl_dir *.sv]]
-    set packages [lsearch -all -inline -glob $files *_pkg.sv]
-    set others [lsearch -all -inline -not -glob $files *_pkg.sv]
-    puts [join [concat $packages $others] " "]
+lassign $argv design_json field
+package require json
+set channel [open $design_json r]
+set design [json::json2dict [read $channel]]
+close $channel
+
+switch $field {
+    rtl {
+        puts [join [dict get $design files] " "]
+    }
+    defines {
+        set defines {}
+        if {[dict exists $design defines]} {
+            dict for {name value} [dict get $design defines] {
+                lappend defines $name=$value
+            }
+        }
+        puts [join $defines " "]
+    }
+    sdc {
+        puts [join [dict get $design flow sdc] " "]
+    }
+    default {
+        error "unknown field $field: rtl, defines or sdc"
+    }
 }

@@ -10,7 +10,7 @@ set report_dir $block_dir/reports
 # DETAILED ROUTE
 # A fixed seed keeps runs repeatable.
 detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_layer \
-    -or_seed 1 -verbose 1
+    -or_seed 1 -verbose 1 {*}$detail_route_options
 check_antennas -report_file $report_dir/7_antenna.rpt
 
 check_macros

@@ -21,10 +21,10 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # PARASITICS
-# One extraction for each corner, with the kit's wire values for that corner.
+# One extraction for each corner, with the block's kit rules for that corner.
 foreach {corner rc} $extraction_corners {
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    extract_parasitics -ext_model_file $::env(RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
     write_spef $block_dir/final_$corner.spef
 }
 foreach corner $timing_corners {

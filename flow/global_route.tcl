@@ -34,7 +34,7 @@ detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin {*}$antenna_repair_options
 check_placement -verbose
 
 # TIMING

@@ -1,7 +1,12 @@
 # Usage: sta -no_splash -exit scripts/check_clock_arrival.tcl
-# Environment: BLOCK_DIR (final.v, final_CORNER.spef, views/), optional KIT_LIB_DIR (the
-# cell Liberty, by default the installed kit's), SKEW_LIMIT_NS and CAPTURE_SKEW_LIMIT_NS.
+# Environment: BLOCK_DIR (final.v, final_CORNER.spef, views/), optional DESIGN_TOP (by
+# default vanderhoof_txm), SDC_FILE, KIT_LIB_DIR (the cell Liberty, by default the installed
+# kit's), SKEW_LIMIT_NS and CAPTURE_SKEW_LIMIT_NS.
 set block_dir $::env(BLOCK_DIR)
+set design_top vanderhoof_txm
+if {[info exists ::env(DESIGN_TOP)]} {
+    set design_top $::env(DESIGN_TOP)
+}
 set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 if {[info exists ::env(KIT_LIB_DIR)]} {
     set kit_lib_dir $::env(KIT_LIB_DIR)
@@ -58,15 +63,22 @@ proc capture_registers {pins} {
 }
 
 # DESIGN
+# The block's floorplan settings give the number of SRAMs.
+source flow/$design_top/setup.tcl
+set macro_count [expr {[llength $macro_roles] / 2}]
 read_liberty $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $block_dir/views/*.lib] {
     read_liberty $lib
 }
 read_verilog $block_dir/final.v
-link_design vanderhoof_txm
+link_design $design_top
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-source constraints/vanderhoof_txm.sdc
+set sdc_file constraints/vanderhoof_txm.sdc
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
+source $sdc_file
 set_propagated_clock [all_clocks]
 
 foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
@@ -95,8 +107,8 @@ foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
 
     # SRAM CLOCK PINS AND THEIR CAPTURE REGISTERS
     set macros [get_cells -hierarchical *u_macro]
-    if {[llength $macros] != 9} {
-        verdict 0 "$corner: [llength $macros] SRAM macros found, 9 expected"
+    if {[llength $macros] != $macro_count} {
+        verdict 0 "$corner: [llength $macros] SRAM macros found, $macro_count expected"
     }
     foreach macro $macros {
         set name [get_full_name $macro]

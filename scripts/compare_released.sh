@@ -16,7 +16,11 @@ if [ ! -f "$clone/build/$design/final.def" ]; then
     rm -rf "$clone"
     git clone --quiet --no-checkout "$root" "$clone"
     git -C "$clone" checkout --quiet "$commit"
-    make -C "$clone" THREADS="$threads" build/$design/final.def > "$clone.log" 2>&1 \
+    # The release's own Makefile runs in a clean environment, so that nothing exported by
+    # a calling make reaches its flow.
+    env -i PATH="$PATH" HOME="${HOME:-/tmp}" TMPDIR=/tmp TERM="${TERM:-xterm}" \
+        PDK_ROOT="${PDK_ROOT:-/opt/pdk}" FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
+        make -C "$clone" THREADS="$threads" build/$design/final.def > "$clone.log" 2>&1 \
         || { tail -20 "$clone.log"; echo "FAIL the release commit $commit did not build"; exit 1; }
 fi
 

@@ -53,11 +53,10 @@ proc load_corner_stage {name {clock_tree_built 1}} {
     read_constraints_checked
 }
 
-# Constraints, wire values and the cells that the flow may add.
+# Constraints, wire values of the block's kit and the cells that the flow may add.
 proc read_constraints {} {
-    global platform_dir
     read_sdc $::env(SDC_FILE)
-    source $platform_dir/setRC.tcl
+    source $::env(RC_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
 }
 

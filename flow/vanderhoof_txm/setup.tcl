@@ -111,6 +111,8 @@ set top_layer met4
 set layer_adjustments {met1 0.40 met2 0.30 met3 0.20 met4 0.15}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30           ;# percent kept under the antenna ratios
+set antenna_repair_options {}
+set detail_route_options {}
 
 # FILL
 set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
