@@ -180,3 +180,73 @@ build of the structure on the new RTL, with placement and global-route wires.
      - minor
      - No change in this release. The flow's own timing leaves ``scan_en`` free and times it at the functional period of 12.6 ns, which is stricter than the 40 ns shift clock.
      - The flow's final timing reports with ``scan_en`` free.
+
+Six-carrier derivative review
+-----------------------------
+
+The plan's section for the six-carrier derivative (Derivative: six carriers) was
+first read against the requirements and the released block, which gave D1 to D5
+before any design work. Once the RTL, the bench and a first routed layout of the
+derivative stood, a second reader took the section against the specification,
+the RTL, the constraints, the scripted floorplan and that layout, and read the
+diff of the bench. That reading gave E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - D1
+     - With two carriers' blocks in each of three macros, a carrier keeps both past blocks in one 1RW+1R macro, and every output cycle needs two reads and the new block's write there.
+     - serious
+     - Twelve past blocks, four to a macro, block ``m`` of carrier ``c`` in macro ``(c + (m mod 2)) mod 3``, so a carrier's two past blocks always lie in different macros. The map is the four-macro one at eight carriers.
+     - Filter assertions ``blocks_apart``, ``ports_apart`` and ``read_before_write``; the filter unit check with three macros (``make unit``); ``six_workload`` compared sample by sample over three symbols for all six carriers.
+   * - D2
+     - Shares of 5,500 cycles read 5,500 against the throughput goal of 4,000, and the scheduler's 12-bit slot counter cannot count past 4,095.
+     - serious
+     - Slots of 3,888 cycles back to back from the strobe, every unit gated for the rest of the symbol time.
+     - ``six_workload``'s ``carrier_symbol_cycles`` figure against the goal in sign-off.
+   * - D3
+     - New RTL text for the eight-carrier block gives a new placement, clock tree and views under the released name.
+     - serious
+     - The eight-carrier synthesized netlist and routed DEF stay identical to those that release 1.1 builds. The fourth filter-state macro is left out by a define, since a generate block would rename the released instances.
+     - ``make released`` compares both files with a build of the release commit and refuses a layout with one cell moved; the release record names the run.
+   * - D4
+     - The bench that computes the locked throughput figure is no longer locked.
+     - minor
+     - The bench takes no check away from the eight-carrier runs, and its diff was read in the second reading below.
+     - The lock check on the locked case files; the second reading regenerated the thirteen eight-carrier cases byte for byte and found no check removed.
+   * - D5
+     - The router's antenna cure or hold repair can take a drive-1 buffer from the cell LEF, and sign-off corners that keep the banned cells' Liberty would link it.
+     - serious
+     - Banned cells are dont_use in every stage, antennas are cured by diodes and metal bridges, the sign-off corners take the derived Liberty with no library of banned cells, and a banned-cell check runs on the synthesized and final netlists.
+     - The banned-cell check in CI and in sign-off, seen to refuse a netlist with a buf_1. A first global route of the derivative had 3 buf_1 load gates from the antenna repair, which the diode-only cure removed.
+   * - E1
+     - The derivative's sign-off configuration took the eight-carrier second bench from the shared settings. That bench has no six-carrier define, so it built the eight-carrier top without its fourth filter-state macro, and sign-off's coverage failed in ``workload`` at carrier 4.
+     - serious
+     - The eight-carrier second bench moves to the eight-carrier settings, and the derivative gets a second bench of its own with the six-carrier define.
+     - Sign-off coverage and mutants of ``vanderhoof_txm6``.
+   * - E2
+     - Nothing tied the define that leaves out the fourth macro to the carrier count. At eight carriers with the define the block elaborated without a warning and gave wrong bursts.
+     - minor
+     - An assertion at time 0 checks that the define and the carrier count agree.
+     - The eight-carrier bench built with the define fails at time 0.
+   * - E3
+     - The interface note covered only ``vanderhoof_txm``, with no rule for packets naming carriers 6 and 7 or for the derivative's shorter schedule.
+     - minor
+     - A section on the derivative's ports.
+     - ``six_unserved`` and ``six_strobe``.
+   * - E4
+     - The table did not name D1 to D5.
+     - minor
+     - This section.
+     -
+   * - E5
+     - The plan gave about 9,400 idle cycles a symbol, which holds only at an offset of 0 (9,415 down to 8,392 over the offsets).
+     - minor
+     - The plan gives the range and bases the clock power estimate on an offset of 0.
+     - Clock power at the workload in the derivative's run record.
