@@ -1185,6 +1185,12 @@ coefficient macro stands west of the gap, ``u_filter_ram1`` east of it, and
 spacing, halos, orientations, the grid and the pins are the eight-carrier
 block's, and the pins keep their edges and order.
 
+The south row then ends at x = 4,741 um, and the north row at the east working
+bank (3,165 um), so the east end of the strip holds neither macros nor much
+logic. The outline is fixed by the 44% rule and the 5:1 strip, and we keep the
+filter-state macros by the filter, which reads all three in every output cycle,
+rather than spread them to the ends as the eight-carrier block must with four.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
