@@ -99,6 +99,15 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - as in the development run
 
+   * - release 1.2 derivative development run (``vanderhoof_txm6``)
+     - to GDS, whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +0.605
+     - 0
+     - +0.081 at ff
+     - 0
+     - 0
+     - 35,975 placed cells, 0.418 mm2, 44.4% of the core
+
 Records
 -------
 
@@ -111,3 +120,4 @@ Records
 * Constant register bits of release 1.0, the synthesis report's lines (``constant_registers.txt``)
 * Clock structure (release 1.1: variants, estimate, before and after)
 * Release 1.1 (with the report's verdict lines beside it)
+* Six-carrier derivative (release 1.2: decisions, plan against layout, beside the eight-carrier block)
