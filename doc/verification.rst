@@ -356,9 +356,12 @@ modules are two fewer than at 1.0, which are the two new survivors above.
 Six-carrier derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's function checks on the derivative's design file
-(``--only design,bench,coverage,mutants``, design file with the twelve
-``six_*`` runs) gave:
+The sign-off command's function checks on the derivative's configuration
+(``signoff run signoff/vanderhoof_txm6.toml --only bench,coverage,mutants``, the
+twelve ``six_*`` runs and the second bench with the clock-gate check) gave the
+figures below. Counts are by the design's own bench alone, which is what binds
+at a release. With the second bench 27 of 30 mutants over all modules are
+caught, since its clock-gate check catches the gate-enable mutant.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +398,7 @@ survive:
    * - mutant
      - why the bench does not show it
    * - every gate enable of the core held by the reset term
-     - power only, which the clock-gate check would catch, but it is not part
-       of the sign-off configuration's bench
+     - power only, which the clock-gate check of the second bench catches
    * - read enable of port 1 of the coefficient and second working-bank macro stuck at 1
      - the extra reads are never used
    * - ``smp_q`` never reset
@@ -416,8 +418,10 @@ Known weaknesses
 
 * The derivative's mutant counts have no margin, so a new draw or an RTL
   change may take either below its bar.
-* The clock-gate check runs in ``make bench`` for both designs but is not a
-  bench of either sign-off configuration for the derivative.
+* The derivative's second bench runs the clock-gate check on ``six_workload``,
+  ``six_enable`` and ``six_reset_core``. It has no six-carrier case of core
+  resets at phases across a coder period, whose front end is the eight-carrier
+  block's.
 * ``limits`` and ``six_limits`` saturate the filter (four samples each) but
   never the transforms. The model counts no transform saturation in any case,
   and by the bounds above the transforms cannot saturate on a mapped grid.
