@@ -26,6 +26,9 @@ set parameters {}
 foreach {name value} $::env(DESIGN_PARAMETERS) {
     lappend parameters -parameter $name=$value
 }
+foreach define $::env(DESIGN_DEFINES) {
+    lappend parameters -define $define
+}
 read_rtl -arrays bits -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
