@@ -350,3 +350,71 @@ The same rules serve an ECO layout, whose Liberty comes from the derived kit:
 ``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit/lib``.
 HANDOFF_CORNERS sets the list of corners. ``make doc-tables DOC_TABLE_DEF=DEF``
 writes the pin and macro tables above from another DEF than the final one.
+
+Six-carrier derivative
+----------------------
+
+``vanderhoof_txm6`` is a block of its own for six carriers, and everything above
+holds for it except what this section gives. Its LEF macro, GDS cell, netlist
+module and timing library are named ``vanderhoof_txm6``, so both blocks can
+stand on one chip. Ports, widths, clocks, modes, port budgets, resets, pin edges,
+pin layers and pin order are the eight-carrier block's. It is built on the
+updated kit, so its netlist holds none of the banned cells and its timing views
+and parasitics come from the derived Liberty and extraction rules. Its figures
+come from its development run of release 1.2 (Runs, Six-carrier derivative).
+
+The die is 5,310 x 1,061 um, with the core at 5,299.66 x 1,049.92 um. The eight
+SRAMs stand in the two rows as follows, and the pins on the three edges as the
+second table gives. Both tables are generated from the derivative's DEF by
+``make doc-tables DESIGN=vanderhoof_txm6``.
+
+.. include:: generated/vanderhoof_txm6_macro_table.rst
+
+.. include:: generated/vanderhoof_txm6_pin_table.rst
+
+The grid is the eight-carrier block's: met4 straps 27.14 um apart for each net,
+the first ``vccd1`` strap at x = 32.2 um, and the chip's met5 straps at a pitch
+of 180 um from y = 90 um as above. Fed at those crossings, the static IR drop is
+0.36% (6.4 mV), an estimate that rests on the specified SRAM powers.
+
+.. list-table:: Clock insertion delay of the derivative in ns (own clock arrival check)
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min
+     - ``core_clk`` mean
+     - ``core_clk`` max
+     - ``coder_clk`` min
+     - ``coder_clk`` mean
+     - ``coder_clk`` max
+   * - ss_100C_1v60
+     - 3.903
+     - 4.086
+     - 4.272
+     - 1.300
+     - 1.311
+     - 1.319
+   * - tt_025C_1v80
+     - 2.133
+     - 2.220
+     - 2.314
+     - 0.737
+     - 0.745
+     - 0.750
+   * - ff_n40C_1v95
+     - 1.390
+     - 1.447
+     - 1.511
+     - 0.501
+     - 0.506
+     - 0.510
+
+The sign-off command's own mean for ``core_clk`` at ss is 4.034 ns, over 6,219
+clock pins of ``core_clk`` and 279 of ``coder_clk``. Port-register skew is
+0.164 ns. Scan chain 0 holds the 279 ``coder_clk`` flops and chains 1 to 7 hold
+886 or 887 ``core_clk`` flops each.
+
+The derivative's views come from ``make handoff DESIGN=vanderhoof_txm6`` into
+``build/vanderhoof_txm6/handoff``, with the same files and rules as above under
+its own name.
+
