@@ -108,6 +108,15 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - 35,975 placed cells, 0.418 mm2, 44.4% of the core
 
+   * - release 1.2, all three designs
+     - to GDS, whole sign-off with the release bars (SIGNOFF PASS three times)
+     - +0.587, +0.508, +0.605
+     - 0
+     - +0.102, +0.101, +0.081 at ff
+     - 0
+     - 0
+     - eight-carrier designs as in release 1.1 (identical netlist and DEFs), the derivative as in its development run
+
 Records
 -------
 
@@ -121,3 +130,4 @@ Records
 * Clock structure (release 1.1: variants, estimate, before and after)
 * Release 1.1 (with the report's verdict lines beside it)
 * Six-carrier derivative (release 1.2: decisions, plan against layout, beside the eight-carrier block)
+* Release 1.2 (with the report's verdict lines beside it)
