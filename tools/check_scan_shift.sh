@@ -4,6 +4,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 netlist=${1:-}
 build_dir=${2:-$root/build/checks/scan_shift}
+top=${3:-vanderhoof_txm}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 passed=0
 failed=0
@@ -21,8 +22,9 @@ refuse() {
 }
 
 # INPUTS
-[ -n "$netlist" ] || refuse "no netlist given: tools/check_scan_shift.sh NETLIST [BUILD_DIR]"
+[ -n "$netlist" ] || refuse "no netlist given: tools/check_scan_shift.sh NETLIST [BUILD_DIR [TOP]]"
 [ -f "$netlist" ] || refuse "netlist $netlist not found"
+grep -q "^module $top\b" "$netlist" || refuse "netlist $netlist has no module $top"
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
   [ -f "$file" ] || refuse "cell models $file not found"
@@ -40,7 +42,7 @@ core_flops=$(awk '$1 == "core_clk" {print $2}' <<< "$counts")
 if [ -z "$coder_flops" ] || [ -z "$core_flops" ] || [ "$(wc -l <<< "$counts")" -ne 2 ]; then
   refuse "flop count: expected coder_clk and core_clk only, got: $(tr '\n' ' ' <<< "$counts")"
 fi
-echo "netlist $netlist: $coder_flops coder_clk flops, $core_flops core_clk flops"
+echo "netlist $netlist (top $top): $coder_flops coder_clk flops, $core_flops core_clk flops"
 
 # SIMULATION
 # Flops get a unit delay on their outputs, so that a flop whose clock comes through more
@@ -51,7 +53,7 @@ log=$build_dir/scan_shift.log
 start=$SECONDS
 status=0
 (cd "$build_dir" && timeout 600 poppy sim --threads 3 --seed 1 --error-exit 0 \
-  --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' \
+  --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' "-DSCAN_TOP=$top" \
   --top scan_shift_tb "$root/tests/scan/scan_shift_tb.sv" "$netlist" \
   "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv" \
   "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv" \
