@@ -339,7 +339,7 @@ endef
 
 signoff: signoff-frozen signoff-eco signoff-derivative
 
-signoff-frozen: $(BLOCK_DIR)/final.gds released
+signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
 	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR),$(BLOCK_DIR)/reports/7_route_drc.rpt)
@@ -347,7 +347,7 @@ signoff-frozen: $(BLOCK_DIR)/final.gds released
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
 
-signoff-eco: eco kit-record | signoff-frozen
+signoff-eco: eco kit-record released-eco | signoff-frozen
 	$(call SIGNOFF_RUN,$(DESIGN)_eco)
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	$(MAKE) check-eco test-check-eco
@@ -358,26 +358,23 @@ signoff-eco: eco kit-record | signoff-frozen
 derivative-gds: kit
 	$(MAKE) DESIGN=vanderhoof_txm6 gds
 
-signoff-derivative: derivative-gds | signoff-eco
+signoff-derivative: derivative-gds released-derivative | signoff-eco
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block
 
-# The derivative's sign-off. The scan bench drives a module named vanderhoof_txm, so it reads
-# a copy of the netlist with its top module renamed, whose ports are those of the
-# eight-carrier block. The reset check builds the derivative by its own design file. The
-# ring-join check's bad marker is the eight-carrier case moved onto the derivative's
-# u_filter_ram0, which both place in R0.
+# The derivative's sign-off. The scan bench takes the top module by name, and the
+# derivative's ports are those of the eight-carrier block. The reset check builds the
+# derivative by its own design file. The ring-join check's bad marker is the eight-carrier
+# case moved onto the derivative's u_filter_ram0, which both place in R0.
 CHECK_DIR := $(BUILD)/checks/$(DESIGN)
-CHECK_NETLIST := $(CHECK_DIR)/final_as_vanderhoof_txm.v
 
 signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
 	$(MAKE) check-banned-cells test-check-banned-cells
 	@mkdir -p $(CHECK_DIR)
-	sed -e 's/^module $(DESIGN) /module vanderhoof_txm /' $(BLOCK_DIR)/final.v > $(CHECK_NETLIST)
-	tools/check_scan_shift.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift
+	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(CHECK_DIR)/scan_shift $(DESIGN)
 	tools/check_reset_x.sh --design $(DESIGN) --case six_workload --netlist $(BLOCK_DIR)/final.v --build $(CHECK_DIR)/reset_x
-	tests/scan/run_bad_chain.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad
+	tests/scan/run_bad_chain.sh $(BLOCK_DIR)/final.v $(CHECK_DIR)/scan_shift_bad $(DESIGN)
 	sta -no_splash -exit scripts/check_clock_arrival.tcl
 	tests/clock/run_bad_arrival.sh $(BLOCK_DIR) $(CHECK_DIR)/clock_arrival_bad
 	python3 scripts/check_ring_joins.py --def $(BLOCK_DIR)/final.def --report $(BLOCK_DIR)/reports/7_route_drc.rpt $(SRAM_GDS_ARGS)
@@ -393,16 +390,33 @@ signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# RELEASED BLOCK
-# The eight-carrier netlist and routed DEF against those that the commit of release 1.1
-# builds in a clone of its own, and a layout with one cell moved, which must be refused.
+# RELEASED LAYOUTS
+# Each layout against the one that its release commit builds in a clone of its own, and a
+# copy with one cell moved, which must be refused. The eight-carrier netlist and routed DEF
+# and the ECO's routed DEF are those of release 1.1, the derivative's those of release 1.2.
 RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
+DERIVATIVE_RELEASED_COMMIT := 059f8bb99c2c6680d248cf4db37bfef60bd98fc5
 RELEASED_DIR := $(BUILD)/released
 
-.PHONY: released
-released: $(NETLIST) $(BLOCK_DIR)/final.def
+.PHONY: released released-frozen released-eco released-derivative
+released: released-frozen released-eco released-derivative
+
+released-frozen: $(NETLIST) $(BLOCK_DIR)/final.def
 	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(THREADS)
 	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(RELEASED_DIR)/moved_cell
+
+# The ECO is built in the same clone, after the frozen layout.
+released-eco: $(ECO_DIR)/final.def | released-frozen
+	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) $(THREADS) \
+	    $(DESIGN) $(DESIGN)_eco
+	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) \
+	    $(RELEASED_DIR)/moved_cell_eco $(DESIGN) $(DESIGN)_eco
+
+released-derivative: derivative-gds
+	scripts/compare_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(BUILD)/vanderhoof_txm6 \
+	    $(THREADS) vanderhoof_txm6
+	tests/released/run_bad_compare.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(BUILD)/vanderhoof_txm6 \
+	    $(RELEASED_DIR)/moved_cell_derivative vanderhoof_txm6
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def

@@ -2,16 +2,18 @@
 # The comparison must refuse a layout that differs from the released one in one placement.
 set -euo pipefail
 
-usage="usage: run_bad_compare.sh COMMIT CLONE_DIR BLOCK_DIR CASE_DIR"
+usage="usage: run_bad_compare.sh COMMIT CLONE_DIR BLOCK_DIR CASE_DIR [DESIGN [LAYOUT]]"
 commit=${1:?$usage}
 clone=${2:?$usage}
 block=${3:?$usage}
 case_dir=${4:?$usage}
+design=${5:-vanderhoof_txm}
+layout=${6:-$design}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 rm -rf "$case_dir"
 mkdir -p "$case_dir/synth"
-cp "$block/synth/vanderhoof_txm.v" "$case_dir/synth/"
+[ -f "$block/synth/$design.v" ] && cp "$block/synth/$design.v" "$case_dir/synth/"
 
 # One placed cell moves by one site.
 awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ {
@@ -20,10 +22,11 @@ awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ {
     } {print}' "$block/final.def" > "$case_dir/final.def"
 cmp --silent "$block/final.def" "$case_dir/final.def" && { echo "the bad case is not different"; exit 1; }
 
-if "$root/scripts/compare_released.sh" "$commit" "$clone" "$case_dir" > "$case_dir/compare.log" 2>&1; then
+if "$root/scripts/compare_released.sh" "$commit" "$clone" "$case_dir" 1 "$design" "$layout" \
+    > "$case_dir/compare.log" 2>&1; then
     cat "$case_dir/compare.log"
-    echo "compare_released passed a layout with a moved cell"
+    echo "compare_released passed a $layout layout with a moved cell"
     exit 1
 fi
-echo "compare_released refused a layout with a moved cell:"
+echo "compare_released refused a $layout layout with a moved cell:"
 grep "^FAIL" "$case_dir/compare.log"

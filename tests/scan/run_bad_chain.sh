@@ -4,6 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 netlist=${1:?give the netlist whose copy gets a short chain}
 build_dir=${2:-$root/build/checks/scan_shift_bad}
+top=${3:-vanderhoof_txm}
 mkdir -p "$build_dir"
 
 # SHORT CHAIN
@@ -12,7 +13,7 @@ mkdir -p "$build_dir"
 python3 "$root/tests/scan/scan_netlist.py" shorten "$netlist" "$build_dir/short_chain.v" || exit 1
 
 status=0
-"$root/tools/check_scan_shift.sh" "$build_dir/short_chain.v" "$build_dir" > "$build_dir/check.log" 2>&1 || status=$?
+"$root/tools/check_scan_shift.sh" "$build_dir/short_chain.v" "$build_dir" "$top" > "$build_dir/check.log" 2>&1 || status=$?
 sed 's/^/    /' "$build_dir/check.log"
 if [ $status -ne 0 ] && grep -q '^FAIL chains 1 to 7 hold' "$build_dir/check.log"; then
   echo "scan shift check refused the short chain"

@@ -1,6 +1,12 @@
 `timescale 1ns / 1ps
 
 // Shift test of the eight scan chains of a stitched netlist.
+
+// The derivative's netlist is read under its own top name.
+`ifndef SCAN_TOP
+`define SCAN_TOP vanderhoof_txm
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -29,7 +35,7 @@ module scan_shift_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  vanderhoof_txm dut (
+  `SCAN_TOP dut (
       .core_clk    (core_clk),
       .coder_clk   (coder_clk),
       .core_rst_n  (core_rst_n),
