@@ -16,6 +16,61 @@ The die is 5,570 x 1,114 um, with the core about 5 um inside it on every side
 closes those four layers over the whole outline apart from the pins. Met5 over
 the block belongs to the chip.
 
+Metal density
+-------------
+
+The block holds no metal fill. Its rows are filled with decap and fill cells,
+and every metal shape in its GDS is wiring, supply or the cells' and SRAMs' own
+layout. The sign-off runs the kit's density rules with the rest of the DRC
+deck. They bound the pattern density over the whole outline at 60% on li1 and
+met1 to met4 and at 76% on met5, and all three layouts pass them without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``vanderhoof_txm``
+     - ECO
+     - ``vanderhoof_txm6``
+   * - li1
+     - 55.3%
+     - 55.4%
+     - 56.2%
+   * - met1
+     - 21.3%
+     - 21.3%
+     - 21.4%
+   * - met2
+     - 10.0%
+     - 10.0%
+     - 9.9%
+   * - met3
+     - 5.8%
+     - 5.7%
+     - 5.9%
+   * - met4
+     - 9.3%
+     - 9.3%
+     - 9.6%
+   * - met5
+     - 0%
+     - 0%
+     - 0%
+
+The figures are the deck's own (one minus the figure that its log prints for
+each layer), from ``signoff run --only drc`` on the release 1.2 layouts with
+the density rules set. The highest layer is li1, 3.8 points under its bound
+on the derivative, and all of it lies in the cells and the SRAMs, since the
+router uses met1 to met4 only. The deck checks no lower bound
+and no density in windows, so a chip rule of either kind is not covered here.
+
+The abstract closes met1 to met4 over the whole outline, so a fill tool that
+works from the LEF puts nothing on those layers inside the block, and met3 stays
+at about 6% there. Met5 is empty and open. A chip that needs a minimum density
+on met1 to met4 in every window must work from the block's GDS or take the
+block out of that rule's area. Met5 fill and straps over the block are the
+chip's.
+
 Macros
 ------
 
@@ -291,10 +346,7 @@ What the chip provides
 * ``scan_en`` and ``test_mode`` held at 0 outside test.
 * No wiring of its own on met1 to met4 inside the outline. Pins are reached from
   outside on their own layers.
-* Metal fill over the block. The block's rows are filled with decap and fill
-  cells, but it holds no metal fill, and the density rules of the DRC deck were
-  not run on it, so the chip's fill must work from the block's GDS rather than
-  from its abstract.
+* Metal fill over the block where the chip needs it (see Metal density).
 
 Duties of the neighbours
 ------------------------
@@ -347,7 +399,7 @@ helper script, and their driving cells name no library, so that they serve any
 corner.
 
 The same rules serve an ECO layout, whose Liberty comes from the derived kit:
-``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit/lib``.
+``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit``.
 HANDOFF_CORNERS sets the list of corners. ``make doc-tables DOC_TABLE_DEF=DEF``
 writes the pin and macro tables above from another DEF than the final one.
 

@@ -43,3 +43,9 @@ output_ns = [0.0, 5.7]
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM views limit slew on address and mask pins to 0.04 ns, which no cell of the kit meets at the slow corner; each pin is driven by a buf_8 fixed beside it"
+
+# DENSITY
+# The kit's density rules run with the rest of the rule deck on every whole run. The blocks
+# hold no fill: the chip fills over them around the abstract's obstructions.
+[decks]
+density = true
