@@ -213,6 +213,23 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/final.def flow/write_sdc.tcl $(
 	@mkdir -p $(HANDOFF_DIR)
 	SIGNOFF_MODE=$* $(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_BUILD)/handoff_$*.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_$*.log; exit 1)
 
+# TIMING VIEW CHECK
+# The hand-off timing views of one layout against its own flat timing at each corner.
+# VIEW_CHECK_BUILD names the layout, VIEW_CHECK_TOP its top and VIEW_CHECK_LIB_DIR the cell
+# Liberty of its kit, as for make handoff.
+VIEW_CHECK_BUILD ?= $(HANDOFF_BUILD)
+VIEW_CHECK_TOP ?= $(DESIGN)
+VIEW_CHECK_LIB_DIR ?= $(HANDOFF_LIB_DIR)
+VIEW_CHECK_DIR ?= $(BUILD)/checks/$(notdir $(VIEW_CHECK_BUILD))/timing_views
+
+.PHONY: check-timing-views test-check-timing-views
+check-timing-views:
+	BLOCK_DIR=$(VIEW_CHECK_BUILD) DESIGN_TOP=$(VIEW_CHECK_TOP) KIT_LIB_DIR=$(VIEW_CHECK_LIB_DIR) \
+	    CHECK_DIR=$(VIEW_CHECK_DIR) sta -no_splash -exit scripts/check_timing_views.tcl
+
+test-check-timing-views:
+	tests/views/run_bad_view.sh $(VIEW_CHECK_BUILD) $(VIEW_CHECK_TOP) $(VIEW_CHECK_LIB_DIR) $(VIEW_CHECK_DIR)_bad
+
 # INTEGRATION TABLES
 # The pin and macro tables of the integration notes, read from a DEF of the layout. The
 # derivative's tables carry its name in front, beside the eight-carrier block's.
@@ -342,6 +359,7 @@ signoff: signoff-frozen signoff-eco signoff-derivative
 signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
+	$(MAKE) check-timing-views test-check-timing-views
 	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR),$(BLOCK_DIR)/reports/7_route_drc.rpt)
 	$(MAKE) check-ring-joins-bad
 	tests/reset/run_bad_reset.sh
@@ -352,6 +370,7 @@ signoff-eco: eco kit-record released-eco | signoff-frozen
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	$(MAKE) check-eco test-check-eco
 	ln -sfn ../$(DESIGN)/views $(ECO_DIR)/views
+	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
 	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR),$(ECO_DIR)/reports/1_swap_route_drc.rpt)
 
 # The kit is derived once here, for the ECO and the derivative alike.
@@ -370,6 +389,7 @@ CHECK_DIR := $(BUILD)/checks/$(DESIGN)
 signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
+	$(MAKE) check-timing-views test-check-timing-views
 	$(MAKE) check-banned-cells test-check-banned-cells
 	@mkdir -p $(CHECK_DIR)
 	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(CHECK_DIR)/scan_shift $(DESIGN)

@@ -403,6 +403,65 @@ The same rules serve an ECO layout, whose Liberty comes from the derived kit:
 HANDOFF_CORNERS sets the list of corners. ``make doc-tables DOC_TABLE_DEF=DEF``
 writes the pin and macro tables above from another DEF than the final one.
 
+Each view is held to the block's own timing by ``scripts/check_timing_views.tcl``
+(``make check-timing-views``), which ``make signoff`` and ``make release`` run
+on all three layouts. At each corner the routed netlist with its parasitics and
+a wrapper holding one instance of the view are timed under the functional
+constraints, and the worst setup and hold slack are compared port by port. A
+port fails where the two differ by more than 20 ps or 2% of its path delay,
+whichever is larger, and the check refuses a copy of the typical view with the
+arc of ``smp_valid`` made 100 ps later. In the wrapper each port budget counts
+from the clock edge plus the flat layout's reference-register arrival, since the
+view's clock-to-output arcs already hold the launch insertion and its setup and
+hold arcs have the capture insertion taken off.
+
+The view's setup and hold arcs already hold the 5% derates, and its
+clock-to-output arcs hold none, so the chip should derate the block's instance
+by ``-cell_delay`` as it does its own cells and add no ``-cell_check`` derate on
+it. Without the derates the outputs read up to 0.46 ns better at ss. The resets
+are compared on their recovery arcs with clock latency counted. A view cannot
+carry the 20 ns ``-ignore_clock_latency`` bound on the reset pins, and under that
+bound it reads the reset slack 0.43 to 1.24 ns higher than the block, so the
+chip should time the block's reset pins by the view's recovery arcs. On the
+three layouts no port differed by more than 10 ps:
+
+.. list-table:: Largest difference, view minus flat, in ns
+   :header-rows: 1
+
+   * - design
+     - ss setup
+     - ss hold
+     - tt setup
+     - tt hold
+     - ff setup
+     - ff hold
+   * - ``vanderhoof_txm``
+     - -0.007
+     - -0.007
+     - -0.005
+     - -0.006
+     - -0.002
+     - -0.006
+   * - ECO
+     - -0.010
+     - -0.005
+     - -0.005
+     - -0.004
+     - -0.003
+     - -0.006
+   * - ``vanderhoof_txm6``
+     - -0.009
+     - -0.006
+     - -0.005
+     - -0.002
+     - -0.002
+     - -0.003
+
+The check compares only the worst path of each port and side, so an error on
+another edge of the same port can hide within the margin. At ss the 2% share is
+about 110 ps on the ``core_clk`` outputs, so a 100 ps error there would pass.
+Pulse-width and minimum-period arcs and the shift mode are not compared.
+
 Six-carrier derivative
 ----------------------
 
