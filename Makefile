@@ -460,6 +460,16 @@ unit:
 	tests/unit/run_frontend_checks.sh
 	tests/unit/run_butterfly_latency.sh
 
+# SURVIVOR BOUNDS
+# The largest values that reach the two eight-carrier survivors (limiter input, butterfly
+# multiplicands), bounded stage by stage and compared with the model on the worst grids. The
+# bound reaches the limiter's threshold at the first constraint pass, so this target fails
+# and stays out of CI and sign-off until the bound closes; its bad grid must be refused.
+.PHONY: survivor-bounds
+survivor-bounds:
+	tests/bounds/run_bad_grid.sh
+	python3 scripts/survivor_bounds.py
+
 # TESTBENCH IN BOTH SIMULATORS
 bench:
 	scripts/run_bench.sh

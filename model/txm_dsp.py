@@ -64,7 +64,7 @@ def saturate_counted(value, counters, field):
 
 # TRANSFORMS
 
-def inverse_transform(real, imag, counters=None):
+def inverse_transform(real, imag, counters=None, probe=None):
     real = list(real)
     imag = list(imag)
     for stage in range(7):
@@ -77,6 +77,8 @@ def inverse_transform(real, imag, counters=None):
             t = (butterfly & (half - 1)) << (6 - stage)
             cosine = COSINE[t]
             sine = SINE[t]
+            if probe is not None:
+                probe("inverse", stage, real[j], imag[j])
             product_real = real[j] * cosine - imag[j] * sine
             product_imag = real[j] * sine + imag[j] * cosine
             base_real = real[i] << 14
@@ -88,7 +90,7 @@ def inverse_transform(real, imag, counters=None):
     return real, imag
 
 
-def forward_transform(real, imag, counters=None):
+def forward_transform(real, imag, counters=None, probe=None):
     real = list(real)
     imag = list(imag)
     for stage in range(7):
@@ -105,6 +107,8 @@ def forward_transform(real, imag, counters=None):
             sum_imag = imag[i] + imag[j]
             difference_real = real[i] - real[j]
             difference_imag = imag[i] - imag[j]
+            if probe is not None:
+                probe("forward", stage, difference_real, difference_imag)
             product_real = difference_real * cosine + difference_imag * sine
             product_imag = difference_imag * cosine - difference_real * sine
             rounding = 1 << (13 + q)
@@ -208,10 +212,12 @@ def map_grid(width, modulation, reserved, burst_type, points):
 
 # PASSES
 
-def clip_pass(real, imag, threshold, counters=None):
+def clip_pass(real, imag, threshold, counters=None, probe=None):
     out_real = [0] * POINTS
     out_imag = [0] * POINTS
     for n in range(POINTS):
+        if probe is not None:
+            probe("clip", None, real[n], imag[n])
         out_real[n], out_imag[n] = limit(real[n], imag[n], threshold)
         if counters is not None:
             counters.clip_samples += 1
@@ -220,7 +226,7 @@ def clip_pass(real, imag, threshold, counters=None):
     return out_real, out_imag
 
 
-def constraint_pass(real, imag, classes, original_real, original_imag, radius, counters=None):
+def constraint_pass(real, imag, classes, original_real, original_imag, radius, counters=None, probe=None):
     """Spectrum in bit-reversed order. classes and original values are indexed by bin mod 128."""
     out_real = [0] * POINTS
     out_imag = [0] * POINTS
@@ -232,6 +238,8 @@ def constraint_pass(real, imag, classes, original_real, original_imag, radius, c
         if tone_class == DATA:
             error_real = sat16(real[entry] - x0_real)
             error_imag = sat16(imag[entry] - x0_imag)
+            if probe is not None:
+                probe("constrain", None, error_real, error_imag)
             limited_real, limited_imag = limit(error_real, error_imag, radius)
             out_real[entry] = sat16(x0_real + limited_real)
             out_imag[entry] = sat16(x0_imag + limited_imag)
@@ -248,16 +256,27 @@ def constraint_pass(real, imag, classes, original_real, original_imag, radius, c
     return out_real, out_imag
 
 
-def carrier_symbol(classes, original_real, original_imag, threshold, radius, counters=None):
-    """Time block in natural order after synthesis and three clip-and-filter iterations."""
+def carrier_symbol(classes, original_real, original_imag, threshold, radius, counters=None, probe=None):
+    """Time block in natural order after synthesis and three clip-and-filter iterations.
+
+    probe, if given, is called as probe(iteration, site, stage, real, imag) with every limiter
+    input and every butterfly multiplicand; iteration 0 is the synthesis. It does not change
+    the results."""
+
+    def tagged(iteration):
+        if probe is None:
+            return None
+        return lambda site, stage, real, imag: probe(iteration, site, stage, real, imag)
+
     real = [original_real[BIT_REVERSE[entry]] for entry in range(POINTS)]
     imag = [original_imag[BIT_REVERSE[entry]] for entry in range(POINTS)]
-    real, imag = inverse_transform(real, imag, counters)
-    for _ in range(ITERATIONS):
-        real, imag = clip_pass(real, imag, threshold, counters)
-        real, imag = forward_transform(real, imag, counters)
-        real, imag = constraint_pass(real, imag, classes, original_real, original_imag, radius, counters)
-        real, imag = inverse_transform(real, imag, counters)
+    real, imag = inverse_transform(real, imag, counters, tagged(0))
+    for iteration in range(1, ITERATIONS + 1):
+        real, imag = clip_pass(real, imag, threshold, counters, tagged(iteration))
+        real, imag = forward_transform(real, imag, counters, tagged(iteration))
+        real, imag = constraint_pass(real, imag, classes, original_real, original_imag, radius, counters,
+                                     tagged(iteration))
+        real, imag = inverse_transform(real, imag, counters, tagged(iteration))
     return real, imag
 
 
