@@ -72,12 +72,12 @@
       "+test=six_workload",
       "+test=six_unserved",
       "+test=six_settings",
-      "+test=six_underrun",
+      "+test=six_release",
       "+test=six_enable",
       "+test=six_coefficients",
-      "+test=six_reset_core",
+      "+test=six_reset_cut",
       "+test=six_reset_coder",
-      "+test=six_reset_both",
+      "+test=six_reset_phase",
       "+test=six_strobe",
       "+test=six_malformed",
       "+test=six_limits"

@@ -251,6 +251,12 @@ are 3,888 cycles apart. A grid or settings packet counts for the load of carrier
 before the load's decision at edge ``E + 96 + O + 3888c``, and does not count if
 it is taken after that edge. Between the two either outcome is allowed.
 
+A core reset clears every ``smp_*`` output as soon as ``core_rst_n`` falls,
+without a ``core_clk`` edge. A burst that the reset cuts keeps the samples given
+at the edges before the fall, and none of its later samples is sent. Where the
+fall comes so near an edge that the output registers see it within that cycle,
+the sample of that edge may or may not be seen.
+
 Where requests meet
 -------------------
 

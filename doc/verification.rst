@@ -61,11 +61,22 @@ Checks).
 Six-carrier runs
 ~~~~~~~~~~~~~~~~
 
-The derivative's bench has twelve runs, all in its design file, and the
-sign-off command runs them. Their cases are named ``six_*``. Most follow an
-eight-carrier run with the roles of carriers 6 and 7 moved to carriers 4 and 5,
-and each also drives some event into the idle part of the symbol time, after
-the sixth slot.
+The derivative has fifteen cases, named ``six_*``, and both simulator scripts
+run every one. Most follow an eight-carrier run with the roles of carriers 6
+and 7 moved to carriers 4 and 5, and each also drives some event into the idle
+part of the symbol time, after the sixth slot.
+
+The sign-off bench takes at most twelve runs, so the design file lists twelve,
+and two of them are joined runs. ``six_reset_cut`` holds ``six_reset_core`` and
+``six_reset_both`` as its first two parts, and ``six_release`` holds
+``six_underrun`` as its first. The generator starts each later part on a
+multiple of 10,000 core edges, where a core edge and a coder edge fall
+together, with both resets asserted 5 ns before that edge and released 1 ns
+after its eighth edge, as at the start of a run. Each part therefore sees the
+two clocks at the same phase and gives the same bursts as its case alone. The
+last schedule of a part runs out before the next part starts, and the
+generator fails a joined run in which a word of one part is not taken before
+the next part's reset.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +129,20 @@ the sixth slot.
    * - ``six_limits``
      - as ``limits``, which used carriers 0 to 5 already, with grids for every
        carrier in all three symbols
+   * - ``six_reset_phase``
+     - as ``reset_phase``
+   * - ``six_reset_cut``
+     - ``six_reset_core``, then ``six_reset_both``, then core resets at the
+       minimum length that cut bursts 5 ns after a core edge: an underrun
+       burst of carrier 5 after its first sample (the schedule before gives it
+       past blocks, so its samples are not 0), a burst of carrier 2 after 61
+       samples and one of carrier 4 after 143. Each is followed by a new setup,
+       and the last schedule runs whole
+   * - ``six_release``
+     - ``six_underrun``, then six schedules of carrier 0 in which the grid for
+       the next symbol comes from a header alone on the stream. Its transfer
+       is timed to the strobe so that the first core edge after it comes 1 to
+       6 edges before the release at ``E + 23,424``
 
 We saw the six-carrier cases fail on the eight-carrier block (``six_strobe``,
 ``six_workload`` and ``six_unserved`` each stop at their first difference), and
@@ -129,7 +154,9 @@ Case files
 
 The cases are made by ``tests/cases/generate.py`` from the model and are
 committed with it. ``python3 tests/cases/generate.py`` writes every case, and
-names given on its command line write those alone. The model change for the
+names given on its command line write those alone. ``--out FOLDER`` writes
+them into another folder, so that a copy can be compared with the committed
+files. The model change for the
 derivative leaves every eight-carrier case byte for byte as it was. Each run ``NAME`` has ``tests/cases/NAME.stim`` and
 ``tests/cases/NAME.expect``, read with ``$readmemh``. Times are counted in
 rising edges of ``core_clk`` from the start of the simulation (the first rising
@@ -182,8 +209,13 @@ testbench asserts both resets at time 0 and releases them 1 ns after core edge
      - the run ends at core edge ``edge``
 
 ``NAME.expect`` holds 32-bit words: the number of bursts, then for each burst
-the core edge at which ``smp_first`` is 1, a word ``{underrun, carrier[2:0]}``
-in its low four bits, and 144 words ``{smp_i, smp_q}``.
+the core edge at which ``smp_first`` is 1, a word with ``{underrun,
+carrier[2:0]}`` in bits 3:0 and the number of samples that a core reset leaves
+of the burst in bits 15:8 (0 for a whole burst), and 144 words ``{smp_i,
+smp_q}``, those after a cut written as 0. After the last sample that a cut
+leaves, the testbench expects ``smp_valid`` = 0 and every other ``smp_*``
+output 0, as outside a burst. The field is new in release 1.2.1 and is 0 in
+every case file before it, so those files read as before.
 
 ``NAME.gates`` holds the windows of the clock-gate check, as 96-bit records of
 the same layout ended by an ``END`` record. A window runs from core edge
@@ -339,8 +371,48 @@ We also built each mutant by hand on a copy of the RTL outside the repository
 and ran the eight-carrier testbench on it (all thirteen runs). As expected,
 every run passed with both mutants, while the same bit stuck at 1 in the
 butterfly failed all thirteen runs (``workload`` at its first burst), so the
-copy and the bit were the right ones. A test for either mutant would need inputs that the block
-never receives, so none was added.
+copy and the bit were the right ones.
+
+For release 1.2.1 we tried to replace the sampled maxima above by a bound.
+``scripts/survivor_bounds.py`` (``make survivor-bounds``) carries the largest
+magnitude stage by stage from the worst grid, for every width, modulation and
+burst type, with every data tone free over its constellation and the pilots and
+sync tones at their levels. It runs the model on the grids that reach each
+linear bound, at clip thresholds of 300 to 65,535 and radii of 0 and 65,535,
+and fails where a model value exceeds its bound or a bound reaches its
+threshold. ``tests/bounds/run_bad_grid.sh`` shows it refusing grids with doubled
+points, pilots and sync tones. The bound closes only in part, so the target
+fails, and it is not part of CI or the sign-off targets:
+
+* Synthesis is linear, so each stage's input is bounded exactly by taking each
+  tone at the constellation point that pushes it furthest, plus the rounding
+  carried so far. The model meets these bounds within 9 LSB. The largest
+  multiplicand is 14,322 (inverse stage 3) and the largest part at the first
+  clip is 12,894, against 24,700 and 16,384.
+* The clip scales each sample by a gain between 0 and 1 and never enlarges a
+  part. The first forward transform is bounded through stage 3 by the corners
+  of those gains and by the triangle inequality, and from stage 4 on through its
+  output bins, each at most half the sum of its input bin and the root of the
+  grid's energy (33,840 at 48 tones of 64-QAM). Its largest multiplicand is
+  19,690 (stage 6), 5,010 under 24,700.
+* The bound stops at the first constraint pass, whose error vector is also a
+  limiter input. The same argument holds that error only to 19,854, over
+  16,384, and a tone that leaves the pass to about 20,000, so a later inverse
+  stage can reach the word width. From there on the bound is the word width.
+* For clip thresholds of 15,684 or more no sample is clipped, the constraint
+  error stays at 216, and the bound holds through all three iterations. The
+  smallest margins are then 1,978 at the clip input of the third iteration and
+  8,067 at the multiplicands.
+
+From the first constraint pass on the bound is far from what the model does:
+the largest constraint error on the worst grids is 3,950, and a search over
+points, thresholds, radii and reserved tones found at most 6,129 at a
+constraint input, 12,259 at a clip input and 16,567 at a multiplicand (inverse
+stage 3 of the third iteration). No input that we found reaches either
+threshold, so no case shows the mutants and both stay listed as survivors. They
+are unreachable by proof only for thresholds of 15,684 or more. For lower
+thresholds this rests on the search and the sampled maxima, and the item is not
+closed.
 
 The clock-gate check of the second bench catches none of them. It does catch
 the front-end clock-gate enable stuck at 1, which changes power only and so
@@ -357,11 +429,12 @@ Six-carrier derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's function checks on the derivative's configuration
-(``signoff run signoff/vanderhoof_txm6.toml --only bench,coverage,mutants``, the
-twelve ``six_*`` runs and the second bench with the clock-gate check) gave the
-figures below. Counts are by the design's own bench alone, which is what binds
-at a release. With the second bench 27 of 30 mutants over all modules are
-caught, since its clock-gate check catches the gate-enable mutant.
+(``signoff run signoff/vanderhoof_txm6.toml --only lock,design,bench,coverage,mutants``,
+the twelve runs of the design file and the second bench with the clock-gate
+check) gave the figures below on the case files of this note. Counts are by the
+design's own bench alone, which is what binds at a release. With the second
+bench 28 of 30 mutants over all modules are caught, since its clock-gate check
+catches the gate-enable mutant in ``six_reset_phase``.
 
 .. list-table::
    :header-rows: 1
@@ -370,27 +443,70 @@ caught, since its clock-gate check catches the gate-enable mutant.
      - result
      - bar
    * - bench
-     - 12 of 12 runs pass, 12.0 s of simulation, ``carrier_symbol_cycles`` 3,888
+     - 12 of 12 runs pass, 11.6 s of simulation, ``carrier_symbol_cycles`` 3,888
      - goal 4,000
    * - lines
-     - 99.6% (1,556 of 1,563)
+     - 99.6% (1,557 of 1,564)
      - 90%
    * - branches
      - 99.0% (611 of 617)
      - 90%
    * - mutants over all modules
-     - 26 of 30 (two more proved equivalent)
+     - 27 of 30 (two more proved equivalent)
      - 26
    * - mutants in control logic
-     - 14 of 20 (one more proved equivalent)
+     - 15 of 20 (one more proved equivalent)
      - 14
 
-Both mutant counts sit on their bars. The first draw caught 25 and 13. The
-cut replacement grid of carrier 3 at ring position 7 in ``six_workload`` and the
-future tag of carrier 4 in ``six_settings`` were added for the two survivors
-that a test could reach (the present mark of one ring position not cleared by
-a new header, and the pending tag of bank 4 written by every header). The rest
-survive:
+The draw depends only on the RTL, so it is the draw of release 1.2, whose bench
+caught 26 and 14. Three of its survivors were left alive by the bench rather
+than by the design, and two of them now have a case that catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+     - how it shows
+   * - ``smp_q`` never reset
+     - ``six_reset_cut``
+     - the register keeps the Q part of the last sample through the reset,
+       where every ``smp_*`` output must be 0 from the fall on. The cut after
+       the first sample of the underrun burst shows it at the next edge
+   * - a grid header read at the release taken with the old symbol count
+     - ``six_release``
+     - a header that reaches the slot grid in the cycle of the release or the
+       one before is decided one cycle later with the distance of the old
+       count and the ring base of the new one. Its grid lands one ring
+       position too far, so the next burst of carrier 0 is an underrun. Leads
+       3 and 4 do this
+   * - a slot start in the scheduler's first period
+     - none
+     - no input reaches it (below)
+
+We also built these two mutants by hand on a scratch copy of the RTL and ran
+all fifteen ``six_*`` cases on each in Verilator. With ``smp_q`` not reset
+only ``six_reset_cut`` failed (Q of -382 where 0 was expected, at the edge
+after the cut of the underrun burst), and with the stale distance only
+``six_release`` failed (an underrun burst of carrier 0 at the schedule after
+lead 3).
+
+The scheduler enters its run state with period 0 at slot cycle 3,728, the
+decision cycle. The slot cycle returns to 0 only together with a step of the
+period, and the schedule ends at period ``NUM_CARRIERS + 1``, slot cycle 1, so
+the run state never holds period 0 with slot cycle 0. ``slot_starting`` is
+therefore the same with ``period != '0`` held at 1, and so is ``carrier_slot``,
+which has the same term and is read only together with ``slot_starting``. The
+mutant check's own proof stopped undecided at its depth limit. We proved the
+invariant by induction with SymbiYosys (smtbmc on z3) on a scratch copy of
+``txm_scheduler.sv`` at six carriers, with every input free: in the run state
+the period is at most 7 and the slot cycle at most 3,887, period 0 holds only
+slot cycles 3,728 and up, period 7 only slot cycles 0 and 1, and a slot start
+comes only with a period of 1 or more. The same proof failed at step 97 on a
+copy that enters the run at slot cycle 0. The scratch copy is not kept in the
+project.
+
+These mutants survive the design's own bench:
 
 .. list-table::
    :header-rows: 1
@@ -401,27 +517,51 @@ survive:
      - power only, which the clock-gate check of the second bench catches
    * - read enable of port 1 of the coefficient and second working-bank macro stuck at 1
      - the extra reads are never used
-   * - ``smp_q`` never reset
-     - it holds a sample only if a core reset cuts a burst, which the case
-       format cannot express
    * - the filter's block rotation kept through an idle slot
      - the writer and the reader of the past blocks still agree, so the
        outputs do not change
    * - a slot start in the scheduler's first period
-     - not traced
-   * - a grid header read at the release taken with the old symbol count
-     - the stream's timing is not fixed to the edge, so no case can place a
-       header on the release edge
+     - no input reaches it, by the proof above
+   * - the transform's write valid never reset
+     - it differs only from the fall of a core reset to the next edge, which
+       the open gate passes during the reset. That gives at most one write of
+       stale data into a working bank, and every bank is loaded anew before
+       it is read
+   * - the parser's open-grid term without its payload part
+     - it takes away only the abort of an accepted grid whose payload a coder
+       flush cuts. The flush already sends the rest of the packet to discard,
+       and the next accepted header sets a new target, so the target that stays
+       active writes nothing. The front-end gate loses that one enable term
+   * - the transform's pass kind taken at every edge instead of at a pass start
+     - the kind then differs only after a slot start without a pass, when the
+       scheduler clears its kind and the idle transform takes it. The last pass
+       of a slot, the 144-entry filter stream, has ended about ten cycles
+       before, and no output depends on the kind of an idle transform
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The derivative's mutant counts have no margin, so a new draw or an RTL
-  change may take either below its bar.
+* The derivative's mutant counts are one above each bar, so a new draw or an
+  RTL change may still take either below it.
+* ``six_release`` catches the stale header distance only through the front
+  end's latency, which the interface leaves open: the slot grid sees a header
+  at the third core edge after the first core edge after its transfer, in the
+  RTL and in zero-delay netlists. Its six leads give two edges of margin on
+  either side. A front end faster or slower by more than that would still pass
+  the case, without testing the mutant.
+* Until this release the interface note did not say what the sample port shows
+  when a core reset cuts a burst. It now gives the plan's rule (Vanderhoof-TXM
+  plan and specification, section Resets) in its section Output timing: a core
+  reset clears every output as soon as it is asserted, so the samples at the
+  edges before the fall stand and every ``smp_*`` output is 0 from the fall on.
+  ``six_reset_cut`` expects exactly that. The model cuts the burst the same way
+  and refuses a cut whose fall lies within 1 ns of a core edge, where the note
+  allows either outcome.
 * The derivative's second bench runs the clock-gate check on ``six_workload``,
-  ``six_enable`` and ``six_reset_core``. It has no six-carrier case of core
-  resets at phases across a coder period, whose front end is the eight-carrier
-  block's.
+  ``six_enable``, ``six_reset_cut`` and ``six_reset_phase``.
+  ``six_reset_core``, ``six_reset_both`` and ``six_underrun`` reach the
+  sign-off bench only as parts of joined runs. Run alone, they are run by the
+  two simulator scripts.
 * ``limits`` and ``six_limits`` saturate the filter (four samples each) but
   never the transforms. The model counts no transform saturation in any case,
   and by the bounds above the transforms cannot saturate on a mapped grid.

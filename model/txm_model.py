@@ -25,6 +25,7 @@ RING_POSITIONS = 10
 
 # INITIAL RESET
 INITIAL_RESET_RELEASE_PS = 8 * CORE_PERIOD_PS + 1000
+MARGIN_PS = 1000                 # a reset that cuts a burst keeps this far from core edges
 
 BLOCK_CACHE = {}
 
@@ -132,6 +133,7 @@ class Burst:
         self.underrun = underrun
         self.samples = samples
         self.taps_nonzero = taps_nonzero
+        self.shown = dsp.BURST_SAMPLES          # fewer where a core reset cuts the burst
 
 
 class Block:
@@ -208,11 +210,23 @@ class Block:
         self.clear_parser()
         if reset.core:
             for burst in self.bursts:
-                last_ps = core_time(burst.edge + dsp.BURST_SAMPLES - 1)
-                if core_time(burst.edge) - 2 * CORE_PERIOD_PS < reset.fall_ps < last_ps + 2 * CORE_PERIOD_PS:
-                    raise ValueError("core reset at %d ps cuts the burst at edge %d" % (reset.fall_ps, burst.edge))
+                self.cut_burst(burst, reset.fall_ps)
             self.bursts = [burst for burst in self.bursts if core_time(burst.edge) < reset.fall_ps]
             self.clear_core()
+
+    def cut_burst(self, burst, fall_ps):
+        # The reset clears the sample port as it falls, so the samples seen at the edges before
+        # the fall stay and the rest are lost. Near the first or last sample, or near an edge,
+        # the outcome would rest on timing that the interface does not give.
+        last_ps = core_time(burst.edge + burst.shown - 1)
+        if not core_time(burst.edge) - 2 * CORE_PERIOD_PS < fall_ps < last_ps + 2 * CORE_PERIOD_PS:
+            return
+        shown = (fall_ps - 1) // CORE_PERIOD_PS - burst.edge + 1
+        phase_ps = fall_ps % CORE_PERIOD_PS
+        if not 1 <= shown < dsp.BURST_SAMPLES or not MARGIN_PS <= phase_ps <= CORE_PERIOD_PS - MARGIN_PS:
+            raise ValueError("core reset at %d ps is too near an edge or an end of the burst at edge %d"
+                             % (fall_ps, burst.edge))
+        burst.shown = shown
 
     def core_in_reset(self, edge):
         time_ps = core_time(edge)
@@ -512,15 +526,18 @@ class Block:
     def expect_words(self):
         bursts = []
         for burst in sorted(self.bursts, key=lambda burst: burst.edge):
-            if burst.edge + dsp.BURST_SAMPLES - 1 >= self.end_edge:
+            if burst.edge + burst.shown - 1 >= self.end_edge:
                 if burst.edge <= self.end_edge:
                     raise ValueError("the run ends inside the burst at edge %d" % burst.edge)
                 continue
             bursts.append(burst)
         words = [len(bursts)]
         for burst in bursts:
+            cut = burst.shown if burst.shown < dsp.BURST_SAMPLES else 0
             words.append(burst.edge)
-            words.append((int(burst.underrun) << 3) | burst.carrier)
-            for sample_real, sample_imag in burst.samples:
+            words.append((cut << 8) | (int(burst.underrun) << 3) | burst.carrier)
+            for index, (sample_real, sample_imag) in enumerate(burst.samples):
+                if index >= burst.shown:
+                    sample_real = sample_imag = 0
                 words.append(((sample_real & 0xFFFF) << 16) | (sample_imag & 0xFFFF))
         return words

@@ -13,13 +13,13 @@ gds = "$build/vanderhoof_txm6/final.gds"
 
 # SECOND BENCH
 # The clock-gate check binds a monitor into each gate cell, so it runs in a bench of its
-# own, on the derivative's workload, enables and core reset.
+# own, on the derivative's workload, enables, core resets and reset phases.
 [[extra_bench]]
 top = "vanderhoof_txm_tb"
 files = ["tb/txm_gate_check.sv", "tb/vanderhoof_txm_tb.sv"]
 defines = { TXM_SIX_CARRIERS = 1 }
 timescale = "1ns/1ps"
-plusargs = ["+test=six_workload", "+test=six_enable", "+test=six_reset_core"]
+plusargs = ["+test=six_workload", "+test=six_enable", "+test=six_reset_cut", "+test=six_reset_phase"]
 
 # UPDATED KIT
 # The block is built on the updated kit from synthesis on: Liberty without the banned cells

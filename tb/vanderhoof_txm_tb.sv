@@ -254,6 +254,13 @@ module vanderhoof_txm_tb;
     sort_reset_events();
   endtask
 
+  // A core reset that cuts a burst leaves its first samples, and the port is 0 from the fall on.
+  function automatic int burst_length(input int burst);
+    int shown;
+    shown = int'(expected[2 + burst * BURST_WORDS][15:8]);
+    return shown == 0 ? BURST_LENGTH : shown;
+  endfunction
+
   task automatic load_expected();
     int base;
     int previous_end;
@@ -275,13 +282,13 @@ module vanderhoof_txm_tb;
           return;
         end
       end
-      if (int'(expected[base]) <= previous_end || expected[base + 1][31:4] != 0
-          || int'(expected[base]) + BURST_LENGTH - 1 > end_edge) begin
-        fail($sformatf("expected burst %0d at edge %0d overlaps, is out of order or ends after the run",
+      if (int'(expected[base]) <= previous_end || expected[base + 1][31:16] != 0 || expected[base + 1][7:4] != 0
+          || burst_length(burst) > BURST_LENGTH || int'(expected[base]) + burst_length(burst) - 1 > end_edge) begin
+        fail($sformatf("expected burst %0d at edge %0d overlaps, is out of order, is too long or ends after the run",
                        burst, expected[base]));
         return;
       end
-      previous_end = int'(expected[base]) + BURST_LENGTH - 1;
+      previous_end = int'(expected[base]) + burst_length(burst) - 1;
     end
   endtask
 
@@ -298,7 +305,7 @@ module vanderhoof_txm_tb;
       offset = edge_number - int'(expected[base]);
       if (offset >= 0) begin
         expected_outputs = {1'b1, offset == 0, expected[base + 1][3:0], expected[base + 2 + offset]};
-        if (offset == BURST_LENGTH - 1) begin
+        if (offset == burst_length(burst_index) - 1) begin
           burst_index++;
         end
       end

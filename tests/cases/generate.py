@@ -25,6 +25,11 @@ LOAD_MARGIN = 100                # interface: a packet counts if taken this many
 TIMING_MARGIN = 12               # core cycles of doubt in the model's own stream timing
 RESET_PHASES_PS = [100, 2000, 4000, 6000, 8000, 10000, 12000, 14000, 16000, 18000, 19900]
 PHASE_SETUP_EDGES = 900          # setup words of one reset_phase step, with room to spare
+PART_EDGES = 10000               # core edges 10,000 apart have the same phase to coder_clk
+PART_RESET_LEAD_PS = 5000        # the reset between parts falls this long before the part's first edge
+CUTS = [(5, 1), (2, 61), (4, 143)]   # carrier and samples left by a core reset inside its burst
+CUT_PHASE_PS = 5000
+RELEASE_LEADS = [1, 2, 3, 4, 5, 6]   # core edges from a grid header's first core edge to the release
 
 # Variants of the stream timing that the interface leaves open. Every run must give the same bursts
 # under each of them, so that no case depends on the design's exact FIFO and parser latency.
@@ -110,14 +115,21 @@ def peak_points(modulation, width, peak_sample):
 # SCENARIO
 
 class Scenario:
+    """Records of one run. Edges and times are counted from the start of the part being written."""
+
     def __init__(self, name, seed, carriers=model.CARRIERS):
         self.name = name
         self.carriers = carriers
         self.random = random.Random(seed)
         self.records = []
         self.word_edge = 0
+        self.base = 0
+        self.cuts = []                   # falls of the core resets meant to cut a burst
+        self.end_edge = None
+        self.part_starts = []
 
     def send(self, edge, words):
+        edge += self.base
         if edge < self.word_edge:
             raise ScenarioError("%s: words offered out of order at edge %d" % (self.name, edge))
         self.word_edge = edge
@@ -125,25 +137,44 @@ class Scenario:
             self.records.append((WORD, 0, edge, word))
 
         # transfer of the first word, if nothing is queued ahead of it
-        return first_coder_edge_after(core_time(edge)) + 1
+        return first_coder_edge_after(core_time(edge)) + 1 - self.coder_base()
+
+    def coder_base(self):
+        return core_time(self.base) // CODER_PERIOD_PS
 
     def strobe(self, edge, offset=0):
-        self.records.append((STROBE, 0, edge, 0))
+        self.records.append((STROBE, 0, edge + self.base, 0))
         return Schedule(edge, offset, self.carriers)
 
     def stray_strobe(self, edge):
-        self.records.append((STROBE, 0, edge, 0))
+        self.records.append((STROBE, 0, edge + self.base, 0))
 
-    def reset(self, kind, fall_ps, length_ps):
-        edge = fall_ps // CORE_PERIOD_PS
-        self.records.append((kind, fall_ps - core_time(edge), edge, length_ps))
+    def reset(self, kind, fall_ps, length_ps, cut=False):
+        fall = fall_ps + core_time(self.base)
+        edge = fall // CORE_PERIOD_PS
+        self.records.append((kind, fall - core_time(edge), edge, length_ps))
+        if cut:
+            self.cuts.append(fall)
         return fall_ps + length_ps
 
     def figure_window(self, first, last):
-        self.records.append((FIGURE_WINDOW, 0, first, last))
+        self.records.append((FIGURE_WINDOW, 0, first + self.base, last + self.base))
 
     def end(self, edge):
-        self.records.append((END, 0, edge, 0))
+        self.end_edge = edge + self.base
+        self.records.append((END, 0, edge + self.base, 0))
+
+    def next_part(self):
+        """Start a new part after a full reset, as the testbench gives one at the start of a run.
+
+        The part begins on an edge where the core and coder clocks meet, so that every edge
+        of the part has the same phase as in a run of its own."""
+        self.records = [record for record in self.records if record[0] != END]
+        # the last schedule of the part runs out before the reset
+        last_edge = self.end_edge + model.end_delay(self.carriers) + 1024
+        self.base = (last_edge // PART_EDGES + 1) * PART_EDGES
+        self.part_starts.append(self.base)
+        self.reset(BOTH_RESET, -PART_RESET_LEAD_PS, PART_RESET_LEAD_PS + model.INITIAL_RESET_RELEASE_PS)
 
     def setup(self, edge, taps, radii, offset, carriers, grids):
         """Coefficients, global settings, carrier settings and grids, as one run of words from edge."""
@@ -549,7 +580,10 @@ def limits():
 
 
 def reset_phase():
-    scenario = Scenario("reset_phase", 13)
+    return phase_steps(Scenario("reset_phase", 13))
+
+
+def phase_steps(scenario):
     rng = scenario.random
     words_taken = [5, 6, 7, 8, 9, 10, 11, 12, 6, 8, 10]
     edge = SETUP_EDGE
@@ -577,6 +611,15 @@ def reset_phase():
 # SIX-CARRIER DERIVATIVE
 
 SIX = 6
+
+
+def begin(scenario, name, seed):
+    """A run of its own, or the next part of a joined run with the random draws of its own."""
+    if scenario is None:
+        return Scenario(name, seed, SIX)
+    scenario.next_part()
+    scenario.random = random.Random(seed)
+    return scenario
 
 
 def six_workload():
@@ -692,8 +735,8 @@ def six_settings():
     return scenario
 
 
-def six_underrun():
-    scenario = Scenario("six_underrun", 24, SIX)
+def six_underrun(scenario=None):
+    scenario = begin(scenario, "six_underrun", 24)
     rng = scenario.random
     carriers = carrier_rows(range(SIX))
     grids = grid_rows(rng, [0, 3, 4], [0]) + grid_rows(rng, [0], [1])  # none for carrier 5
@@ -782,8 +825,8 @@ def six_coefficients():
     return scenario
 
 
-def six_reset_core():
-    scenario = Scenario("six_reset_core", 27, SIX)
+def six_reset_core(scenario=None):
+    scenario = begin(scenario, "six_reset_core", 27)
     rng = scenario.random
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 30, carrier_rows(range(SIX)),
                    grid_rows(rng, range(SIX), [0, 1]))
@@ -853,8 +896,8 @@ def six_reset_coder():
     return scenario
 
 
-def six_reset_both():
-    scenario = Scenario("six_reset_both", 29, SIX)
+def six_reset_both(scenario=None):
+    scenario = begin(scenario, "six_reset_both", 29)
     rng = scenario.random
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
                    grid_rows(rng, range(SIX), [0, 1]))
@@ -991,8 +1034,80 @@ def six_limits():
     return scenario
 
 
+def six_reset_phase():
+    return phase_steps(Scenario("six_reset_phase", 33, SIX))
+
+
+def burst_cuts(scenario):
+    scenario = begin(scenario, "six_burst_cuts", 34)
+    rng = scenario.random
+
+    # An underrun burst after a schedule with every grid, so that its past blocks make it
+    # non-zero, is cut after its first sample.
+    grids = grid_rows(rng, range(SIX), [0]) + grid_rows(rng, range(SIX - 1), [1])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)), grids)
+    first = scenario.strobe(FIRST_STROBE)
+    schedule = scenario.strobe(first.end + 2)
+
+    # Then bursts cut in the middle and before their last sample, each after a new setup. The
+    # last schedule runs whole.
+    for carrier, shown in CUTS:
+        fall = core_time(schedule.burst(carrier) + shown - 1) + CUT_PHASE_PS
+        release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS, cut=True)
+        edge = first_core_edge_after(release) + 20
+        scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
+                       grid_rows(rng, range(SIX), [0]))
+        schedule = scenario.strobe(edge + 1500)
+    scenario.end(schedule.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def six_reset_cut():
+    # The bench takes twelve runs, so the two reset cases and the burst cuts share one.
+    scenario = six_reset_core()
+    scenario.name = "six_reset_cut"
+    six_reset_both(scenario)
+    return burst_cuts(scenario)
+
+
+def release_headers(scenario):
+    scenario = begin(scenario, "six_release_headers", 35)
+    rng = scenario.random
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows([0]), grid_rows(rng, [0], [0]))
+
+    # Each schedule gets the grid of carrier 0 for the next symbol from a header alone on the
+    # stream, taken so that its first core edge comes a given number of edges before the
+    # release. The strobe moves by single edges until the coder edge that gives it stands
+    # clear of both core edges around it. The slot grid meets the header in the cycle of the
+    # release or the one before at leads 3 and 4, and the other leads keep two edges of
+    # margin on either side.
+    start = FIRST_STROBE
+    for count, lead in enumerate(RELEASE_LEADS, 1):
+        while True:
+            target = Schedule(start, 0, SIX).release - lead
+            take = first_coder_edge_after(core_time(target - 1))
+            phase_ps = coder_time(take) - core_time(target - 1)
+            if model.MARGIN_PS <= phase_ps <= CORE_PERIOD_PS - model.MARGIN_PS:
+                break
+            start += 1
+        schedule = scenario.strobe(start)
+        offer = (coder_time(take) - 1) // CORE_PERIOD_PS
+        scenario.send(offer, grid_packet(0, count, count % 4, random_points(rng)))
+        start = schedule.end + 2
+    last = scenario.strobe(start)
+    scenario.end(last.burst_end(0) + 100)
+    return scenario
+
+
+def six_release():
+    scenario = six_underrun()
+    scenario.name = "six_release"
+    return release_headers(scenario)
+
+
 SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, six_coefficients, six_reset_core,
-            six_reset_coder, six_reset_both, six_strobe, six_malformed, six_limits]
+            six_reset_coder, six_reset_both, six_strobe, six_malformed, six_limits, six_reset_phase, six_reset_cut,
+            six_release]
 
 
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
@@ -1036,7 +1151,7 @@ def check_load_windows(block, name):
             continue
         header_edge = first_core_edge_after(record.header_take_ps)
         changes = [d.edge for d in block.decisions if d.enabled or d.tail]
-        changes += [burst.edge + dsp.BURST_SAMPLES for burst in block.bursts]
+        changes += [burst.edge + burst.shown for burst in block.bursts]
         for change in changes:
             if header_edge - TIMING_MARGIN < change <= header_edge + LOAD_MARGIN + TIMING_MARGIN:
                 problems.append("%s: coefficient header at edge %d is near a change of carrier state at edge %d"
@@ -1073,6 +1188,40 @@ def check_resets(block, name):
             for strobe in block.strobes:
                 if fall_edge - 2 <= strobe < reset.core_release_edge:
                     problems.append("%s: strobe at edge %d meets the core reset" % (name, strobe))
+    return problems
+
+
+def check_cuts(block, scenario):
+    """Only the resets meant to cut a burst may do so, and each ends on a sample with both parts
+    non-zero, so that a port register that keeps its value through the reset shows."""
+    problems = []
+    cut = [burst for burst in block.bursts if burst.shown < dsp.BURST_SAMPLES]
+    for burst in cut:
+        falls = [fall for fall in scenario.cuts
+                 if core_time(burst.edge) < fall < core_time(burst.edge + burst.shown + 1)]
+        if not falls:
+            problems.append("%s: a core reset cuts the burst at edge %d" % (scenario.name, burst.edge))
+            continue
+        sample_real, sample_imag = burst.samples[burst.shown - 1]
+        if sample_real == 0 or sample_imag == 0:
+            problems.append("%s: the burst at edge %d is cut after a sample with a zero part"
+                            % (scenario.name, burst.edge))
+    if len(cut) != len(scenario.cuts):
+        problems.append("%s: %d bursts cut by %d resets meant to cut one" % (scenario.name, len(cut), len(scenario.cuts)))
+    return problems
+
+
+def check_parts(block, scenario):
+    """Every word of a part is taken before the reset that starts the next one."""
+    problems = []
+    for start in scenario.part_starts:
+        fall_ps = core_time(start) - PART_RESET_LEAD_PS
+        for index, (edge, _) in enumerate(block.words):
+            take_ps = block.take_ps[index]
+            if edge < start and (take_ps is None or take_ps >= fall_ps):
+                problems.append("%s: a word offered at edge %d is not taken before the part at edge %d"
+                                % (scenario.name, edge, start))
+                break
     return problems
 
 
@@ -1339,7 +1488,16 @@ def summary(name, block, end_edge):
              " ".join("%s=%d" % item for item in sorted(outcomes.items()))))
 
 
-def main(names):
+def main(arguments):
+    # The cases are written beside the generator, or with --out FOLDER into a folder of their own.
+    folder = HERE
+    if arguments[:1] == ["--out"]:
+        if len(arguments) < 2:
+            print("FAIL --out needs a folder")
+            return 1
+        folder = arguments[1]
+        os.makedirs(folder, exist_ok=True)
+    names = arguments[2:] if folder != HERE else arguments
     failed = False
     total_edges = 0
     for build in RUNS:
@@ -1362,15 +1520,17 @@ def main(names):
             continue
         problems = check_load_windows(block, scenario.name)
         problems += check_resets(block, scenario.name)
+        problems += check_cuts(block, scenario)
+        problems += check_parts(block, scenario)
         problems += check_variants(records, expected, scenario.name, scenario.carriers)
         for problem in problems:
             print("FAIL " + problem)
         if problems:
             failed = True
             continue
-        write_stimulus(os.path.join(HERE, scenario.name + ".stim"), records)
-        write_expected(os.path.join(HERE, scenario.name + ".expect"), expected)
-        write_gates(os.path.join(HERE, scenario.name + ".gates"), gate_windows(records, scenario.carriers))
+        write_stimulus(os.path.join(folder, scenario.name + ".stim"), records)
+        write_expected(os.path.join(folder, scenario.name + ".expect"), expected)
+        write_gates(os.path.join(folder, scenario.name + ".gates"), gate_windows(records, scenario.carriers))
         summary(scenario.name, block, block.end_edge)
         total_edges += block.end_edge
     print("total %d core edges" % total_edges)
