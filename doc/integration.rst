@@ -58,8 +58,7 @@ met1 to met4 and at 76% on met5, and all three layouts pass them without fill:
      - 0%
 
 The figures are the deck's own (one minus the figure that its log prints for
-each layer), from ``signoff run --only drc`` on the release 1.2 layouts with
-the density rules set. The highest layer is li1, 3.8 points under its bound
+each layer), from the release 1.2.1 run (Runs, Release 1.2.1). The highest layer is li1, 3.8 points under its bound
 on the derivative, and all of it lies in the cells and the SRAMs, since the
 router uses met1 to met4 only. The deck checks no lower bound
 and no density in windows, so a chip rule of either kind is not covered here.
@@ -422,8 +421,9 @@ it. Without the derates the outputs read up to 0.46 ns better at ss. The resets
 are compared on their recovery arcs with clock latency counted. A view cannot
 carry the 20 ns ``-ignore_clock_latency`` bound on the reset pins, and under that
 bound it reads the reset slack 0.43 to 1.24 ns higher than the block, so the
-chip should time the block's reset pins by the view's recovery arcs. On the
-three layouts no port differed by more than 10 ps:
+chip should time the block's reset pins by the view's recovery arcs. In the
+release 1.2.1 run no port differed by more than 10 ps on any of the three
+layouts:
 
 .. list-table:: Largest difference, view minus flat, in ns
    :header-rows: 1

@@ -431,7 +431,8 @@ Six-carrier derivative
 The sign-off command's function checks on the derivative's configuration
 (``signoff run signoff/vanderhoof_txm6.toml --only lock,design,bench,coverage,mutants``,
 the twelve runs of the design file and the second bench with the clock-gate
-check) gave the figures below on the case files of this note. Counts are by the
+check) gave the figures below on the case files of this note, and the
+release 1.2.1 run gave the same. Counts are by the
 design's own bench alone, which is what binds at a release. With the second
 bench 28 of 30 mutants over all modules are caught, since its clock-gate check
 catches the gate-enable mutant in ``six_reset_phase``.

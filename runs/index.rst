@@ -117,6 +117,15 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - eight-carrier designs as in release 1.1 (identical netlist and DEFs), the derivative as in its development run
 
+   * - release 1.2.1, all three designs
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS three times)
+     - +0.587, +0.508, +0.605
+     - 0
+     - +0.102, +0.101, +0.081 at ff
+     - 0
+     - 0
+     - every layout identical to its release (1.1 for the eight-carrier designs, 1.2 for the derivative)
+
 Records
 -------
 
@@ -131,3 +140,4 @@ Records
 * Release 1.1 (with the report's verdict lines beside it)
 * Six-carrier derivative (release 1.2: decisions, plan against layout, beside the eight-carrier block)
 * Release 1.2 (with the report's verdict lines beside it)
+* Release 1.2.1 (with the report's verdict lines and the density deck's lines beside it)
