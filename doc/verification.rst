@@ -564,8 +564,14 @@ Known weaknesses
   sign-off bench only as parts of joined runs. Run alone, they are run by the
   two simulator scripts.
 * ``limits`` and ``six_limits`` saturate the filter (four samples each) but
-  never the transforms. The model counts no transform saturation in any case,
-  and by the bounds above the transforms cannot saturate on a mapped grid.
+  never the transforms. The model counts no transform saturation in any case.
+  The bound of section Mutants that survive excludes it up to the first
+  constraint pass, and in every iteration for clip thresholds of 15,684 or
+  more. Past that pass at lower thresholds the bound reaches the word width,
+  so saturation there is not excluded, only unseen.
+* The two survivors of release 1.1 are unreachable by proof only for clip
+  thresholds of 15,684 or more. For lower thresholds the bound does not close
+  and ``make survivor-bounds`` fails.
 * Packets for carriers 6 and 7 show only through the stream's timing and
   through the outputs of carriers 0 to 5. A wrong write of their grids into the
   entries of carriers 0 to 5 is caught only where those entries are played
