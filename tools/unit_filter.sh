@@ -4,8 +4,9 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/unit/filter}
 
-# another copy of the RTL
+# another copy of the RTL and of the unit checks, such as the level patch's
 rtl=${RTL_DIR:-$root/rtl}
+tests=${TEST_DIR:-$root/tests/unit}
 seed=${SEED:-1}
 macros=${FILTER_MACROS:-4}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -17,10 +18,11 @@ $rtl/txm_clock_gate.sv
 $rtl/txm_sram_512x32.sv
 $rtl/txm_sram_256x32.sv
 $rtl/txm_sample_output.sv
+$(test -e "$rtl/txm_level_scale.sv" && echo "$rtl/txm_level_scale.sv")
 $rtl/txm_polyphase_filter.sv
 $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
-$root/tests/unit/filter_tb.sv
+$tests/filter_tb.sv
 LIST
 
 # A run that ends without its closing line counts as a failure.
