@@ -68,7 +68,7 @@ export SYNTH_DIR := $(BLOCK_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # The block's clock and ECO files are read only by their own stages.
-BLOCK_STAGE_SCRIPTS := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl
+BLOCK_STAGE_SCRIPTS := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco2.tcl
 FLOW_SCRIPTS := $(filter-out $(BLOCK_STAGE_SCRIPTS),$(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl)) $(SDC_FILE)
 
 .PHONY: all ci views synth floorplan place detail_place clock_tree global_route detail_route \
@@ -288,6 +288,7 @@ early: $(BLOCK_DIR)/4_detail_place.odb
 # ECO AND ITS CHECK
 include eco/eco.mk
 include eco/check.mk
+include eco/eco2.mk
 
 # BANNED CELLS
 # The derivative's netlists must hold none of the cells that the kit update bans, and the

@@ -41,18 +41,21 @@ verilator --binary --timing --assert -Wno-fatal -j "${THREADS:-4}" \
   > "$build_dir/build.log" 2>&1 || { tail -30 "$build_dir/build.log"; exit 1; }
 
 # RUNS
-# The derivative's cases are named six_*, and the eight-carrier block runs all others.
+# The derivative's cases are named six_*. The level cases, level_*, are for the functional
+# ECO, which also runs every eight-carrier case of the released block.
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=()
   for file in tests/cases/*.stim; do
     run=$(basename "$file" .stim)
-    owner=vanderhoof_txm
+    owners=(vanderhoof_txm vanderhoof_txm_eco2)
     if [[ $run == six_* ]]; then
-      owner=vanderhoof_txm6
+      owners=(vanderhoof_txm6)
+    elif [[ $run == level_* ]]; then
+      owners=(vanderhoof_txm_eco2)
     fi
-    if [ -e "$file" ] && [ "$owner" = "$design" ]; then
+    if [ -e "$file" ] && [[ " ${owners[*]} " == *" $design "* ]]; then
       runs+=("$run")
     fi
   done

@@ -1,0 +1,143 @@
+# FUNCTIONAL ECO: PER-CARRIER OUTPUT LEVEL
+# vanderhoof_txm_eco2 is the kit ECO's routed database with the level patch taken in. The
+# patch applies to a copy of rtl/, which stays as released, and the copy is synthesized on
+# the updated kit with every banned cell kept out of use. The unpatched RTL is synthesized
+# the same way, so that the ECO step can tell the changed registers by their cones.
+ECO2 := vanderhoof_txm_eco2
+ECO2_DIR ?= $(BUILD)/$(ECO2)
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/level.patch
+ECO2_DESIGN_FILE := designs/$(ECO2).json
+ECO2_RTL_FILES := $(shell tclsh flow/design_files.tcl $(ECO2_DESIGN_FILE) rtl)
+ECO2_NETLIST := $(ECO2_DIR)/synth/$(DESIGN).v
+ECO2_BASE_NETLIST := $(ECO2_DIR)/synth_base/$(DESIGN).v
+ECO2_LIB_SLOW := $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO2_DONT_USE = $(KIT_DONT_USE) $(shell awk -F'\t' 'NR > 1 {print $$1}' $(KIT_DIR)/banned_cells.tsv 2> /dev/null)
+
+.PHONY: eco2-src eco2-synth eco2-unit
+
+# The patch covers the RTL and the filter's unit checks. It must apply whole, with no offset
+# or fuzz, so that it changes exactly what was reviewed.
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_SRC)/applied: $(ECO2_PATCH) $(RTL_FILES) $(wildcard tests/unit/*)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl $(ECO2_SRC)/rtl
+	mkdir -p $(ECO2_SRC)/tests && cp -r tests/unit $(ECO2_SRC)/tests/unit
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_SRC)/patch.log 2>&1 \
+	    || (cat $(ECO2_SRC)/patch.log; exit 1)
+	@! grep -E "offset|fuzz|FAILED|reject" $(ECO2_SRC)/patch.log || (echo "the level patch did not apply exactly"; exit 1)
+	@for file in $(ECO2_RTL_FILES); do test -s $$file || { echo "$$file is missing after the patch"; exit 1; }; done
+	@cat $(ECO2_SRC)/patch.log
+	touch $@
+
+# UNIT CHECKS
+# The filter with its levels against its own reference, both filter-state maps, and the
+# scaling at every sample and gain.
+eco2-unit: $(ECO2_SRC)/applied
+	RTL_DIR=$(ECO2_SRC)/rtl TEST_DIR=$(ECO2_SRC)/tests/unit tools/unit_filter.sh $(BUILD)/unit/$(ECO2)_filter
+	FILTER_MACROS=3 RTL_DIR=$(ECO2_SRC)/rtl TEST_DIR=$(ECO2_SRC)/tests/unit tools/unit_filter.sh $(BUILD)/unit/$(ECO2)_filter_three_macros
+	RTL_DIR=$(ECO2_SRC)/rtl TEST_DIR=$(ECO2_SRC)/tests/unit tools/unit_level_scale.sh $(BUILD)/unit/$(ECO2)_level_scale
+
+# SYNTHESIS
+# $(1) is the output folder, $(2) the RTL files.
+ECO2_SYNTH_ENV = SYNTH_DIR=$(1) NETLIST=$(1)/$(DESIGN).v RTL_FILES="$(2)" REGISTER_NAMES=$(1)/register_names.txt \
+	LIB_SLOW=$(ECO2_LIB_SLOW) DONT_USE_CELLS="$(ECO2_DONT_USE)"
+
+define ECO2_SYNTHESIS
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	python3 scripts/register_names.py --top $(DESIGN) $(foreach lib,$(ECO2_LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+	    $(foreach parameter,$(DESIGN_PARAMETER_WORDS),--parameter $(parameter)) --output $(1)/register_names.txt $(2)
+	$(ECO2_SYNTH_ENV) $(RUN_SYNTH) > $(1)/synth.log 2>&1 || (tail -40 $(1)/synth.log; exit 1)
+	@grep -E "^(cells|Note: \[FLOW-040\])" $(1)/synth.log
+endef
+
+eco2-synth: $(ECO2_NETLIST) $(ECO2_BASE_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_SRC)/applied tools/synth.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(KIT_DIR)/kit.log
+	$(call ECO2_SYNTHESIS,$(ECO2_DIR)/synth,$(ECO2_RTL_FILES))
+
+$(ECO2_BASE_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(KIT_DIR)/kit.log
+	$(call ECO2_SYNTHESIS,$(ECO2_DIR)/synth_base,$(RTL_FILES))
+
+# ECO STAGE
+# Each step saves its database, and the next one starts from it. The patch copies the
+# changed registers' cones into the kit ECO's database; scan, clock and a repair on global
+# routes follow, then the detailed route, a repair on the extracted wires, and the finish.
+ECO2_ENV = BLOCK_DIR=$(ECO2_DIR) KIT_DIR=$(KIT_DIR) KIT_LIB_DIR=$(KIT_DIR) \
+	LIB_SLOW=$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl
+ECO2_PATCH_SCRIPTS := flow/eco2_patch.tcl scripts/eco_cones.py
+ECO2_STAGE = $(ECO2_ENV) ECO2_STEP=$(1) $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/$(2).log) > /dev/null \
+	|| (tail -40 $(ECO2_DIR)/$(2).log; exit 1)
+ECO2_REPORTS := $(foreach stage,0_base final,$(foreach mode,func shift,$(ECO2_DIR)/reports/$(stage)_$(mode)_summary.txt))
+
+.PHONY: eco2 eco2-placed eco2-count
+
+eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/reports/eco2_changes.txt $(ECO2_REPORTS)
+	@for report in $(ECO2_REPORTS); do \
+	    echo "$$(basename $$report _summary.txt): $$(grep -E '^(setup|hold)_(wns|tns)|violations' $$report | tr '\n' ' ')"; \
+	done
+
+# Up to the repair on global routes, where the patch is judged.
+eco2-placed: $(ECO2_DIR)/4_repair.odb
+
+$(ECO2_DIR)/0_base.odb: $(ECO_DIR)/final.def $(ECO2_SCRIPTS) $(KIT_DIR)/kit.log
+	@mkdir -p $(ECO2_DIR)
+	ECO2_START=$(ECO_DIR)/final.odb $(call ECO2_STAGE,base,0_base)
+	@grep -E "^(fill and decap|largest clock)" $(ECO2_DIR)/0_base.log
+
+$(ECO2_DIR)/1_patch.odb: $(ECO2_DIR)/0_base.odb $(ECO2_NETLIST) $(ECO2_BASE_NETLIST) $(ECO2_PATCH_SCRIPTS)
+	$(ECO2_ENV) ECO2_DIR=$(ECO2_DIR) ECO2_START=$(ECO2_DIR)/0_base.odb ECO2_NETLIST=$(ECO2_NETLIST) \
+	    ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_CHANGED= \
+	    $(call RUN_LAYOUT,flow/eco2_patch.tcl,$(ECO2_DIR)/1_patch.log) > /dev/null || (tail -40 $(ECO2_DIR)/1_patch.log; exit 1)
+	@grep -E "^(changed registers|added|removed|swept)" $(ECO2_DIR)/1_patch.log || true
+
+$(ECO2_DIR)/2_scan.odb: $(ECO2_DIR)/1_patch.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,scan,2_scan)
+	@grep -E "^(scan chain|scan links|scan_out)" $(ECO2_DIR)/2_scan.log
+
+$(ECO2_DIR)/3_clock.odb: $(ECO2_DIR)/2_scan.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,clock,3_clock)
+	@grep -E "^clock leaf" $(ECO2_DIR)/3_clock.log
+
+$(ECO2_DIR)/4_repair.odb: $(ECO2_DIR)/3_clock.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,repair,4_repair)
+	@grep -E "^cells changed" $(ECO2_DIR)/4_repair.log
+	@cat $(ECO2_DIR)/reports/4_repair_summary.txt
+
+$(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/4_repair.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,route,5_route)
+
+$(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/5_route.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,eco,6_eco)
+	@grep -E "^cells changed" $(ECO2_DIR)/6_eco.log
+
+$(ECO2_DIR)/final.def: $(ECO2_DIR)/6_eco.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,finish,8_finish)
+	@cat $(ECO2_DIR)/reports/8_final_summary.txt
+
+eco2-count: $(ECO2_DIR)/reports/eco2_changes.txt
+
+$(ECO2_DIR)/reports/eco2_changes.txt: $(ECO2_DIR)/final.def $(ECO2_SCRIPTS)
+	$(ECO2_ENV) ECO2_STEP=count ECO2_DB=$(ECO2_DIR)/final.odb $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/count.log) > /dev/null \
+	    || (tail -20 $(ECO2_DIR)/count.log; exit 1)
+	@cat $@
+
+# TIMING BEFORE AND AFTER
+# Each mode in a session of its own, on the updated kit's extraction rules.
+$(ECO2_DIR)/reports/0_base_%_summary.txt: $(ECO2_DIR)/0_base.odb $(ECO2_SCRIPTS)
+	$(ECO2_ENV) ECO2_STEP=report ECO2_STAGE=0_base ECO2_DB=$(ECO2_DIR)/0_base.odb SIGNOFF_MODE=$* \
+	    $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/report_0_base_$*.log) > /dev/null || (tail -20 $(ECO2_DIR)/report_0_base_$*.log; exit 1)
+
+$(ECO2_DIR)/reports/final_%_summary.txt: $(ECO2_DIR)/final.def $(ECO2_SCRIPTS)
+	$(ECO2_ENV) ECO2_STEP=report ECO2_STAGE=final ECO2_DB=$(ECO2_DIR)/final.odb SIGNOFF_MODE=$* \
+	    $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/report_final_$*.log) > /dev/null || (tail -20 $(ECO2_DIR)/report_final_$*.log; exit 1)
+
+# GDS
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_path=$(ECO2_DIR)/final.def -rd gds_path=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(ECO2_DIR)/gds.log 2>&1 || (tail -20 $(ECO2_DIR)/gds.log; exit 1)
+	@tail -1 $(ECO2_DIR)/gds.log

@@ -1,0 +1,691 @@
+source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/lib/checks.tcl
+source [file dirname [info script]]/lib/scan.tcl
+set_thread_count $::env(THREADS)
+set step $::env(ECO2_STEP)
+set kit_dir $::env(KIT_DIR)
+set report_dir $block_dir/reports
+file mkdir $report_dir
+source [file dirname [info script]]/$design_top/eco2.tcl
+
+# LOADING
+# The updated kit's wire values are sourced after the platform's, which they replace.
+proc load_eco2 {path} {
+    global kit_dir signal_layers clock_layers padded_cells layer_adjustments
+    read_corner_libraries
+    read_db $path
+    set ::clock_tree_built 1
+    read_constraints_checked
+    source $kit_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    set_dont_use [dict keys [banned_cells]]
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# BANNED CELLS
+proc banned_cells {} {
+    global kit_dir
+    set channel [open $kit_dir/banned_cells.tsv r]
+    gets $channel
+    set map [dict create]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        dict set map [lindex $fields 0] [lindex $fields 5]
+    }
+    close $channel
+    return $map
+}
+
+proc check_no_banned {label} {
+    set map [banned_cells]
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $map [[$inst getMaster] getName]]} {
+            lappend found "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    if {[llength $found] > 0} {
+        error "$label: [llength $found] banned cells in the design: [join [lrange $found 0 9] {, }]"
+    }
+    puts "$label: no banned cell"
+}
+
+# CELL AND NET STATES
+proc is_fill {inst} {
+    global fill_cells
+    set master [$inst getMaster]
+    expr {[$master getName] in $fill_cells || [$master getName] eq "sky130_fd_sc_hd__fill_1"
+          || [$master getType] in {CORE_SPACER CORE_WELLTAP}}
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[block] getInsts] {
+        if {[is_fill $inst]} continue
+        lassign [$inst getLocation] x y
+        dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return $states
+}
+
+proc read_states {path} {
+    set states [dict create]
+    set channel [open $path r]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        dict set states [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $channel
+    return $states
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc changed_cells {before} {
+    set changed {}
+    dict for {name state} [cell_states] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# LEGALIZATION
+# Every placed cell but the given ones is locked while the legalizer runs.
+proc legalize_cells {names} {
+    set moving [dict create]
+    foreach name $names {
+        dict set moving $name 1
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# WIRES OF CHANGED NETS
+# Nets on changed cells and nets whose pins changed lose their wires. The end of the
+# incremental global route brings their guides up to date, and the detailed route of the
+# route step wires them again.
+proc take_up_wires {cells pins_before label} {
+    set block [block]
+    set nets [dict create]
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set nets $name 1
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "$label: [llength $cells] cells changed, [dict size $nets] nets changed, wires of $destroyed taken up"
+    return [dict size $nets]
+}
+
+# DETAILED ROUTE AND ANTENNAS
+# The router's own antenna cure may add a buf_1, which the updated kit bans, so it cures
+# with metal bridges and the rest get diodes.
+proc route_and_cure {label} {
+    global report_dir top_layer antenna_diode antenna_margin
+    detailed_route -output_drc $report_dir/${label}_route_drc.rpt -bottom_routing_layer met1 \
+        -top_routing_layer $top_layer -or_seed 1 -verbose 1 -bridge_antennas
+    for {set round 1} {[check_antennas -report_file $report_dir/${label}_antenna.rpt] > 0} {incr round} {
+        if {$round > 3} {
+            error "$label: antenna violations left after three repairs"
+        }
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
+        detailed_route -output_drc $report_dir/${label}_route_drc.rpt -bottom_routing_layer met1 \
+            -top_routing_layer $top_layer -or_seed 1 -verbose 1 -bridge_antennas
+    }
+}
+
+# FILL AND PARASITICS
+proc fill_rows {} {
+    global padded_cells fill_cells
+    fill_beside $padded_cells sky130_fd_sc_hd__fill_1
+    filler_placement $fill_cells
+    global_connect
+}
+
+proc remove_fill {} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+        if {[is_fill $inst] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+proc write_spefs {name corners} {
+    global block_dir extraction_corners kit_dir
+    foreach {corner rc} $extraction_corners {
+        if {$corner ni $corners} continue
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
+        write_spef $block_dir/${name}_$corner.spef
+    }
+}
+
+# SCAN SOURCES
+# The chain link into a scan pin, traced back through the buffers that hold repair added.
+proc is_buffer {inst} {
+    regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A flop's name, or port:NAME.
+proc link_source {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return port:[$bterm getName]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_buffer $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+# The net that a chain link starts from: a flop's Q, or the scan input after its buffers.
+proc link_net {source} {
+    set block [block]
+    if {[string match port:* $source]} {
+        set net [[$block findBTerm [string range $source 5 end]] getNet]
+        while {[llength [$net getITerms]] == 1 && [is_buffer [[lindex [$net getITerms] 0] getInst]]} {
+            set net [[[[lindex [$net getITerms] 0] getInst] findITerm X] getNet]
+        }
+        return $net
+    }
+    return [[[$block findInst $source] findITerm Q] getNet]
+}
+
+# A net that nothing reads any more goes, with the buffers that drove it.
+proc sweep_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "" || ![is_buffer $driver]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    sweep_unread $input
+}
+
+# A flop whose data comes, through buffers, from a port, a tie or a flop of another
+# clock is the first stage of a synchronizer.
+proc is_first_stage {inst clock} {
+    set source [link_source [[$inst findITerm D] getNet]]
+    if {$source eq "" || [string match port:* $source]} {
+        return 1
+    }
+    set driver [[block] findInst $source]
+    if {[string match *conb* [[$driver getMaster] getName]]} {
+        return 1
+    }
+    set clock_pin [$driver findITerm CLK]
+    expr {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock}
+}
+
+# CHAIN CUT
+# The released rule: core_clk flops sorted west to east, cut into chains of equal length
+# within one flop, each walked in columns, and no chain ending on a synchronizer's first
+# stage. Only links that the new order changes are rewired.
+proc recut_core_chains {core_chains} {
+    set block [block]
+    set core {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set clock [clock_source [$inst findITerm CLK]]
+        if {$clock eq "core_clk"} {
+            lappend core [list [lindex [$inst getLocation] 0] $inst]
+        } elseif {$clock ne "coder_clk"} {
+            error "[$inst getName]: clocked by '$clock', which no chain takes"
+        }
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 $core] {
+        lappend sorted [lindex $item 1]
+    }
+    set column_width [microns_to_dbu 60.0]
+    set count [llength $sorted]
+    set relinked 0
+    set lengths {}
+    for {set chain 1} {$chain <= $core_chains} {incr chain} {
+        set first [expr {($chain - 1) * $count / $core_chains}]
+        set last [expr {$chain * $count / $core_chains - 1}]
+        set order [serpentine [lrange $sorted $first $last] $column_width]
+        for {set turn 0} {[is_first_stage [lindex $order end] core_clk]} {incr turn} {
+            if {$turn >= [llength $order]} {
+                error "every flop of chain $chain is a synchronizer's first stage"
+            }
+            set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        }
+        set previous "port:scan_in\[$chain\]"
+        foreach inst $order {
+            set scan_pin [$inst findITerm SCD]
+            if {[link_source [$scan_pin getNet]] ne $previous} {
+                set old_net [$scan_pin getNet]
+                $scan_pin disconnect
+                $scan_pin connect [link_net $previous]
+                sweep_unread $old_net
+                incr relinked
+            }
+            set previous [$inst getName]
+        }
+        relink_scan_out $chain $previous
+        lappend lengths [llength $order]
+        puts "scan chain $chain: [llength $order] flops, core_clk"
+    }
+    puts "scan links changed: $relinked"
+    return $lengths
+}
+
+# scan_out keeps its buffers: the first one after the old last flop takes the new one.
+proc relink_scan_out {chain last} {
+    set block [block]
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set net [$bterm getNet]
+    if {[link_source $net] eq $last} return
+    set new_net [[[$block findInst $last] findITerm Q] getNet]
+    set buffer ""
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set buffer [$driver getInst]
+        set net [[$buffer findITerm A] getNet]
+    }
+    if {$buffer eq ""} {
+        $bterm disconnect
+        $bterm connect $new_net
+    } else {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $new_net
+    }
+    puts "scan_out\[$chain\] now after $last"
+}
+
+# CLOCK LEAVES
+# Register and gate clock pins on each net of a clock tree.
+proc clock_leaf_fanouts {} {
+    set fanouts [dict create]
+    foreach inst [[block] getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        dict incr fanouts [[$pin getNet] getName]
+    }
+    return $fanouts
+}
+
+# PATHS THROUGH THE NEW LOGIC
+# Into the scaled samples (the multiply), into the gain (the bank select), and from the
+# level banks, worst first.
+proc report_new_paths {prefix corner} {
+    foreach {name pins} {
+        scale {u_filter.scaled_sample*/D}
+        gain {u_filter.pass_gain*/D}
+    } {
+        report_checks -path_delay max -corner $corner -to [get_pins $pins] -group_path_count 3 \
+            -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_${name}_$corner.rpt
+    }
+    report_checks -path_delay max -corner $corner -from [get_pins {u_config.g_bank*level*/Q}] -group_path_count 3 \
+        -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_level_$corner.rpt
+    report_checks -path_delay min -corner $corner -to [get_pins {u_filter.scaled_sample*/D u_filter.pass_gain*/D u_config.g_bank*level*/D}] \
+        -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_new_hold_$corner.rpt
+}
+
+# BASE
+# The kit ECO's cells, and its largest clock leaf, before any change, with its fill taken
+# out so that the new cells find room.
+if {$step eq "base"} {
+    load_eco2 $::env(ECO2_START)
+    set channel [open $block_dir/base_cells.tsv w]
+    dict for {name state} [cell_states] {
+        puts $channel [join [list $name {*}$state] \t]
+    }
+    close $channel
+    set largest 0
+    dict for {net fanout} [clock_leaf_fanouts] {
+        set largest [expr {max($largest, $fanout)}]
+    }
+    set channel [open $block_dir/base_clock.txt w]
+    puts $channel "largest_leaf_fanout $largest"
+    close $channel
+    puts "fill and decap removed: [remove_fill]"
+    puts "largest clock leaf: $largest pins"
+    save_stage 0_base
+}
+
+# SCAN
+if {$step eq "scan"} {
+    load_eco2 $block_dir/1_patch.odb
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set lengths [recut_core_chains $scan_core_chains]
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 1} {
+        error "core chains differ by $spread flops: $lengths"
+    }
+    set channel [open $report_dir/2_scan_chains.txt w]
+    puts $channel "core_chain_lengths $lengths"
+    close $channel
+    take_up_wires [changed_cells $before] $pins_before 2_scan
+    global_route -end_incremental
+    check_no_banned 2_scan
+    save_stage 2_scan
+}
+
+# CLOCK
+# No leaf may drive more clock pins than the tree's largest leaf did. A leaf over that
+# gives its new flops to a buffer of their own beside them.
+if {$step eq "clock"} {
+    load_eco2 $block_dir/2_scan.odb
+    set base [read_states $block_dir/base_cells.tsv]
+    set largest [lindex [exec cat $block_dir/base_clock.txt] 1]
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set block [block]
+    set fanouts [clock_leaf_fanouts]
+    set added {}
+    dict for {name fanout} $fanouts {
+        if {$fanout <= $largest} continue
+        set net [$block findNet $name]
+        set moved {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![dict exists $base [$inst getName]]} {
+                lappend moved $iterm
+            }
+        }
+        if {[llength $moved] == 0} {
+            error "clock leaf $name drives $fanout pins, over $largest, and has no new flop"
+        }
+        set index [llength $added]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_leaf_$index]
+        set output [odb::dbNet_create $block eco2_clock_leaf_${index}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set x 0
+        set y 0
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $output
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $buffer setPlacementStatus PLACED
+        lappend added [$buffer getName]
+        puts "clock leaf $name: $fanout pins, [llength $moved] new flops moved behind [$buffer getName]"
+    }
+    global_connect
+    if {[llength $added] > 0} {
+        legalize_cells $added
+    }
+    puts "clock leaf buffers added: [llength $added]"
+    take_up_wires [changed_cells $before] $pins_before 3_clock
+    global_route -end_incremental
+    check_no_banned 3_clock
+    save_stage 3_clock
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Design rules, setup and hold on the global routes' estimates, before any detailed route,
+# so that the new logic is judged where it is cheap to change.
+if {$step eq "repair"} {
+    load_eco2 $block_dir/3_clock.odb
+    estimate_parasitics -global_routing
+    report_corners 4_repair_before
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set_max_fanout $max_fanout [current_design]
+    repair_design
+    repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence size
+    repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence {size buffer}
+    repair_timing -hold -hold_margin $eco2_placed_hold_margin -hold_missed_only
+    set changed [changed_cells $before]
+    puts "cells changed by repair: [llength $changed]"
+    if {[llength $changed] > 0} {
+        legalize_cells $changed
+    }
+    take_up_wires [changed_cells $before] $pins_before 4_repair
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_corners 4_repair
+    foreach corner $timing_corners {
+        report_new_paths $report_dir/4_repair $corner
+    }
+    check_no_banned 4_repair
+    check_macros
+    check_supplies
+    save_stage 4_repair
+}
+
+# DETAILED ROUTE
+if {$step eq "route"} {
+    load_eco2 $block_dir/4_repair.odb
+    route_and_cure 5_route
+    check_no_banned 5_route
+    save_stage 5_route
+    fill_rows
+    write_spefs 5_route $timing_corners
+}
+
+# REPAIR ON THE ROUTED DATABASE
+# The last violations, on extracted wires, as the kit ECO's repair does.
+if {$step eq "eco"} {
+    load_eco2 $block_dir/5_route.odb
+    estimate_parasitics -global_routing
+    foreach corner $timing_corners {
+        read_spef -corner $corner $block_dir/5_route_$corner.spef
+    }
+    report_corners 6_eco_before
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set_max_fanout $max_fanout [current_design]
+    repair_design
+    repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence size
+    repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence {size buffer}
+    repair_timing -hold -hold_margin $eco2_routed_hold_margin -hold_missed_only
+    set changed [changed_cells $before]
+    puts "cells changed by the routed repair: [llength $changed]"
+    if {[llength $changed] > 0} {
+        legalize_cells $changed
+        take_up_wires [changed_cells $before] $pins_before 6_eco
+        global_route -end_incremental
+        route_and_cure 6_eco
+    } else {
+        global_route -end_incremental
+    }
+    check_no_banned 6_eco
+    check_macros
+    check_supplies
+    save_stage 6_eco
+}
+
+# FINISH
+if {$step eq "finish"} {
+    load_eco2 $block_dir/6_eco.odb
+    fill_rows
+    check_placement -verbose
+    check_antennas -report_file $report_dir/8_antenna.rpt
+    check_macros
+    check_supplies
+    check_no_banned final
+
+    # Written before extraction, which drops the router's patches.
+    write_db $block_dir/final.odb
+    write_def $block_dir/final.def
+    write_verilog -remove_cells $fill_cells $block_dir/final.v
+    write_spefs final [dict keys $extraction_corners]
+    foreach corner $timing_corners {
+        read_spef -corner $corner $block_dir/final_$corner.spef
+    }
+    report_corners 8_final
+    report_design_area
+}
+
+# TIMING REPORT
+# One mode a session, as SIGNOFF_MODE gives it, on the updated kit's extraction rules.
+if {$step eq "report"} {
+    set stage $::env(ECO2_STAGE)
+    set mode $::env(SIGNOFF_MODE)
+    load_eco2 $::env(ECO2_DB)
+    set filled 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            incr filled
+        }
+    }
+    if {$filled == 0} {
+        fill_rows
+    }
+    foreach {corner rc} $extraction_corners {
+        if {$corner ni $timing_corners} continue
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
+        write_spef $block_dir/${stage}_${mode}_$corner.spef
+        read_spef -corner $corner $block_dir/${stage}_${mode}_$corner.spef
+        file delete $block_dir/${stage}_${mode}_$corner.spef
+    }
+    report_corners ${stage}_$mode
+    foreach corner $timing_corners {
+        report_new_paths $report_dir/${stage}_${mode} $corner
+    }
+}
+
+# CHANGES AGAINST THE KIT ECO
+# Every added, removed, resized and moved cell, by the kit ECO's cell list. A cell that keeps
+# its name and master must keep its place.
+if {$step eq "count"} {
+    load_eco2 $::env(ECO2_DB)
+    check_no_banned count
+    set base [read_states $block_dir/base_cells.tsv]
+    set now [cell_states]
+    foreach kind {added removed resized resized_moved moved} {
+        set $kind 0
+    }
+    set moved_names {}
+    dict for {name state} $base {
+        lassign $state master x y orientation
+        if {[[[ord::get_db] findMaster $master] isBlock]} {
+            if {![dict exists $now $name] || [dict get $now $name] ne $state} {
+                error "macro $name moved or removed"
+            }
+            continue
+        }
+        if {![dict exists $now $name]} {
+            incr removed
+            continue
+        }
+        lassign [dict get $now $name] new_master new_x new_y new_orientation
+        set has_moved [expr {[list $x $y $orientation] ne [list $new_x $new_y $new_orientation]}]
+        if {$new_master ne $master} {
+            incr resized
+            if {$has_moved} {
+                incr resized_moved
+            }
+        } elseif {$has_moved} {
+            incr moved
+            lappend moved_names $name
+        }
+    }
+    set added_masters [dict create]
+    dict for {name state} $now {
+        if {![dict exists $base $name]} {
+            incr added
+            dict incr added_masters [lindex $state 0]
+        }
+    }
+    set base_count [expr {[dict size $base] - [llength [macro_insts]]}]
+    set share [expr {double($added + $removed) / $base_count}]
+    set channel [open $report_dir/eco2_changes.txt w]
+    puts $channel "base_cells $base_count"
+    foreach kind {added removed resized resized_moved moved} {
+        puts $channel "$kind [set $kind]"
+    }
+    puts $channel "added_removed_share_pct [format %.2f [expr {100 * $share}]]"
+    foreach master [lsort [dict keys $added_masters]] {
+        puts $channel "added_master $master [dict get $added_masters $master]"
+    }
+    close $channel
+    puts [exec cat $report_dir/eco2_changes.txt]
+    if {$moved > 0} {
+        error "$moved unchanged cells moved: [join [lrange $moved_names 0 9] {, }]"
+    }
+    if {$share > $eco2_change_limit} {
+        error "added and removed cells are [format %.2f [expr {100 * $share}]]% of the kit ECO's, over [expr {100 * $eco2_change_limit}]%"
+    }
+}
