@@ -1,5 +1,5 @@
 include = ["signoff/vanderhoof_txm.limits.toml", "signoff/vanderhoof_txm_common.toml", "signoff/vanderhoof_txm_block.toml",
-    "signoff/vanderhoof_txm_power.toml"]
+    "signoff/vanderhoof_txm_rtl.toml", "signoff/vanderhoof_txm_power.toml"]
 name = "vanderhoof_txm_eco"
 
 # The logic is unchanged, so equivalence is proved against the frozen synthesized netlist.
