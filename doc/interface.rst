@@ -215,6 +215,12 @@ Registers reached through the stream
      - carrier settings word 1
      - load at or after its tag
      - 0
+   * - attenuation ``L`` (``vanderhoof_txm_eco2`` only)
+     - carrier
+     - 8
+     - carrier settings word 1, bits 15:8
+     - load at or after its tag
+     - 0
    * - EVM radius
      - modulation
      - 16
@@ -256,6 +262,34 @@ without a ``core_clk`` edge. A burst that the reset cuts keeps the samples given
 at the edges before the fall, and none of its later samples is sent. Where the
 fall comes so near an edge that the output registers see it within that cycle,
 the sample of that edge may or may not be seen.
+
+Output level
+------------
+
+``vanderhoof_txm_eco2`` reads bits 15:8 of carrier settings word 1 as the
+carrier's attenuation ``L``. The frozen block ``vanderhoof_txm``, the kit ECO
+``vanderhoof_txm_eco`` and the derivative ``vanderhoof_txm6`` ignore those bits,
+so a coder that sets a level there gets the full level. Bits 30:16 of word 1 are
+unused in every block.
+
+Every sample of a carrier-symbol's block, on I and on Q, is scaled once by
+``(x * (256 - L) + 128) >> 8``, rounded half up, with the ``L`` that the
+carrier's load took into its active bank. A burst sums three blocks through the
+prototype filter, so after a level change the new level reaches the output over
+three bursts, following the filter's response:
+
+* the first burst after the change holds the new block at the new level and the
+  two earlier blocks at their own levels,
+* the two tail bursts after a disable carry the last two blocks at the levels at
+  which they were made, whatever the disabling packet's bits 15:8 hold,
+* an underrun burst scales its block of zeros, which stays zero,
+* a core reset clears ``L`` to 0 with the rest of the banks, and a carrier sends
+  nothing until a settings packet enables it again, at the level that the packet
+  carries.
+
+With ``L`` = 0 every sample is the released block's, bit for bit. The output
+timing is unchanged: ``smp_first`` = 1 at edge ``E + 4000 + O + 3888c``, from the
+same sample registers, under the same output budget.
 
 Where requests meet
 -------------------

@@ -160,6 +160,10 @@ The symbol count in the header is the tag: the settings apply from the first
 load of that carrier for a symbol whose count is at or after the tag (see
 Configuration banks).
 
+Bits 15:8 of word 1 carry a per-carrier attenuation in ``vanderhoof_txm_eco2``
+alone (see Level ECO: per-carrier output level). The other blocks ignore them,
+and a coder must leave them at 0 there.
+
 Global settings packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1261,3 +1265,113 @@ sd3, dlymetal6s4s and s6s, clkdlybuf4s) and buffers of drive 2 and up.
 
 The block needs no kit ECO, but keeps its own ECO settings
 (``flow/vanderhoof_txm6/eco.tcl``) for later changes.
+
+Level ECO: per-carrier output level
+-----------------------------------
+
+The up-converter sums the carriers, and at one tone level a carrier's power
+follows its width: a 150 kHz carrier (48 tones) carries six times the power of a
+25 kHz one (8 tones), 7.8 dB more. The base station sets each carrier's power by
+its own power control, so the coder sets an output level per carrier. The change
+comes after release, so it is taken as a functional ECO on the routed database of
+``vanderhoof_txm_eco``, and the block that carries it is ``vanderhoof_txm_eco2``.
+Its top module, clocks, modes, ports, budgets, pins and pin order are those of the
+eight-carrier block. The frozen block, the kit ECO and the derivative keep their
+released function and ignore the new field.
+
+Field and arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 15:8 of carrier settings word 1 carry the carrier's attenuation ``L``,
+unsigned, 0 to 255. ``L`` is written to the pending bank with the other fields of
+the packet and copied to the active bank at the carrier's load, so it takes
+effect by tag like them (see Configuration banks). A core reset clears it to 0 in
+both banks. Bits 30:16 of word 1 stay unused.
+
+Each new block of carrier ``c`` is scaled once, where it enters the filter. Every
+sample of the block, on I and on Q, becomes::
+
+    x' = (x * (256 - L) + 128) >> 8
+
+with an arithmetic shift, so the result is rounded half up. ``L`` comes from the
+active bank of carrier ``c``, which holds from the carrier's load to the end of
+its filter pass. The scaled sample is tap 0 of the pass and is written to the
+filter state, so each block keeps its own carrier-symbol's level in all three
+bursts that it feeds, and a level change follows the prototype filter's response
+instead of stepping at a burst edge. Tail blocks are zero, so the level of a
+disabling packet changes nothing. ``L`` = 0 leaves every sample as released. The
+range is 0 to -48.2 dB (``L`` = 255 leaves 1/256), and ``|x'|`` never exceeds
+``|x|``, so the result stays in the 16-bit range and no saturation is added.
+
+Filter pipeline
+~~~~~~~~~~~~~~~
+
+The gain ``256 - L`` is selected from the pass's carrier and registered one
+cycle after the filter's start pulse, so the select from the banks and the wire
+from them get a cycle of their own. The scaling takes a register stage on the
+stream's path into the filter. Its final add is a Kogge-Stone adder written out
+in the RTL, because synthesis maps adder operators as ripple chains, about
+0.6 ns a bit at ss, and a 24-bit ripple does not fit the period there. The read
+issue of the past blocks and the coefficients starts one cycle later, so their
+data still stands beside the scaled sample, and the spare register after the
+saturation is gone, so the output still reaches the sample registers eight
+cycles after stream sample ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register after the start pulse
+     - released filter
+     - level ECO
+   * - 1
+     - pass settings, read issue
+     - pass settings, issue start
+   * - 2
+     - read request
+     - gain ``256 - L``, read issue
+   * - 3
+     - read fetch
+     - read request
+   * - 4
+     - read arrival, beside stream sample 0
+     - read fetch
+   * - 5
+     - operands
+     - read arrival, stream sample 0 scaled
+   * - 6 to 10
+     - products, tap sum, two accumulate stages, saturation
+     - operands, products, tap sum, two accumulate stages
+   * - 11
+     - spare register
+     - saturation
+   * - 12
+     - output registers
+     - output registers
+
+The write of each filter-state address still follows its last read in the pass,
+since reads and writes move by the same cycle. No multicycle or false path is
+added.
+
+Layout, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The new logic is 128 bank flops (8 bits, 8 carriers, pending and active), a
+  9-bit gain register, a one-bit issue start, 32 scaled-sample flops and two
+  16x9 scaling lanes. The 32-bit spare register and its two control bits go.
+* The patched RTL is synthesized on the updated kit with every banned cell
+  dont_use. The cones of the registers whose function changed are copied into
+  the kit ECO's database and the dead gates are swept. The new cells are placed
+  beside the cells they connect to, with every unchanged cell held in place.
+* Macros, pins, pin order, outline and grid do not move.
+* The core chains 1 to 7 are cut again from the ECO database by the released
+  rule, so they stay balanced within one flop and only the links at the new flops
+  and the cut points change. Chain 0 holds only coder_clk flops and is unchanged.
+* The new flops take the existing gated bank clocks and the filter's clock at
+  the nearest leaf. A leaf that would drive more clock pins than the tree's
+  largest leaf did gives its new flops to an updated-kit clock buffer of their
+  own.
+* Every new or repair cell comes from the updated kit.
+
+The derivative ignores bits 15:8. It takes the level at its next build, from the
+same patch applied to a copy, as a layout of its own with its own sign-off, since
+the eight-carrier netlist in ``rtl/`` stays as released.
