@@ -250,3 +250,75 @@ diff of the bench. That reading gave E1 to E5.
      - minor
      - The plan gives the range and bases the clock power estimate on an offset of 0.
      - Clock power at the workload in the derivative's run record.
+
+Level ECO review
+----------------
+
+The plan's section for the per-carrier output level was read against the
+requirements, the whole plan and the released block before the patch was
+written. That first reading gave F1 to F4. A second reader, given the
+requirements and the section, then worked it case by case against the released
+specification, interface note, configuration, filter, scheduler and output RTL,
+and the kit ECO's configuration and record, and checked the intended
+implementation (gain register a cycle after the start pulse, a scaling stage in
+front of the operands, the read issue one cycle later, the spare register gone).
+That reading gave N1 to N5 and found nothing serious. It ran nothing, so its
+timing and cell figures are estimates. It confirmed that the active bank of a
+carrier cannot change between its load and the end of its pass at any offset,
+that a level change by tag lands on its own block, and that the delayed read
+issue keeps each filter-state write after the last read of its address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - F1
+     - Adders map as ripple chains, about 0.61 ns a bit at ss. A 16x9 product with rounding in the sample registers' cone needs about 17 ns of logic, and the level comes 1.5 to 2.2 mm from the banks through an 8:1 select and a subtraction in the same cycle.
+     - serious
+     - ``256 - L`` is selected and registered a cycle after the start pulse. The scaling has a register stage of its own, a carry-save tree of nine rows and a constant row with a Kogge-Stone final add written in the RTL. The read issue starts a cycle later and the spare register after the saturation is gone, so no port timing moves.
+     - Timing of the new stage at placement and at sign-off, with the worst paths into the scaled samples and the gain register in the ECO record.
+   * - F2
+     - Scaling the burst would put a new level on the tails of earlier blocks: a carrier at ``L`` = 255 disabled by a packet with bits 15:8 at 0 sends its tails 48 dB high, and a step cuts two thirds of a block's response at one sample.
+     - serious
+     - Each block is scaled once where it enters the filter, before tap 0 and the filter-state write, with its own carrier-symbol's level.
+     - The level cases, compared with the bit-exact model sample by sample across a level change by tag and across a disable with a level set; the filter unit check with random levels on every pass.
+   * - F3
+     - Joining the new flops to the released chains by place puts all 128 bank flops on chains 1 and 2.
+     - minor
+     - Chains 1 to 7 are cut again from the ECO database by the released rule.
+     - The chain lengths in the ECO record and the scan shift check on the ECO netlist.
+   * - F4
+     - The derivative keeps ignoring bits 15:8 while the interface note says both blocks share one packet format.
+     - minor
+     - The interface note says which block reads bits 15:8. The derivative takes the level at its next build.
+     - The interface note's section Output level, and the derivative's cases, which keep bits 15:8 at 0.
+   * - N1
+     - The released rule orders each chain by columns 60 um wide, walked by y, so the flops that change chain at a cut are interleaved through the boundary columns. A fresh cut changes several hundred links, not only those at the new flops and the cut points, and each new link between flops on different gates needs hold at ff.
+     - minor
+     - The released rule is kept, as the plan states it, so that the chains follow one rule that a tester's pattern flow can rebuild. The ECO record gives the number of links changed and the hold buffers they took, and hold repair runs on every changed link.
+     - The changed link count in the ECO record, hold at ff in both modes at sign-off, and the scan shift check on the ECO netlist.
+   * - N2
+     - The plan named no way to turn the patch into cells on the routed database. A fresh synthesis renames every gate of the configuration and the filter, so nothing there could be held in place.
+     - minor
+     - The changed registers' fan-in cones from the patched synthesis are copied into the kit ECO's database and the dead gates are swept. Registers keep their names, and sign-off's frozen items keep ports, pins, pin order and outline, with no placement item to except.
+     - Equivalence of the ECO netlist with the patched RTL, and the ECO record's counts of added, removed, resized and moved cells.
+   * - N3
+     - A first draft of the patch renamed the filter's saturation register, so 32 unchanged flops would have counted as removed and added.
+     - minor
+     - The register keeps its released name, ``filtered[6]``. Only the spare stage (``filtered[7]`` with its valid and first bits) goes.
+     - The ECO step's list of changed registers, in the ECO record.
+   * - N4
+     - The plan's 1,600 cells are 4.5% of the kit ECO's instances, and the kit ECO's own bound of 5% would leave almost nothing for removed cells, hold buffers and repair.
+     - minor
+     - The level ECO has its own bound: added and removed cells at most 6% of the kit ECO's placed cells. The synthesized delta is recorded before placement.
+     - The goal in the level ECO's sign-off configuration and the ECO record's counts.
+   * - N5
+     - The level is linear in amplitude, so a step of ``L`` is 0.03 dB at 0 dB, about 1 dB at -30 dB and 6 dB at the last step, and at ``L`` = 255 the rounding to whole LSBs leaves a carrier of a few LSB rms.
+     - minor
+     - The plan and the interface note state the steps and that the usable depth depends on the carrier's rms and its EVM budget. Finer or deeper control belongs in the up-converter.
+     - The plan's section Level ECO: per-carrier output level. No model run measures EVM against ``L``, and that is listed as open.

@@ -1303,6 +1303,11 @@ disabling packet changes nothing. ``L`` = 0 leaves every sample as released. The
 range is 0 to -48.2 dB (``L`` = 255 leaves 1/256), and ``|x'|`` never exceeds
 ``|x|``, so the result stays in the 16-bit range and no saturation is added.
 
+The level is linear in amplitude. A step of ``L`` is 0.03 dB at full level,
+0.28 dB at -18 dB, 1.2 dB at -30 dB and 6 dB at the last step. Each scaled sample
+is rounded to a whole LSB, so the deepest settings leave a carrier of a few LSB
+rms, and the usable depth depends on the carrier's rms and its EVM budget.
+
 Filter pipeline
 ~~~~~~~~~~~~~~~
 
@@ -1362,10 +1367,14 @@ Layout, scan and clock
   dont_use. The cones of the registers whose function changed are copied into
   the kit ECO's database and the dead gates are swept. The new cells are placed
   beside the cells they connect to, with every unchanged cell held in place.
+  Added and removed cells stay within 6% of the kit ECO's placed cells, and a
+  cell that keeps its name and master keeps its place.
 * Macros, pins, pin order, outline and grid do not move.
 * The core chains 1 to 7 are cut again from the ECO database by the released
-  rule, so they stay balanced within one flop and only the links at the new flops
-  and the cut points change. Chain 0 holds only coder_clk flops and is unchanged.
+  rule, so they stay balanced within one flop. Flops that change chain at a cut
+  are walked into their new chain's columns, so links change there as well as at
+  the new flops, and hold repair covers every changed link. Chain 0 holds only
+  coder_clk flops and is unchanged.
 * The new flops take the existing gated bank clocks and the filter's clock at
   the nearest leaf. A leaf that would drive more clock pins than the tree's
   largest leaf did gives its new flops to an updated-kit clock buffer of their

@@ -194,7 +194,7 @@ diff -ruN a/rtl/txm_level_scale.sv b/rtl/txm_level_scale.sv
 +endmodule
 diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 --- a/rtl/txm_polyphase_filter.sv	2026-12-25 22:35:57.943039659 +0000
-+++ b/rtl/txm_polyphase_filter.sv	2026-12-25 22:37:18.901269217 +0000
++++ b/rtl/txm_polyphase_filter.sv	2026-12-25 22:44:28.264239018 +0000
 @@ -14,6 +14,9 @@
    input  logic        block_clear,
    input  logic [2:0]  block_clear_carrier,
@@ -292,34 +292,18 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      past_sample[1] <= pass_tap1_valid ? state_read_data[previous_macro] : 32'd0;
      past_sample[2] <= pass_tap2_valid ? state_read_data[current_macro] : 32'd0;
      coefficient[0] <= coef_port0_read_data[15:0];
-@@ -532,15 +576,10 @@
+@@ -532,8 +576,8 @@
    end
  
    // SATURATE
 -  // The result is ready one cycle before the interface's fixed latency, and one more
 -  // register keeps that latency.
--  logic [31:0] filtered [6:STAGES];
-+  logic [31:0] filtered;
++  // With the scaling stage in front, the saturated result meets the interface's fixed
++  // latency, and the spare register that followed it is gone.
+   logic [31:0] filtered [6:STAGES];
  
    always_ff @(posedge clk) begin
--    filtered[6] <= {saturate(accumulated[1]), saturate(accumulated[0])};
--    for (int stage = 7; stage <= STAGES; stage++) begin
--      filtered[stage] <= filtered[stage-1];
--    end
-+    filtered <= {saturate(accumulated[1]), saturate(accumulated[0])};
-   end
- 
-   // OUTPUT
-@@ -551,7 +590,7 @@
-     .result_first(stage_first[STAGES]),
-     .result_carrier(pass_carrier),
-     .result_underrun(pass_underrun),
--    .result_sample(filtered[STAGES]),
-+    .result_sample(filtered),
-     .smp_valid(smp_valid),
-     .smp_first(smp_first),
-     .smp_underrun(smp_underrun),
-@@ -564,7 +603,7 @@
+@@ -564,7 +608,7 @@
    logic busy;
  
    always_comb begin
@@ -328,7 +312,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      for (int stage = 1; stage <= STAGES; stage++) begin
        busy = busy | stage_valid[stage];
      end
-@@ -576,7 +615,6 @@
+@@ -576,7 +620,6 @@
      if (rst_n) begin
        pass_drained: assert (!filter_start || !busy);
        blocks_apart: assert (!issue_running || current_macro != previous_macro);
@@ -336,7 +320,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
        for (int macro = 0; macro < FILTER_MACROS; macro++) begin
          ports_apart: assert (!(state_write_enable[macro] && state_read_enable[macro]
                                 && state_write_address == state_read_address));
-@@ -585,6 +623,26 @@
+@@ -585,6 +628,26 @@
    end
  
  `ifndef SYNTHESIS
