@@ -280,6 +280,14 @@ def carrier_symbol(classes, original_real, original_imag, threshold, radius, cou
     return real, imag
 
 
+# OUTPUT LEVEL
+
+def scale_block(block, level):
+    """A block at attenuation level 0 to 255, as it enters the filter."""
+    gain = 256 - level
+    return tuple([(value * gain + 128) >> 8 for value in part] for part in block)
+
+
 # POLYPHASE FILTER
 
 def polyphase_filter(blocks, taps, counters=None):

@@ -69,13 +69,14 @@ class Timing:
 
 
 class Settings:
-    def __init__(self, threshold=0, width=0, modulation=0, reserved=0, enable=False, tag=None):
+    def __init__(self, threshold=0, width=0, modulation=0, reserved=0, enable=False, tag=None, level=0):
         self.threshold = threshold
         self.width = width
         self.modulation = modulation
         self.reserved = reserved
         self.enable = enable
         self.tag = tag
+        self.level = level
 
 
 class CarrierState:
@@ -137,11 +138,15 @@ class Burst:
 
 
 class Block:
-    """The block at its ports, advanced one core edge at a time."""
+    """The block at its ports, advanced one core edge at a time.
 
-    def __init__(self, records, timing=None, carriers=CARRIERS):
+    levels selects the functional ECO, which reads an output level from bits 15:8 of carrier
+    settings word 1. The released blocks ignore those bits."""
+
+    def __init__(self, records, timing=None, carriers=CARRIERS, levels=False):
         self.timing = timing or Timing()
         self.carrier_count = carriers
+        self.levels = levels
         self.words = []
         self.strobes = set()
         self.resets = [Reset(0, INITIAL_RESET_RELEASE_PS, True, True)]
@@ -390,7 +395,8 @@ class Block:
                 modulation=modulation,
                 reserved=(payload[1] >> 4) & 7,
                 enable=bool((payload[1] >> 7) & 1),
-                tag=fields["count"])
+                tag=fields["count"],
+                level=(payload[1] >> 8) & 0xFF if self.levels else 0)
             record.outcome = "pending"
         elif fields["type"] == packets.GLOBAL_SETTINGS:
             self.radii = [word & 0xFFFF for word in payload[:3]]
@@ -466,6 +472,11 @@ class Block:
                 settings.width, settings.modulation, settings.reserved, burst_type, points)
             block = self.carrier_block(classes, original_real, original_imag,
                                        settings.threshold, self.radii[settings.modulation])
+
+            # The level of this load scales the new block once, so the block keeps it in the
+            # two later bursts that it feeds as a past block.
+            if settings.level:
+                block = dsp.scale_block(block, settings.level)
             blocks = [block] + state.past
             samples = dsp.polyphase_filter(blocks, self.taps, self.counters)
             taps_nonzero = [not dsp.is_zero_block(block) for block in blocks]

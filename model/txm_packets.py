@@ -60,8 +60,8 @@ def grid_packet(carrier, count, burst_type, points, ignored_bits=None):
     return words
 
 
-def carrier_settings_packet(carrier, tag, threshold, width, modulation, reserved, enable):
-    settings = width | (modulation << 2) | (reserved << 4) | (int(enable) << 7)
+def carrier_settings_packet(carrier, tag, threshold, width, modulation, reserved, enable, level=0):
+    settings = width | (modulation << 2) | (reserved << 4) | (int(enable) << 7) | ((level & 0xFF) << 8)
     return [header(CARRIER_SETTINGS, carrier, tag % 64), threshold & 0xFFFF, settings]
 
 

@@ -117,9 +117,10 @@ def peak_points(modulation, width, peak_sample):
 class Scenario:
     """Records of one run. Edges and times are counted from the start of the part being written."""
 
-    def __init__(self, name, seed, carriers=model.CARRIERS):
+    def __init__(self, name, seed, carriers=model.CARRIERS, levels=False):
         self.name = name
         self.carriers = carriers
+        self.levels = levels             # for the functional ECO, which reads the output level
         self.random = random.Random(seed)
         self.records = []
         self.word_edge = 0
@@ -177,11 +178,14 @@ class Scenario:
         self.reset(BOTH_RESET, -PART_RESET_LEAD_PS, PART_RESET_LEAD_PS + model.INITIAL_RESET_RELEASE_PS)
 
     def setup(self, edge, taps, radii, offset, carriers, grids):
-        """Coefficients, global settings, carrier settings and grids, as one run of words from edge."""
+        """Coefficients, global settings, carrier settings and grids, as one run of words from edge.
+
+        A carrier row is (carrier, tag, threshold, width, modulation, reserved, enable), with the
+        output level as an eighth field where it is set."""
         self.send(edge, coefficient_packet(taps))
         self.send(edge, global_settings_packet(radii, offset))
-        for carrier, tag, threshold, width, modulation, reserved, enable in carriers:
-            self.send(edge, carrier_settings_packet(carrier, tag, threshold, width, modulation, reserved, enable))
+        for row in carriers:
+            self.send(edge, carrier_settings_packet(*row))
         for carrier, count, burst_type, points in grids:
             self.send(edge, grid_packet(carrier, count, burst_type, points))
 
@@ -1110,8 +1114,195 @@ SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, 
             six_release]
 
 
+# OUTPUT LEVEL
+
+LEVELS = [0, 1, 128, 255, 7, 64, 200, 254]
+
+
+def level_rows(levels, tag=0, threshold=2100, width=3, reserved=2, enable=True):
+    return [(carrier, tag, threshold, width, carrier % 3, reserved, enable, level)
+            for carrier, level in enumerate(levels)]
+
+
+def level_packet(carrier, tag, level, enable=True, modulation=None):
+    if modulation is None:
+        modulation = carrier % 3
+    return carrier_settings_packet(carrier, tag, 2100, 3, modulation, 2, enable, level)
+
+
+def level_carriers():
+    scenario = Scenario("level_carriers", 41, levels=True)
+    rng = scenario.random
+    widths = [3, 3, 2, 3, 1, 3, 0, 3]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, [], grid_rows(rng, range(8), [0, 1]))
+
+    # bits 30:16 of word 1 set at random, since they stay unused
+    for carrier in range(8):
+        words = carrier_settings_packet(carrier, 0, 2100, widths[carrier], carrier % 3, 2, True, LEVELS[carrier])
+        words[2] |= rng.randrange(1 << 15) << 16
+        scenario.send(SETUP_EDGE, words)
+
+    # four symbols, so that the last two bursts of each carrier have three blocks at its level
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(4)]
+    for index, schedule in enumerate(schedules[:2]):
+        for carrier, count, burst_type, points in grid_rows(rng, range(8), [index + 2], index % 3):
+            scenario.send(schedule.start + 2000, grid_packet(carrier, count, burst_type, points))
+    scenario.end(schedules[-1].burst_end(7) + 100)
+    return scenario
+
+
+def level_change():
+    scenario = Scenario("level_change", 42, levels=True)
+    rng = scenario.random
+    start = [0, 255, 128, 0, 64, 64, 7, 255]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start), grid_rows(rng, range(8), [0, 1]))
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(6)]
+    first, second, third = schedules[:3]
+    sends = []
+    for index, schedule in enumerate(schedules[:4]):
+        for carrier, count, burst_type, points in grid_rows(rng, range(8), [index + 2], (index + 1) % 3):
+            sends.append((schedule.start + 2000, grid_packet(carrier, count, burst_type, points)))
+
+    # steps from symbol 2 on: 0 to 255, 255 to 0, 128 to 1, and a tag in the past for carrier 7
+    edge = first.decision(7) + 200
+    sends.append((edge, level_packet(0, 2, 255)))
+    sends.append((edge, level_packet(1, 2, 0)))
+    sends.append((edge, level_packet(2, 2, 1)))
+    sends.append((edge, level_packet(7, 63, 1)))
+
+    # carrier 3 at symbol 3, first with 64 and then replaced under the same tag by 128
+    sends.append((edge, level_packet(3, 3, 64)))
+    sends.append((second.decision(7) + 200, level_packet(3, 3, 128)))
+
+    # carrier 6 keeps its level while its modulation changes
+    sends.append((second.decision(7) + 200, level_packet(6, 2, 7, modulation=0)))
+
+    # carrier 4 during its own slot of symbol 1, with the current tag, so symbol 1 keeps 64
+    sends.append((second.decision(4) + 1000, level_packet(4, 1, 200)))
+
+    # carrier 2 again at symbol 3, so that its burst of symbol 4 holds three levels
+    sends.append((third.decision(2) + 200, level_packet(2, 3, 200)))
+
+    # carrier 5 at symbol 4, after a packet with modulation code 3 that must drop its level
+    sends.append((second.decision(7) + 200, carrier_settings_packet(5, 2, 2100, 3, 3, 2, True, 255)))
+    sends.append((third.decision(7) + 200, level_packet(5, 4, 254)))
+    for edge, words in sorted(sends, key=lambda send: send[0]):
+        scenario.send(edge, words)
+    scenario.end(schedules[-1].burst_end(7) + 100)
+    return scenario
+
+
+def level_enable():
+    scenario = Scenario("level_enable", 43, levels=True)
+    rng = scenario.random
+    start = [200, 128, 64, 1, 128, 1, 7, 0]
+
+    # Underruns: carriers 4 and 5 miss their grids of symbol 1, carrier 5 that of symbol 2 as
+    # well, and carrier 6 misses symbol 2, at the load where its level changes.
+    grids = grid_rows(rng, range(8), [0]) + grid_rows(rng, [0, 1, 2, 3, 6, 7], [1])
+    grids += grid_rows(rng, [2, 4, 7], [2])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start), grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(6)]
+    first, second, third, fourth = schedules[:4]
+    sends = []
+    for index, schedule in enumerate(schedules[:4]):
+        carriers = [2, 4, 5, 6, 7] if index == 0 else [2, 3, 4, 5, 6, 7]
+        for carrier, count, burst_type, points in grid_rows(rng, carriers, [index + 3]):
+            sends.append((schedule.start + 2000, grid_packet(carrier, count, burst_type, points)))
+
+    # Carriers 0 to 3 are disabled at symbol 1, by packets at level 0, 255, 0 and 254. Their
+    # tails keep the levels of the blocks made before.
+    edge = first.decision(7) + 200
+    sends.append((edge, level_packet(0, 1, 0, enable=False)))
+    sends.append((edge, level_packet(1, 1, 255, enable=False)))
+    sends.append((edge, level_packet(2, 1, 0, enable=False)))
+    sends.append((edge, level_packet(3, 1, 254, enable=False)))
+    sends.append((edge, level_packet(6, 2, 200)))
+
+    # carrier 2 enabled again during its tails at a new level, carrier 3 after an idle slot
+    sends.append((second.decision(7) + 200, level_packet(2, 2, 255)))
+    sends.append((second.decision(7) + 200, level_packet(3, 4, 128)))
+
+    # carrier 7 is disabled at symbol 3 by a packet at level 128, and enabled at 255 at symbol 5
+    sends.append((third.decision(7) + 200, level_packet(7, 3, 128, enable=False)))
+    sends.append((fourth.decision(7) + 200, level_packet(7, 5, 255)))
+    for edge, words in sorted(sends, key=lambda send: send[0]):
+        scenario.send(edge, words)
+    scenario.end(schedules[-1].burst_end(7) + 100)
+    return scenario
+
+
+def level_reset():
+    scenario = Scenario("level_reset", 44, levels=True)
+    rng = scenario.random
+    start = [30, 255, 100, 1, 128, 200, 64, 0]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start),
+                   grid_rows(rng, range(8), [0, 1, 2]))
+    first = scenario.strobe(FIRST_STROBE)
+    scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+    third = scenario.strobe(FIRST_STROBE + 2 * SYMBOL_CYCLES)
+
+    # a pending level for a later symbol, which the reset must clear
+    scenario.send(first.decision(7) + 200, level_packet(3, 5, 200))
+
+    # cut after 61 samples of carrier 2 at level 100, in a burst of three blocks
+    fall = core_time(third.burst(2) + 60) + CUT_PHASE_PS
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS, cut=True)
+
+    # Carrier 3 gets tag 0 at level 0, which would wait behind the cleared pending bank if the
+    # reset kept it.
+    edge = first_core_edge_after(release) + 20
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, level_rows([0, 0, 0, 0, 0, 255, 128, 1]),
+                   grid_rows(rng, range(8), [0, 1]))
+    first = scenario.strobe(edge + 1500)
+    second = scenario.strobe(first.start + SYMBOL_CYCLES)
+
+    # cut before the last sample of carrier 6 at level 128, then every carrier at level 0
+    fall = core_time(second.burst(6) + 142) + CUT_PHASE_PS
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS, cut=True)
+    edge = first_core_edge_after(release) + 20
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, level_rows([0] * 8), grid_rows(rng, range(8), [0, 1]))
+    first = scenario.strobe(edge + 1500)
+    second = scenario.strobe(first.start + SYMBOL_CYCLES)
+    scenario.end(second.burst_end(7) + 100)
+    return scenario
+
+
+def level_limits():
+    scenario = Scenario("level_limits", 45, levels=True)
+    rng = scenario.random
+    carriers = [
+        (0, 0, 65535, 3, 2, 0, True, 1),
+        (1, 0, 65535, 3, 2, 0, True, 255),
+        (2, 0, 0, 3, 0, 7, True, 128),
+        (3, 0, 1, 3, 1, 3, True, 254),
+        (4, 0, 100, 2, 0, 2, True, 2),
+        (5, 0, 300, 1, 1, 5, True, 127),
+    ]
+    peak = 40
+    symbols = 6
+    grids = []
+    for count in range(symbols):
+        sample = (peak - 16 * count) % dsp.POINTS
+        grids.append((0, count, 0, peak_points(2, 3, sample)))
+        grids.append((1, count, 0, [point ^ 0x24 for point in peak_points(2, 3, sample)]))
+    grids += grid_rows(rng, [2, 3, 4, 5], range(symbols))
+    scenario.setup(SETUP_EDGE, hot_taps(), [0, 1, 65535], 0, carriers, grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(symbols)]
+
+    # the two peak carriers swap levels at symbol 3
+    edge = schedules[0].decision(7) + 200
+    scenario.send(edge, carrier_settings_packet(0, 3, 65535, 3, 2, 0, True, 255))
+    scenario.send(edge, carrier_settings_packet(1, 3, 65535, 3, 2, 0, True, 1))
+    scenario.end(schedules[-1].burst_end(5) + 100)
+    return scenario
+
+
+LEVEL_RUNS = [level_carriers, level_change, level_enable, level_reset, level_limits]
+
+
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
-        malformed, narrow, limits, reset_phase] + SIX_RUNS
+        malformed, narrow, limits, reset_phase] + SIX_RUNS + LEVEL_RUNS
 
 
 # CHECKS
@@ -1225,10 +1416,10 @@ def check_parts(block, scenario):
     return problems
 
 
-def check_variants(records, expected, name, carriers):
+def check_variants(records, expected, name, carriers, levels):
     problems = []
     for label, timing in TIMING_VARIANTS.items():
-        block = model.Block(records, timing, carriers)
+        block = model.Block(records, timing, carriers, levels)
         block.run()
         if block.expect_words() != expected:
             problems.append("%s: the bursts change with %s" % (name, label))
@@ -1272,8 +1463,8 @@ BENCH_TIMING = model.Timing(offer_delay=0, resume_edges=5)
 class GatedBlock(model.Block):
     """The model, keeping the events that make each unit work."""
 
-    def __init__(self, records, carriers):
-        super().__init__(records, BENCH_TIMING, carriers)
+    def __init__(self, records, carriers, levels):
+        super().__init__(records, BENCH_TIMING, carriers, levels)
         self.schedules = []
         self.parse_edges = []
         self.coefficient_writes = []
@@ -1346,9 +1537,9 @@ def group_edges(edges, spacing):
     return groups
 
 
-def gate_windows(records, carriers):
+def gate_windows(records, carriers, levels):
     """Windows in which each clock gate must pass no edge, every edge, or a number of edges."""
-    block = GatedBlock(records, carriers)
+    block = GatedBlock(records, carriers, levels)
     block.run()
     units = list(range(UNIT_COEFFICIENTS + 1)) + [UNIT_BANK + carrier for carrier in range(carriers)]
     last_edge = block.end_edge - 1
@@ -1510,7 +1701,7 @@ def main(arguments):
             failed = True
             continue
         records = scenario.sorted_records()
-        block = model.Block(records, carriers=scenario.carriers)
+        block = model.Block(records, carriers=scenario.carriers, levels=scenario.levels)
         try:
             block.run()
             expected = block.expect_words()
@@ -1522,7 +1713,7 @@ def main(arguments):
         problems += check_resets(block, scenario.name)
         problems += check_cuts(block, scenario)
         problems += check_parts(block, scenario)
-        problems += check_variants(records, expected, scenario.name, scenario.carriers)
+        problems += check_variants(records, expected, scenario.name, scenario.carriers, scenario.levels)
         for problem in problems:
             print("FAIL " + problem)
         if problems:
@@ -1530,7 +1721,8 @@ def main(arguments):
             continue
         write_stimulus(os.path.join(folder, scenario.name + ".stim"), records)
         write_expected(os.path.join(folder, scenario.name + ".expect"), expected)
-        write_gates(os.path.join(folder, scenario.name + ".gates"), gate_windows(records, scenario.carriers))
+        write_gates(os.path.join(folder, scenario.name + ".gates"),
+                    gate_windows(records, scenario.carriers, scenario.levels))
         summary(scenario.name, block, block.end_edge)
         total_edges += block.end_edge
     print("total %d core edges" % total_edges)

@@ -282,5 +282,80 @@ class SixCarrierTest(unittest.TestCase):
         self.assertTrue(block.bursts[0].underrun)
 
 
+class LevelTest(unittest.TestCase):
+    def test_scale(self):
+        block = ([-32768, 32767, 1, -1, 3, -3, 0], [5, -5, 127, -128, 128, -129, 255])
+        self.assertEqual(dsp.scale_block(block, 0), block)
+        self.assertEqual(dsp.scale_block(block, 128), ([-16384, 16384, 1, 0, 2, -1, 0], [3, -2, 64, -64, 64, -64, 128]))
+        self.assertEqual(dsp.scale_block(block, 255), ([-128, 128, 0, 0, 0, 0, 0], [0, 0, 0, 0, 1, -1, 1]))
+        self.assertEqual(dsp.scale_block(block, 1)[0][:2], [-32640, 32639])
+
+    def run_block(self, word_one, levels):
+        rng = random.Random(17)
+        words = packets.coefficient_packet([1000] * dsp.TAPS)
+        words += packets.global_settings_packet([100, 100, 100], 0)
+        words += [packets.header(packets.CARRIER_SETTINGS, 0, 0), 3000, word_one]
+        words += packets.grid_packet(0, 0, 0, [rng.randrange(64) for _ in range(48)])
+        records = [(model.WORD, 0, 20, word) for word in words]
+        records += [(model.STROBE, 0, 2000, 0), (model.END, 0, 8000, 0)]
+        block = model.Block(records, levels=levels)
+        block.run()
+        return block.bursts[0].samples
+
+    def test_level_bits(self):
+        enabled = 0x80 | (1 << 2) | 3
+        released = self.run_block(enabled, False)
+        self.assertEqual(self.run_block(enabled | 0x7FFFFF00, False), released)
+        self.assertEqual(self.run_block(enabled | 0x7FFF0000, True), released)
+        self.assertNotEqual(self.run_block(enabled | 0x4000, True), released)
+        self.assertEqual(self.run_block(enabled | 0x7FFF4000, True), self.run_block(enabled | 0x4000, True))
+
+
+class CaseLevelTest(unittest.TestCase):
+    """The released eight-carrier cases leave bits 15:8 of settings word 1 at 0, so the
+    functional ECO must give their released bursts. A level case must not."""
+
+    RELEASED = ["workload", "settings", "underrun", "enable", "coefficients", "reset_core", "reset_coder",
+                "reset_both", "strobe", "malformed", "narrow", "limits", "reset_phase"]
+    CASES = os.path.join(HERE, "..", "cases")
+
+    def read(self, name, suffix):
+        with open(os.path.join(self.CASES, name + suffix)) as stream:
+            return [line.strip() for line in stream if line.strip() and not line.startswith("//")]
+
+    def records(self, name):
+        return [(int(line[0:2], 16), int(line[2:8], 16), int(line[8:16], 16), int(line[16:24], 16))
+                for line in self.read(name, ".stim")]
+
+    def expected(self, name):
+        return [int(line, 16) for line in self.read(name, ".expect")]
+
+    def levels_on_stream(self, records):
+        words = [data for kind, _, _, data in records if kind == model.WORD]
+        levels = []
+        for index, word in enumerate(words[:-2]):
+            fields = packets.decode_header(word)
+            if fields is not None and fields["type"] == packets.CARRIER_SETTINGS:
+                levels.append((words[index + 2] >> 8) & 0xFF)
+        return levels
+
+    def run_case(self, records, levels):
+        block = model.Block(records, levels=levels)
+        block.run()
+        return block.expect_words()
+
+    def test_released_cases(self):
+        for name in self.RELEASED:
+            records = self.records(name)
+            self.assertEqual(set(self.levels_on_stream(records)), {0}, name)
+            self.assertEqual(self.run_case(records, True), self.expected(name), name)
+
+    def test_level_case(self):
+        records = self.records("level_carriers")
+        self.assertNotEqual(set(self.levels_on_stream(records)), {0})
+        self.assertEqual(self.run_case(records, True), self.expected("level_carriers"))
+        self.assertNotEqual(self.run_case(records, False), self.expected("level_carriers"))
+
+
 if __name__ == "__main__":
     unittest.main()
