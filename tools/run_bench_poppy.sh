@@ -30,19 +30,29 @@ PYTHON
 read -r -a rtl_files <<< "$(design_field files)"
 read -r -a defines <<< "$(design_field defines)"
 
+# A netlist in BENCH_NETLIST stands in for the RTL, with the kit's cell models and the
+# bench's SRAM models. Its scan inputs are held low by the bench.
+if [ -n "${BENCH_NETLIST:-}" ]; then
+  [ -f "$BENCH_NETLIST" ] || { echo "no netlist $BENCH_NETLIST"; exit 1; }
+  rtl_files=("$BENCH_NETLIST")
+fi
+
 # RUNS
-# The derivative's cases are named six_*, and the eight-carrier block runs all others.
+# The derivative's cases are named six_*. The level cases, level_*, are for the functional
+# ECO, which also runs every eight-carrier case of the released block.
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=()
   for file in tests/cases/*.stim; do
     run=$(basename "$file" .stim)
-    owner=vanderhoof_txm
+    owners=(vanderhoof_txm vanderhoof_txm_eco2)
     if [[ $run == six_* ]]; then
-      owner=vanderhoof_txm6
+      owners=(vanderhoof_txm6)
+    elif [[ $run == level_* ]]; then
+      owners=(vanderhoof_txm_eco2)
     fi
-    if [ -e "$file" ] && [ "$owner" = "$design" ]; then
+    if [ -e "$file" ] && [[ " ${owners[*]} " == *" $design "* ]]; then
       runs+=("$run")
     fi
   done
