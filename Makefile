@@ -81,8 +81,10 @@ all: gds
 # CONTINUOUS INTEGRATION
 # The flow through placement, its netlist against the RTL, the floorplan and scan check
 # with its own test, and the sign-off checks that need no routing. The derivative gets the
-# same from its bench checks on, with the banned-cell check on its synthesized netlist.
-ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early ci-derivative
+# same from its bench checks on, with the banned-cell check on its synthesized netlist. The
+# level ECO's patch is applied, and its unit checks and every eight-carrier and level case
+# run on the patched RTL.
+ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early ci-derivative ci-eco2
 
 .PHONY: ci-derivative
 ci-derivative: kit
@@ -214,7 +216,8 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/final.def flow/write_sdc.tcl $(
 	SIGNOFF_MODE=$* $(HANDOFF_SESSION) $(call RUN_LAYOUT,flow/write_sdc.tcl,$(HANDOFF_BUILD)/handoff_$*.log) > /dev/null || (tail -20 $(HANDOFF_BUILD)/handoff_$*.log; exit 1)
 
 # TIMING VIEW CHECK
-# The hand-off timing views of one layout against its own flat timing at each corner.
+# The hand-off timing views of one layout against its own flat timing at each corner, in
+# func and in shift.
 # VIEW_CHECK_BUILD names the layout, VIEW_CHECK_TOP its top and VIEW_CHECK_LIB_DIR the cell
 # Liberty of its kit, as for make handoff.
 VIEW_CHECK_BUILD ?= $(HANDOFF_BUILD)

@@ -64,16 +64,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=level_carriers",
+      "+test=level_change",
+      "+test=level_enable",
+      "+test=level_reset",
+      "+test=level_limits",
       "+test=settings",
-      "+test=underrun",
       "+test=enable",
       "+test=coefficients",
       "+test=reset_core",
-      "+test=reset_coder",
       "+test=reset_both",
-      "+test=strobe",
-      "+test=malformed",
-      "+test=narrow",
       "+test=limits"
     ]
   },

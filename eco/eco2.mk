@@ -39,6 +39,23 @@ eco2-unit: $(ECO2_SRC)/applied
 	FILTER_MACROS=3 RTL_DIR=$(ECO2_SRC)/rtl TEST_DIR=$(ECO2_SRC)/tests/unit tools/unit_filter.sh $(BUILD)/unit/$(ECO2)_filter_three_macros
 	RTL_DIR=$(ECO2_SRC)/rtl TEST_DIR=$(ECO2_SRC)/tests/unit tools/unit_level_scale.sh $(BUILD)/unit/$(ECO2)_level_scale
 
+# BENCH
+# The main bench's runs in sign-off, then every eight-carrier and level case on the patched
+# RTL, and the model's own tests.
+.PHONY: ci-eco2 eco2-bench eco2-netlist-bench
+
+ci-eco2: eco2-unit
+	signoff run signoff/$(ECO2).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(ECO2)_function
+	$(MAKE) eco2-bench
+	cd tests/model && python3 test_model.py
+
+eco2-bench: $(ECO2_SRC)/applied
+	DESIGN_TOP=$(ECO2) BENCH_BUILD_DIR=$(BUILD)/bench/$(ECO2) scripts/run_bench.sh
+
+# The same cases on the ECO's final netlist, four-state, in the team's simulator.
+eco2-netlist-bench: $(ECO2_DIR)/final.def
+	BENCH_NETLIST=$(ECO2_DIR)/final.v DESIGN_TOP=$(ECO2) BENCH_BUILD_DIR=$(BUILD)/bench/$(ECO2)_netlist $(RUN_BENCH_SIMULATOR)
+
 # SYNTHESIS
 # $(1) is the output folder, $(2) the RTL files.
 ECO2_SYNTH_ENV = SYNTH_DIR=$(1) NETLIST=$(1)/$(DESIGN).v RTL_FILES="$(2)" REGISTER_NAMES=$(1)/register_names.txt \

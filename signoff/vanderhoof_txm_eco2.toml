@@ -23,7 +23,7 @@ plusargs = ["+test=reset_phase", "+test=workload", "+test=enable", "+test=level_
 top = "vanderhoof_txm_tb"
 files = ["tb/vanderhoof_txm_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=underrun", "+test=reset_coder", "+test=strobe", "+test=narrow"]
+plusargs = ["+test=underrun", "+test=reset_coder", "+test=strobe", "+test=malformed", "+test=narrow"]
 
 # UPDATED KIT
 # Every cell of the patch and of its repair comes from the updated kit, and the patched RTL
