@@ -10,11 +10,12 @@ RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # taken off, since the RTL ties them low and the layout drives them from the chains. Bits of
 # unpacked arrays are named as synthesis names them (--names slang, as -arrays bits), or the
 # check pairs the derivative's filter-state enables wrongly and ends without a proof.
-# $(1) is the output file.
-RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+# $(1) is the output file, $(2) and $(3) the RTL files and the cell Liberty where they are
+# not the block's own (the level ECO's patched copy on the updated kit).
+RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(or $(3),$(LIB_SLOW)) $(MACRO_LIBS),--lib $(lib)) \
 	$(foreach parameter,$(DESIGN_PARAMETER_WORDS),-G $(parameter)) $(foreach define,$(DESIGN_DEFINES),-D $(define)) \
 	--names slang --remove-port scan_out \
-	--findings $(1).findings -o $(1) $(RTL_FILES)
+	--findings $(1).findings -o $(1) $(or $(2),$(RTL_FILES))
 
 # LAYOUT
 # $(1) is the script, $(2) the log.
