@@ -7,8 +7,10 @@ ECO_CASE_DIR ?= $(BUILD)/checks/eco_cases
 .PHONY: check-eco test-check-eco
 
 # ECO AGAINST THE FROZEN LAYOUT
+CHECK_ECO_LIMIT ?= 5
+
 check-eco:
-	python3 scripts/check_eco.py $(FROZEN_DEF) $(ECO_DEF) --banned $(BANNED_CELLS)
+	python3 scripts/check_eco.py $(FROZEN_DEF) $(ECO_DEF) --banned $(BANNED_CELLS) --limit-percent $(CHECK_ECO_LIMIT)
 
 # The check must pass the frozen layout with its banned cells swapped, and refuse each
 # case built from it, for the reason that the case names.

@@ -158,3 +158,21 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/merge_gds.py
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(ECO2_DIR)/gds.log 2>&1 || (tail -20 $(ECO2_DIR)/gds.log; exit 1)
 	@tail -1 $(ECO2_DIR)/gds.log
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, with the scan enable held low and the
+# scan outputs off both sides. The patched synthesis's stages guide the check.
+ECO2_EQUIV_DIR := $(ECO2_DIR)/equivalence
+
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_DIR)/final.def $(ECO2_NETLIST)
+	rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)/in
+	$(call RUN_REFERENCE,$(ECO2_EQUIV_DIR)/in/reference.v,$(ECO2_RTL_FILES),$(ECO2_LIB_SLOW)) > $(ECO2_EQUIV_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(ECO2_EQUIV_DIR)/reference.log; exit 1)
+	tclsh flow/strip_ports.tcl $(ECO2_DIR)/final.v $(ECO2_EQUIV_DIR)/in/netlist.v scan_out
+	cp -r $(ECO2_DIR)/synth/stages $(ECO2_EQUIV_DIR)/in/stages
+	cp $(ECO2_LIB_SLOW) $(MACRO_LIBS) $(ECO2_EQUIV_DIR)/in/
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$($(call EQUIV_GOLDEN_X,$(ECO2_EQUIV_DIR)/in/reference.v.findings))|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(ECO2_LIB_SLOW) $(MACRO_LIBS),'in/$(notdir $(lib))'))|" \
+	    $(EQUIV_JOB_TEMPLATE) > $(ECO2_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO2_EQUIV_DIR)) && $(RUN_EQUIV)
