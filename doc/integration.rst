@@ -405,11 +405,16 @@ writes the pin and macro tables above from another DEF than the final one.
 Each view is held to the block's own timing by ``scripts/check_timing_views.tcl``
 (``make check-timing-views``), which ``make signoff`` and ``make release`` run
 on all three layouts. At each corner the routed netlist with its parasitics and
-a wrapper holding one instance of the view are timed under the functional
-constraints, and the worst setup and hold slack are compared port by port. A
-port fails where the two differ by more than 20 ps or 2% of its path delay,
-whichever is larger, and the check refuses a copy of the typical view with the
-arc of ``smp_valid`` made 100 ps later. In the wrapper each port budget counts
+a wrapper holding one instance of the view are timed under the constraints of
+``func`` and of ``shift``, and the worst setup and hold slack are compared port
+by port. Both modes read the same view, which is written from the functional
+constraints. ``func`` compares the functional ports and the resets, and
+``shift`` compares the functional ports and the scan ports under the shift
+budgets. A port fails where the two differ by more than 20 ps, however long its
+path. The check refuses three altered views: the typical view with the arc of
+``smp_valid`` made 100 ps later, the slow view with that arc 30 ps later (within
+2% of its 5.6 ns path), and the fast view with the arc of ``scan_out[3]`` 100 ps
+later, which only ``shift`` compares. In the wrapper each port budget counts
 from the clock edge plus the flat layout's reference-register arrival, since the
 view's clock-to-output arcs already hold the launch insertion and its setup and
 hold arcs have the capture insertion taken off.
@@ -458,9 +463,16 @@ layouts:
      - -0.003
 
 The check compares only the worst path of each port and side, so an error on
-another edge of the same port can hide within the margin. At ss the 2% share is
-about 110 ps on the ``core_clk`` outputs, so a 100 ps error there would pass.
-Pulse-width and minimum-period arcs and the shift mode are not compared.
+another edge of the same port can hide within the margin. Pulse-width and
+minimum-period arcs are not compared. ``scan_en`` and ``test_mode`` are held by
+case analysis in both modes, and the view holds no arc for either, so the
+change of ``scan_en`` between shift and capture is not compared. In ``shift``
+the resets are left out. With ``test_mode`` at 1 the reset pins reach every
+clear pin past the synchronizers, but the view holds only the reset arcs to the
+synchronizers. Under the 20 ns bound the view reads the reset slack in
+``shift`` 2.3 to 10.9 ns higher than the block (the check on the release 1.2.1
+layouts), so the chip should not time the reset pins in ``shift`` from the
+view. The block holds them to that bound in its own sign-off.
 
 Six-carrier derivative
 ----------------------

@@ -14,12 +14,22 @@ set view_dir [file normalize [setting VIEW_DIR $block_dir/handoff]]
 set sdc_file [file normalize [setting SDC_FILE constraints/vanderhoof_txm.sdc]]
 set check_dir [file normalize [setting CHECK_DIR build/checks/[file tail $block_dir]/timing_views]]
 set corners [setting VIEW_CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
+set modes [setting VIEW_MODES {func shift}]
 set wrapper_top ${design_top}_wrapper
 set wrapper_file $check_dir/$wrapper_top.v
 
-# A port fails where flat and view differ by more than the larger of these two.
-set least_tolerance 0.020
-set delay_tolerance 0.02
+# A port fails where flat and view differ by more than this, whatever its path delay.
+set tolerance 0.020
+
+# Ports that a mode leaves out of the comparison, by pattern. The scan ports have no budget
+# in func that the chip uses, and shift compares their arcs under the budgets that it does
+# use. The views are written from the functional constraints with test_mode at 0, so their
+# reset arcs end at the synchronizers. In shift test_mode is 1 and the reset pins reach every
+# clear pin past the synchronizers, which no view holds.
+set left_out {
+    func {scan_in* scan_out*}
+    shift {core_rst_n coder_rst_n}
+}
 
 # The only warnings that a session may give. The tap cells have no Liberty and are read as
 # empty boxes, and the two clocks are asynchronous, so they share no period.
@@ -152,6 +162,8 @@ proc read_cell_libraries {corner} {
 if {[setting VIEW_SESSION ""] eq "flat"} {
     # FLAT SESSION
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
+    set prefix ${mode}_$corner
     read_cell_libraries $corner
     read_verilog $block_dir/final.v
     link_design $design_top
@@ -176,21 +188,21 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
         eval [linsert $args 0 sdc_set_output_delay]
     }
 
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     source $sdc_file
     set_propagated_clock [all_clocks]
 
-    set channel [open $check_dir/${corner}_flat.txt w]
+    set channel [open $check_dir/${prefix}_flat.txt w]
     foreach clock [lsort [array names reference]] {
         set pin [get_pins $reference($clock)]
         puts $channel [format "reference\t%s\t%s\t%.6f\t%.6f" $clock $reference($clock) \
             [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
     close $channel
-    write_port_results $check_dir/${corner}_flat_ports.txt
+    write_port_results $check_dir/${prefix}_flat_ports.txt
     restore_latency_bounds
-    write_port_results $check_dir/${corner}_flat_sdc_bounds.txt
+    write_port_results $check_dir/${prefix}_flat_sdc_bounds.txt
 
     # One-instance wrapper with the block's ports, bus by bus
     set lines {}
@@ -227,6 +239,8 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
 } elseif {[setting VIEW_SESSION ""] eq "view"} {
     # VIEW SESSION
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
+    set prefix ${mode}_$corner
     read_cell_libraries $corner
     read_liberty $view_dir/${design_top}_$corner.lib
     read_verilog $wrapper_file
@@ -234,7 +248,7 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
 
     # Reference arrivals of the flat session
     array set offset {}
-    set channel [open $check_dir/${corner}_flat.txt]
+    set channel [open $check_dir/${prefix}_flat.txt]
     foreach line [split [string trim [read $channel]] \n] {
         lassign [split $line \t] word clock pin late early
         set offset($clock,max) $late
@@ -278,7 +292,7 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
         shifted_delay sdc_set_output_delay -1 $args
     }
 
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     source $sdc_file
     set_propagated_clock [all_clocks]
@@ -290,13 +304,13 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
     # paths, while its clock-to-output arcs hold none. The second set of results repeats
     # that measurement. The resets have check arcs only, so the bounds as the SDC gives
     # them can be timed after it.
-    write_port_results $check_dir/${corner}_view_ports.txt
+    write_port_results $check_dir/${prefix}_view_ports.txt
     foreach side {early late} {
         set_timing_derate -$side -cell_delay 1.0 [get_cells u_view]
     }
-    write_port_results $check_dir/${corner}_view_underated.txt
+    write_port_results $check_dir/${prefix}_view_underated.txt
     restore_latency_bounds
-    write_port_results $check_dir/${corner}_view_sdc_bounds.txt
+    write_port_results $check_dir/${prefix}_view_sdc_bounds.txt
     puts "view session done"
 
 } else {
@@ -338,20 +352,21 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
         return $results
     }
 
-    proc run_session {kind corner} {
+    proc run_session {kind mode corner} {
         global script check_dir known_warnings
-        set log $check_dir/${corner}_$kind.log
+        set log $check_dir/${mode}_${corner}_$kind.log
         set ::env(VIEW_SESSION) $kind
+        set ::env(VIEW_MODE) $mode
         set ::env(VIEW_CORNER) $corner
         set status [catch {exec sta -no_splash -exit $script > $log 2>@1} message]
-        unset ::env(VIEW_SESSION) ::env(VIEW_CORNER)
+        unset ::env(VIEW_SESSION) ::env(VIEW_MODE) ::env(VIEW_CORNER)
         set channel [open $log]
         set text [read $channel]
         close $channel
         set ok [expr {!$status}]
         foreach line [split $text \n] {
             if {[regexp {^(Error|\[ERROR)} $line]} {
-                fail "$corner $kind session: $line"
+                fail "$mode $corner $kind session: $line"
                 set ok 0
             } elseif {[regexp {^(Warning|\[WARNING)} $line]} {
                 set known 0
@@ -361,28 +376,38 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
                     }
                 }
                 if {!$known} {
-                    fail "$corner $kind session: $line"
+                    fail "$mode $corner $kind session: $line"
                     set ok 0
                 }
             }
         }
         if {![regexp -line "^$kind session done\$" $text]} {
-            fail "$corner $kind session did not finish (exit status $status, $log)"
+            fail "$mode $corner $kind session did not finish (exit status $status, $log)"
             set ok 0
         }
         return $ok
     }
 
-    # Largest difference of one side between two result sets, and the failures.
-    proc compare {corner side label flat view {quiet 0}} {
-        global least_tolerance delay_tolerance
+    proc is_left_out {mode port} {
+        foreach pattern [dict get $::left_out $mode] {
+            if {[string match $pattern $port]} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    # Largest difference of one side between two result sets over the given ports, and the
+    # failures.
+    proc compare {label side ports flat view {quiet 0}} {
+        global tolerance
         set largest {}
         set untimed {}
-        foreach port [lsort [dict keys [dict get $flat port]]] {
+        foreach port $ports {
             set flat_result [dict get $flat port $port $side]
             if {![dict exists $view port $port $side]} {
                 if {!$quiet} {
-                    fail "$corner $label $port: missing from the view session"
+                    fail "$label $port: missing from the view session"
                 }
                 continue
             }
@@ -394,20 +419,19 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
             if {![llength $view_result] || ![llength $flat_result]} {
                 set where [expr {[llength $flat_result] ? "flat" : "view"}]
                 if {!$quiet} {
-                    fail "$corner $label $port: timed in the $where session only"
+                    fail "$label $port: timed in the $where session only"
                 }
                 continue
             }
             lassign $flat_result flat_slack delay kind clock end
             set view_slack [lindex $view_result 0]
             set difference [expr {$view_slack - $flat_slack}]
-            set limit [expr {max($least_tolerance, $delay_tolerance * abs($delay))}]
             if {![llength $largest] || abs($difference) > abs([lindex $largest 0])} {
-                set largest [list $difference $port $flat_slack $view_slack $limit $kind]
+                set largest [list $difference $port $flat_slack $view_slack $kind]
             }
-            if {!$quiet && abs($difference) > $limit} {
-                fail [format "%s %s %s (%s, %s): flat %+.3f ns, view %+.3f ns, difference %+.3f over the limit %.3f" \
-                    $corner $label $port $kind $end $flat_slack $view_slack $difference $limit]
+            if {!$quiet && abs($difference) > $tolerance} {
+                fail [format "%s %s (%s, %s): flat %+.3f ns, view %+.3f ns, difference %+.3f over %.3f" \
+                    $label $port $kind $end $flat_slack $view_slack $difference $tolerance]
             }
         }
         list $largest $untimed
@@ -435,81 +459,115 @@ if {[setting VIEW_SESSION ""] eq "flat"} {
             }
         }
     }
+    foreach mode $modes {
+        if {![dict exists $left_out $mode]} {
+            fail "no comparison is set up for mode $mode"
+            incr missing
+        }
+    }
     if {$missing} {
-        puts "timing views of $design_top: $missing files missing, nothing compared"
+        puts "timing views of $design_top: $missing files or settings missing, nothing compared"
         exit 1
     }
+    puts [format "every compared port must agree within %.3f ns" $tolerance]
 
-    # CORNERS
+    # MODES AND CORNERS
     set sides {max setup min hold}
-    foreach corner $corners {
-        if {![run_session flat $corner] || ![run_session view $corner]} continue
-        set before $failed
-        set results [dict create]
-        foreach name {flat_ports view_ports flat_sdc_bounds view_sdc_bounds view_underated} {
-            dict set results $name [read_results $check_dir/${corner}_$name.txt]
-            if {![dict exists $results $name port]} {
-                fail "$corner: no port results in ${corner}_$name.txt"
-            }
-        }
-        if {$failed > $before} continue
-        set flat [dict get $results flat_ports]
-        set view [dict get $results view_ports]
-        if {[lsort [dict keys [dict get $flat port]]] ne [lsort [dict keys [dict get $view port]]]} {
-            fail "$corner: the wrapper's ports differ from the block's"
-        }
-
-        set channel [open $check_dir/${corner}_flat.txt]
-        foreach line [split [string trim [read $channel]] \n] {
-            if {![regexp {^reference\t(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> clock pin late early]} {
-                fail "unparsed line in ${corner}_flat.txt: $line"
-                continue
-            }
-            puts [format "%s %s: budgets count from %s at %.3f ns late, %.3f ns early" $corner $clock $pin $late $early]
-        }
-        close $channel
-
-        foreach {side label} $sides {
-            lassign [compare $corner $side $label $flat $view] largest untimed
-            if {![llength $largest]} {
-                fail "$corner $label: no port timed in either session"
-                continue
-            }
-            lassign $largest difference port flat_slack view_slack limit kind
-            puts [format "%s %s: largest difference %+.3f ns at %s (%s, flat %+.3f, view %+.3f, limit %.3f)" \
-                $corner $label $difference $port $kind $flat_slack $view_slack $limit]
-            puts "$corner $label: no path in either at [llength $untimed] ports: [join $untimed { }]"
-            lassign [lindex [compare $corner $side $label $flat [dict get $results view_underated] 1] 0] difference port
-            puts [format "%s %s without the derates on the view's instance: largest difference %+.3f ns at %s" \
-                $corner $label $difference $port]
-        }
-
-        # Ports under a bound, as the SDC gives it
-        dict for {port port_sides} [dict get $flat port] {
-            set kind [lindex [dict get $port_sides max] 2]
-            if {![string match bound_* $kind]} continue
-            set flat_slack [lindex [dict get $results flat_sdc_bounds port $port max] 0]
-            set view_slack [lindex [dict get $results view_sdc_bounds port $port max] 0]
-            if {$flat_slack eq "" || $view_slack eq ""} {
-                fail "$corner $port: no path under the bound as the SDC gives it"
-                continue
-            }
-            puts [format "%s %s under the SDC's own bound (-ignore_clock_latency): flat %+.3f ns, view %+.3f ns" \
-                $corner $port $flat_slack $view_slack]
-        }
-        if {[dict exists $flat inner]} {
-            dict for {port counts} [dict get $flat inner] {
-                dict for {side count} $counts {
-                    puts "$corner $port: $count inner ends of a bound left out of the flat $side paths"
+    foreach mode $modes {
+        foreach corner $corners {
+            set prefix ${mode}_$corner
+            if {![run_session flat $mode $corner] || ![run_session view $mode $corner]} continue
+            set before $failed
+            set results [dict create]
+            foreach name {flat_ports view_ports flat_sdc_bounds view_sdc_bounds view_underated} {
+                dict set results $name [read_results $check_dir/${prefix}_$name.txt]
+                if {![dict exists $results $name port]} {
+                    fail "$mode $corner: no port results in ${prefix}_$name.txt"
                 }
             }
+            if {$failed > $before} continue
+            set flat [dict get $results flat_ports]
+            set view [dict get $results view_ports]
+            set ports [lsort [dict keys [dict get $flat port]]]
+            if {$ports ne [lsort [dict keys [dict get $view port]]]} {
+                fail "$mode $corner: the wrapper's ports differ from the block's"
+            }
+            set compared {}
+            set skipped {}
+            foreach port $ports {
+                if {[is_left_out $mode $port]} {
+                    lappend skipped $port
+                } else {
+                    lappend compared $port
+                }
+            }
+            foreach pattern [dict get $left_out $mode] {
+                if {![llength [lsearch -all -glob $skipped $pattern]]} {
+                    fail "$mode $corner: $pattern, left out of the comparison, matches no port of the block"
+                }
+            }
+
+            set channel [open $check_dir/${prefix}_flat.txt]
+            foreach line [split [string trim [read $channel]] \n] {
+                if {![regexp {^reference\t(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> clock pin late early]} {
+                    fail "unparsed line in ${prefix}_flat.txt: $line"
+                    continue
+                }
+                puts [format "%s %s %s: budgets count from %s at %.3f ns late, %.3f ns early" \
+                    $mode $corner $clock $pin $late $early]
+            }
+            close $channel
+
+            foreach {side check} $sides {
+                set label "$mode $corner $check"
+                lassign [compare $label $side $compared $flat $view] largest untimed
+                if {![llength $largest]} {
+                    fail "$label: no port timed in either session"
+                    continue
+                }
+                lassign $largest difference port flat_slack view_slack kind
+                puts [format "%s: largest difference %+.3f ns at %s (%s, flat %+.3f, view %+.3f)" \
+                    $label $difference $port $kind $flat_slack $view_slack]
+                puts "$label: no path in either at [llength $untimed] ports: [join $untimed { }]"
+                lassign [lindex [compare $label $side $compared $flat [dict get $results view_underated] 1] 0] \
+                    difference port
+                puts [format "%s without the derates on the view's instance: largest difference %+.3f ns at %s" \
+                    $label $difference $port]
+                lassign [lindex [compare $label $side $skipped $flat $view 1] 0] difference port
+                if {$difference ne ""} {
+                    puts [format "%s, not judged: largest difference %+.3f ns at %s of the %d ports left out" \
+                        $label $difference $port [llength $skipped]]
+                }
+            }
+
+            # Ports under a bound, as the SDC gives it
+            dict for {port port_sides} [dict get $flat port] {
+                set kind [lindex [dict get $port_sides max] 2]
+                if {![string match bound_* $kind]} continue
+                set flat_slack [lindex [dict get $results flat_sdc_bounds port $port max] 0]
+                set view_slack [lindex [dict get $results view_sdc_bounds port $port max] 0]
+                if {$flat_slack eq "" || $view_slack eq ""} {
+                    fail "$mode $corner $port: no path under the bound as the SDC gives it"
+                    continue
+                }
+                puts [format "%s %s %s under the SDC's own bound (-ignore_clock_latency): flat %+.3f ns, view %+.3f ns" \
+                    $mode $corner $port $flat_slack $view_slack]
+            }
+            if {[dict exists $flat inner]} {
+                dict for {port counts} [dict get $flat inner] {
+                    dict for {side count} $counts {
+                        puts "$mode $corner $port: $count inner ends of a bound left out of the flat $side paths"
+                    }
+                }
+            }
+            puts "$mode $corner clock ports: [join [dict get $flat clock] { }]"
+            puts "$mode $corner ports left out: [join $skipped { }]"
         }
-        puts "$corner clock ports: [join [dict get $flat clock] { }]"
     }
 
     if {$failed} {
         puts "timing views of $design_top: $failed failures"
         exit 1
     }
-    puts "timing views of $design_top: every port agrees at [llength $corners] corners"
+    puts "timing views of $design_top: every compared port agrees in [join $modes { and }] at [llength $corners] corners"
 }

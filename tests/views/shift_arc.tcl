@@ -1,6 +1,6 @@
-lassign $argv source_file target_file pin_name table_name shift
+lassign $argv source_file target_file pin_name table_names shift
 if {$shift eq ""} {
-    puts stderr "usage: shift_arc.tcl VIEW.lib BAD.lib PIN TABLE SHIFT_NS"
+    puts stderr "usage: shift_arc.tcl VIEW.lib BAD.lib PIN TABLES SHIFT_NS"
     exit 2
 }
 
@@ -39,33 +39,36 @@ if {$group_at < 0} {
     exit 1
 }
 
-# TABLE
-set table_at -1
-for {set index $group_at} {$index < $last && [lindex $lines $index] ne "      \}"} {incr index} {
-    if {[regexp "^ +$table_name\\(" [lindex $lines $index]]} {
-        set table_at $index
-        break
+# TABLES
+foreach table_name $table_names {
+    set table_at -1
+    for {set index $group_at} {$index < $last && [lindex $lines $index] ne "      \}"} {incr index} {
+        if {[regexp "^ +$table_name\\(" [lindex $lines $index]]} {
+            set table_at $index
+            break
+        }
     }
-}
-if {$table_at < 0} {
-    puts stderr "the late group of $pin_name has no $table_name table"
-    exit 1
-}
-set shifted 0
-for {set index [expr {$table_at + 1}]} {$index < $last} {incr index} {
-    set line [lindex $lines $index]
-    if {![regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail]} break
-    set values [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}]
-    lset lines $index "$head[join $values ,]$tail"
-    incr shifted [llength $values]
-    if {[string match "*);" $line]} break
-}
-if {!$shifted} {
-    puts stderr "the $table_name table of $pin_name holds no values"
-    exit 1
+    if {$table_at < 0} {
+        puts stderr "the late group of $pin_name has no $table_name table"
+        exit 1
+    }
+    set shifted 0
+    for {set index [expr {$table_at + 1}]} {$index < $last} {incr index} {
+        set line [lindex $lines $index]
+        if {![regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail]} break
+        set values [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}]
+        lset lines $index "$head[join $values ,]$tail"
+        incr shifted [llength $values]
+        if {[string match "*);" $line]} break
+    }
+    if {!$shifted} {
+        puts stderr "the $table_name table of $pin_name holds no values"
+        exit 1
+    }
+    puts "$pin_name $table_name: $shifted values shifted by $shift ns"
 }
 
 set channel [open $target_file w]
 puts -nonewline $channel [join $lines \n]
 close $channel
-puts "$pin_name $table_name: $shifted values shifted by $shift ns in $target_file"
+puts "written to $target_file"
