@@ -539,6 +539,73 @@ These mutants survive the design's own bench:
        of a slot, the 144-entry filter stream, has ended about ten cycles
        before, and no output depends on the kind of an idle transform
 
+Level ECO
+~~~~~~~~~
+
+``vanderhoof_txm_eco2`` is verified by the same testbench, on the patched copy
+of the RTL that ``make eco2-src`` writes. The model reads the level only for
+this block (``Block(records, levels=True)``): bits 15:8 of carrier settings word
+1 go to the pending bank with the other fields, the load copies them to the
+active bank, and each new block is scaled once, ``(x * (256 - L) + 128) >> 8``
+with a floor shift, before it is used as tap 0 and kept as a past block. The
+other blocks take ``L`` as 0. Every case file of this note regenerates byte for
+byte with the level option in the model, and no released eight-carrier case
+sets bits 15:8 (``tests/model/test_model.py``, ``CaseLevelTest``, which refuses a
+copy of ``settings.stim`` with bits 15:8 at 0x40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it covers
+   * - ``level_carriers``
+     - ``L`` = 0, 1, 128, 255, 7, 64, 200 and 254, a different level on each
+       carrier, mixed widths, bits 30:16 of word 1 set at random, four symbols
+   * - ``level_change``
+     - steps by tag over three bursts (0 to 255, 255 to 0, 128 to 1 to 200,
+       one burst with three levels), a tag in the past, a replacement under one
+       tag, a packet during the carrier's own slot, a dropped packet of
+       modulation code 3 with ``L`` = 255
+   * - ``level_enable``
+     - disables by packets with ``L`` = 0, 255, 0 and 254 (the tails keep the
+       old level), enables during tails at a new level and after an idle slot,
+       underrun bursts at a level, one at the load where the level changes
+   * - ``level_reset``
+     - core resets that cut bursts after 61 and 143 samples, a pending level
+       that the reset must clear, and released samples after settings at
+       ``L`` = 0
+   * - ``level_limits``
+     - the peak grids and hot taps of ``limits`` at ``L`` = 1 and 255, swapped
+       at symbol 3; the filter still saturates at ``L`` = 1
+
+Each level case fails on the released RTL at its first sample with a level,
+and passes on the patched RTL. Thirteen misreadings of the level run through
+the model (truncation, other roundings, a gain of ``255 - L``, another
+carrier's level, scaling the burst instead of the block, and others) were each
+seen by all five cases. That search was a scratch script and is not kept.
+
+The sign-off bench of the level ECO runs ``workload``, the five level cases and
+``settings``, ``enable``, ``coefficients``, ``reset_core``, ``reset_both`` and
+``limits``. A second bench runs ``reset_phase``, ``workload``, ``enable`` and
+``level_carriers`` with the clock-gate check, and a third runs the other
+released cases. ``make eco2-bench`` runs all eighteen on the patched RTL in CI,
+and ``make eco2-netlist-bench`` runs them four-state on the ECO's final netlist
+in the team's simulator. The filter's unit check takes a random level on every
+pass, changes the other carriers' levels at random times, and checks both
+filter-state maps. ``tools/unit_level_scale.sh`` checks the scaling at every
+sample and gain. Both refuse a scaling whose rounding constant is 0x8000 in
+place of 0x8080, and the filter check refuses a gain taken by the scheduler's
+carrier in place of the pass's.
+
+A development run of the sign-off command's coverage and mutant checks on the
+level ECO's configuration (``--only coverage,mutants``) gave 99.6% of lines and
+99.0% of branches, and by the design's own bench 26 of 30 mutants over all
+modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn
+mutant lies in the new scaling, and ``level_carriers`` catches it. The five
+survivors are those of the eight-carrier release's draw: the two survivors of
+release 1.1, the write-pointer synchronizer without its reset, the parser's
+grid-wait decision and the filter's stage valid bits without their reset.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -572,6 +639,10 @@ Known weaknesses
 * The two survivors of release 1.1 are unreachable by proof only for clip
   thresholds of 15,684 or more. For lower thresholds the bound does not close
   and ``make survivor-bounds`` fails.
+* The level ECO's mutants over all modules are exactly on the bar (26 of 30 by
+  its own bench), so a new draw or an RTL change may take it below.
+* No model run measures EVM or noise against the level. The plan states the
+  steps in dB, and the usable depth is left to the coder.
 * Packets for carriers 6 and 7 show only through the stream's timing and
   through the outputs of carriers 0 to 5. A wrong write of their grids into the
   entries of carriers 0 to 5 is caught only where those entries are played
