@@ -18,7 +18,7 @@ $rtl/txm_clock_gate.sv
 $rtl/txm_sram_512x32.sv
 $rtl/txm_sram_256x32.sv
 $rtl/txm_sample_output.sv
-$(test -e "$rtl/txm_level_scale.sv" && echo "$rtl/txm_level_scale.sv")
+$(ls "$rtl"/txm_level_*.sv 2> /dev/null)
 $rtl/txm_polyphase_filter.sv
 $root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 $root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv

@@ -9,7 +9,7 @@ mkdir -p "$build"
 
 # A run that ends without its closing line counts as a failure.
 status=0
-poppy sim --timescale 1ns/1ps "$rtl/txm_level_scale.sv" "$tests/level_scale_tb.sv" --top level_scale_tb \
+poppy sim --timescale 1ns/1ps "$rtl/txm_level_reduce.sv" "$rtl/txm_level_add.sv" "$tests/level_scale_tb.sv" --top level_scale_tb \
     > "$build/sim.log" 2>&1 || status=$?
 grep -v ': warning: ' "$build/sim.log" | tail -n 12
 if [ "$status" -ne 0 ]; then
