@@ -8,7 +8,8 @@
     "build/vanderhoof_txm_eco2/src/rtl/txm_clock_gate.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_config.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_input_parser.sv",
-    "build/vanderhoof_txm_eco2/src/rtl/txm_level_scale.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_level_add.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_level_reduce.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_limiter.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_limiter_lane.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_mapper.sv",

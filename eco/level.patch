@@ -96,20 +96,60 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
    // ACTIVATION ANSWER
    logic        answer_from_pending;
    logic [1:0]  answer_modulation;
-diff -ruN a/rtl/txm_level_scale.sv b/rtl/txm_level_scale.sv
---- a/rtl/txm_level_scale.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/txm_level_scale.sv	2026-12-25 22:37:29.270345009 +0000
-@@ -0,0 +1,92 @@
-+// One sample scaled by its carrier's gain, (x * gain + 128) >> 8, rounded half up.
-+module txm_level_scale (
+diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
+--- a/rtl/txm_level_add.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/txm_level_add.sv	2026-12-25 23:24:20.750213606 +0000
+@@ -0,0 +1,35 @@
++// Final add of a scaled sample's carry-save pair, keeping bits 23 to 8.
++module txm_level_add (
++  input  logic [23:0] sum,
++  input  logic [23:0] carry,
++  output logic [15:0] scaled
++);
++
++  // Kogge-Stone carries, since a ripple add of 24 bits does not fit the period at ss. The
++  // result never leaves the 16-bit range.
++  logic [23:0] generate_bits [6];
++  logic [23:0] propagate_bits [6];
++  logic [23:0] total;
++
++  always_comb begin
++    generate_bits[0] = sum & carry;
++    propagate_bits[0] = sum ^ carry;
++    for (int level = 1; level < 6; level++) begin
++      for (int bit_index = 0; bit_index < 24; bit_index++) begin
++        if (bit_index >= (1 << (level - 1))) begin
++          generate_bits[level][bit_index] = generate_bits[level-1][bit_index]
++              | (propagate_bits[level-1][bit_index] & generate_bits[level-1][bit_index-(1<<(level-1))]);
++          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index]
++              & propagate_bits[level-1][bit_index-(1<<(level-1))];
++        end else begin
++          generate_bits[level][bit_index] = generate_bits[level-1][bit_index];
++          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index];
++        end
++      end
++    end
++    total = sum ^ carry ^ {generate_bits[5][22:0], 1'b0};
++  end
++
++  assign scaled = total[23:8];
++
++endmodule
+diff -ruN a/rtl/txm_level_reduce.sv b/rtl/txm_level_reduce.sv
+--- a/rtl/txm_level_reduce.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/txm_level_reduce.sv	2026-12-25 23:24:20.745328868 +0000
+@@ -0,0 +1,64 @@
++// Rows of a sample scaled by its carrier's gain, reduced to a carry-save pair.
++module txm_level_reduce (
 +  input  logic [15:0] sample,
 +  input  logic [8:0]  gain,     // 256 - L, from 1 to 256
-+  output logic [15:0] scaled
++  output logic [23:0] sum,
++  output logic [23:0] carry
 +);
 +
 +  // The nine rows of x and a constant row are added modulo 2^24. Each row's sign bit is
 +  // inverted and its 2^(15+j) taken into the constant, which with the rounding comes to
-+  // 2^15 + 2^7. Bits 23 to 8 are the result, which never leaves the 16-bit range.
++  // 2^15 + 2^7, so the pair adds up to x * gain + 128.
 +  localparam logic [23:0] OFFSET = 24'h008080;
 +
 +  function automatic logic [23:0] sum_bits(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
@@ -135,8 +175,6 @@ diff -ruN a/rtl/txm_level_scale.sv b/rtl/txm_level_scale.sv
 +  logic [23:0] level2 [5];
 +  logic [23:0] level3 [4];
 +  logic [23:0] level4 [3];
-+  logic [23:0] total_sum;
-+  logic [23:0] total_carry;
 +
 +  always_comb begin
 +    for (int group = 0; group < 3; group++) begin
@@ -160,41 +198,14 @@ diff -ruN a/rtl/txm_level_scale.sv b/rtl/txm_level_scale.sv
 +    level4[1] = carry_bits(level3[0], level3[1], level3[2]);
 +    level4[2] = level3[3];
 +
-+    total_sum = sum_bits(level4[0], level4[1], level4[2]);
-+    total_carry = carry_bits(level4[0], level4[1], level4[2]);
++    sum = sum_bits(level4[0], level4[1], level4[2]);
++    carry = carry_bits(level4[0], level4[1], level4[2]);
 +  end
-+
-+  // FINAL ADD
-+  // Kogge-Stone carries, since a ripple add of 24 bits does not fit the period at ss.
-+  logic [23:0] generate_bits [6];
-+  logic [23:0] propagate_bits [6];
-+  logic [23:0] total;
-+
-+  always_comb begin
-+    generate_bits[0] = total_sum & total_carry;
-+    propagate_bits[0] = total_sum ^ total_carry;
-+    for (int level = 1; level < 6; level++) begin
-+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
-+        if (bit_index >= (1 << (level - 1))) begin
-+          generate_bits[level][bit_index] = generate_bits[level-1][bit_index]
-+              | (propagate_bits[level-1][bit_index] & generate_bits[level-1][bit_index-(1<<(level-1))]);
-+          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index]
-+              & propagate_bits[level-1][bit_index-(1<<(level-1))];
-+        end else begin
-+          generate_bits[level][bit_index] = generate_bits[level-1][bit_index];
-+          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index];
-+        end
-+      end
-+    end
-+    total = total_sum ^ total_carry ^ {generate_bits[5][22:0], 1'b0};
-+  end
-+
-+  assign scaled = total[23:8];
 +
 +endmodule
 diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 --- a/rtl/txm_polyphase_filter.sv	2026-12-25 22:35:57.943039659 +0000
-+++ b/rtl/txm_polyphase_filter.sv	2026-12-25 22:44:28.264239018 +0000
++++ b/rtl/txm_polyphase_filter.sv	2026-12-25 23:24:20.737909245 +0000
 @@ -14,6 +14,9 @@
    input  logic        block_clear,
    input  logic [2:0]  block_clear_carrier,
@@ -210,80 +221,95 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
  );
  
 -  localparam int STAGES = 7;                 // operand register to the last filter register
-+  localparam int STAGES = 6;                 // operand register to the last filter register
++  localparam int STAGES = 5;                 // operand register to the accumulated result
    localparam int NEW_BLOCK_WRITE_FIRST = 16; // samples 0 to 15 are written on their second visit
  
    // The rows of a Baugh-Wooley product add up to its value plus 2^31 - 2^16, and
-@@ -254,9 +257,29 @@
+@@ -254,9 +257,33 @@
      assign previous_slot = {~pass_rotation[0], pass_carrier >= 3'd3};
    end
  
 +  // LEVEL
-+  // The pass's gain is taken from its carrier's bank one cycle after the start pulse, so
-+  // the select and the wire from the banks have a cycle of their own.
-+  logic       issue_start;
++  // The pass's level is taken from its carrier's bank a cycle after the start pulse, so the
++  // select and the wire from the banks have a cycle of their own, and the gain follows a
++  // cycle later. The read issue waits for the two cycles that the scaling takes.
++  logic [1:0] issue_delay;
++  logic [7:0] pass_level;
 +  logic [8:0] pass_gain;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      issue_start <= 1'b0;
++      issue_delay <= 2'b00;
 +    end else begin
-+      issue_start <= filter_start;
++      issue_delay <= {issue_delay[0], filter_start};
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (issue_start) begin
-+      pass_gain <= 9'd256 - 9'(carrier_level[pass_carrier]);
++    if (issue_delay[0]) begin
++      pass_level <= carrier_level[pass_carrier];
 +    end
++    pass_gain <= 9'd256 - 9'(pass_level);
 +  end
 +
    // READ ISSUE
 -  // The reads for output n are presented two cycles before stream sample n, so their
 -  // data stands in the wrapper registers beside that sample.
-+  // The reads for output n are presented three cycles before stream sample n, so their
-+  // data stands in the wrapper registers beside that sample once it has been scaled.
++  // The reads start two cycles later than in a filter without levels, the two cycles that
++  // the scaling takes, so their data stands in the wrapper registers beside each sample
++  // once it has been scaled.
    logic       issue_running;
    logic [7:0] issue_count;
  
-@@ -264,7 +287,7 @@
+@@ -264,7 +291,7 @@
      if (!rst_n) begin
        issue_running <= 1'b0;
        issue_count <= 8'd0;
 -    end else if (filter_start) begin
-+    end else if (issue_start) begin
++    end else if (issue_delay[1]) begin
        issue_running <= 1'b1;
        issue_count <= 8'd0;
      end else if (issue_running) begin
-@@ -356,6 +379,27 @@
+@@ -356,6 +383,38 @@
      end
    end
  
 +  // SCALED STREAM
-+  logic [31:0] scaled_sample;
++  // The scaling takes two stages: the rows and their carry-save sum, then the final add.
++  logic [23:0]  scale_sum [2];
++  logic [23:1]  scale_carry [2];   // bit 0 of a carry row is never set
++  logic [23:0]  reduced_sum [2];
++  logic [23:0]  reduced_carry [2];
++  logic [15:0]  scaled [2];
++  logic [31:0]  scaled_sample;
 +
-+  logic [31:0] scaled;
++  for (genvar part = 0; part < 2; part++) begin : g_scale
++    txm_level_reduce u_reduce (
++      .sample(stream_data[16*part +: 16]),
++      .gain  (pass_gain),
++      .sum   (reduced_sum[part]),
++      .carry (reduced_carry[part])
++    );
 +
-+  txm_level_scale u_scale_i (
-+    .sample(stream_data[31:16]),
-+    .gain  (pass_gain),
-+    .scaled(scaled[31:16])
-+  );
-+
-+  txm_level_scale u_scale_q (
-+    .sample(stream_data[15:0]),
-+    .gain  (pass_gain),
-+    .scaled(scaled[15:0])
-+  );
++    txm_level_add u_add (
++      .sum   (scale_sum[part]),
++      .carry ({scale_carry[part], 1'b0}),
++      .scaled(scaled[part])
++    );
++  end
 +
 +  always_ff @(posedge clk) begin
-+    scaled_sample <= scaled;
++    for (int part = 0; part < 2; part++) begin
++      scale_sum[part] <= reduced_sum[part];
++      scale_carry[part] <= reduced_carry[part][23:1];
++    end
++    scaled_sample <= {scaled[1], scaled[0]};
 +  end
 +
    // OPERANDS
    logic [31:0] state_read_data [FILTER_MACROS];
    logic [31:0] current_sample;
-@@ -371,7 +415,7 @@
+@@ -371,7 +430,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -292,27 +318,46 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      past_sample[1] <= pass_tap1_valid ? state_read_data[previous_macro] : 32'd0;
      past_sample[2] <= pass_tap2_valid ? state_read_data[current_macro] : 32'd0;
      coefficient[0] <= coef_port0_read_data[15:0];
-@@ -532,8 +576,8 @@
+@@ -532,16 +591,11 @@
    end
  
    // SATURATE
 -  // The result is ready one cycle before the interface's fixed latency, and one more
 -  // register keeps that latency.
-+  // With the scaling stage in front, the saturated result meets the interface's fixed
-+  // latency, and the spare register that followed it is gone.
-   logic [31:0] filtered [6:STAGES];
+-  logic [31:0] filtered [6:STAGES];
++  // The saturated result goes straight to the sample registers, since the scaling took the
++  // cycle of the register that held it.
++  logic [31:0] filtered;
  
-   always_ff @(posedge clk) begin
-@@ -564,7 +608,7 @@
+-  always_ff @(posedge clk) begin
+-    filtered[6] <= {saturate(accumulated[1]), saturate(accumulated[0])};
+-    for (int stage = 7; stage <= STAGES; stage++) begin
+-      filtered[stage] <= filtered[stage-1];
+-    end
+-  end
++  assign filtered = {saturate(accumulated[1]), saturate(accumulated[0])};
+ 
+   // OUTPUT
+   txm_sample_output u_sample_output (
+@@ -551,7 +605,7 @@
+     .result_first(stage_first[STAGES]),
+     .result_carrier(pass_carrier),
+     .result_underrun(pass_underrun),
+-    .result_sample(filtered[STAGES]),
++    .result_sample(filtered),
+     .smp_valid(smp_valid),
+     .smp_first(smp_first),
+     .smp_underrun(smp_underrun),
+@@ -564,7 +618,7 @@
    logic busy;
  
    always_comb begin
 -    busy = issue_running | request_valid | fetch_valid | arrive_valid;
-+    busy = issue_start | issue_running | request_valid | fetch_valid | arrive_valid;
++    busy = issue_delay[0] | issue_delay[1] | issue_running | request_valid | fetch_valid | arrive_valid;
      for (int stage = 1; stage <= STAGES; stage++) begin
        busy = busy | stage_valid[stage];
      end
-@@ -576,7 +620,6 @@
+@@ -576,7 +630,6 @@
      if (rst_n) begin
        pass_drained: assert (!filter_start || !busy);
        blocks_apart: assert (!issue_running || current_macro != previous_macro);
@@ -320,27 +365,28 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
        for (int macro = 0; macro < FILTER_MACROS; macro++) begin
          ports_apart: assert (!(state_write_enable[macro] && state_read_enable[macro]
                                 && state_write_address == state_read_address));
-@@ -585,6 +628,26 @@
+@@ -585,6 +638,27 @@
    end
  
  `ifndef SYNTHESIS
-+  // The stream one cycle earlier, as the scaled sample saw it.
-+  logic       stream_early_valid;
-+  logic [7:0] stream_early_index;
++  // The stream two cycles earlier, as the scaling saw it.
++  logic [1:0]       stream_early_valid;
++  logic [1:0][7:0]  stream_early_index;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      stream_early_valid <= 1'b0;
-+      stream_early_index <= 8'd0;
++      stream_early_valid <= '0;
++      stream_early_index <= '0;
 +    end else begin
-+      stream_early_valid <= stream_valid;
-+      stream_early_index <= stream_index;
++      stream_early_valid <= {stream_early_valid[0], stream_valid};
++      stream_early_index <= {stream_early_index[0], stream_index};
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst_n) begin
-+      stream_in_step: assert (stream_early_valid == arrive_valid && (!arrive_valid || stream_early_index == arrive_index));
++      stream_in_step: assert (stream_early_valid[1] == arrive_valid
++                              && (!arrive_valid || stream_early_index[1] == arrive_index));
 +    end
 +  end
 +
@@ -494,18 +540,27 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
      end
 diff -ruN a/tests/unit/level_scale_tb.sv b/tests/unit/level_scale_tb.sv
 --- a/tests/unit/level_scale_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/level_scale_tb.sv	2026-12-25 22:43:04.066613855 +0000
-@@ -0,0 +1,43 @@
-+// Exhaustive check of the level scaling, every sample at every gain.
++++ b/tests/unit/level_scale_tb.sv	2026-12-25 23:24:20.864957552 +0000
+@@ -0,0 +1,52 @@
++// Exhaustive check of the level scaling's two stages, every sample at every gain.
 +module level_scale_tb;
 +
 +  logic [15:0] sample;
 +  logic [8:0]  gain;
++  logic [23:0] sum;
++  logic [23:0] carry;
 +  logic [15:0] scaled;
 +
-+  txm_level_scale dut (
++  txm_level_reduce u_reduce (
 +    .sample(sample),
 +    .gain(gain),
++    .sum(sum),
++    .carry(carry)
++  );
++
++  txm_level_add u_add (
++    .sum(sum),
++    .carry(carry),
 +    .scaled(scaled)
 +  );
 +
