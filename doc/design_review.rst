@@ -260,8 +260,10 @@ written. That first reading gave F1 to F4. A second reader, given the
 requirements and the section, then worked it case by case against the released
 specification, interface note, configuration, filter, scheduler and output RTL,
 and the kit ECO's configuration and record, and checked the intended
-implementation (gain register a cycle after the start pulse, a scaling stage in
-front of the operands, the read issue one cycle later, the spare register gone).
+implementation as it then stood (gain register a cycle after the start pulse, one
+scaling stage in front of the operands, the read issue one cycle later, the spare
+register gone). The two-stage scaling that placed timing later called for was not
+given to that reader.
 That reading gave N1 to N5 and found nothing serious. It ran nothing, so its
 timing and cell figures are estimates. It confirmed that the active bank of a
 carrier cannot change between its load and the end of its pass at any offset,
@@ -280,7 +282,7 @@ issue keeps each filter-state write after the last read of its address.
    * - F1
      - Adders map as ripple chains, about 0.61 ns a bit at ss. A 16x9 product with rounding in the sample registers' cone needs about 17 ns of logic, and the level comes 1.5 to 2.2 mm from the banks through an 8:1 select and a subtraction in the same cycle.
      - serious
-     - ``256 - L`` is selected and registered a cycle after the start pulse. The scaling has a register stage of its own, a carry-save tree of nine rows and a constant row with a Kogge-Stone final add written in the RTL. The read issue starts a cycle later and the spare register after the saturation is gone, so no port timing moves.
+     - ``L`` is selected and registered a cycle after the start pulse and ``256 - L`` a cycle later. The scaling takes two register stages, a carry-save tree of nine rows and a constant row, then a Kogge-Stone final add written in the RTL. The read issue starts two cycles later and the saturation and spare registers are gone, so no port timing moves. A first layout of the one-stage scaling the plan first gave missed by 5 ns after repair, which decided the second stage.
      - Timing of the new stage at placement and at sign-off, with the worst paths into the scaled samples and the gain register in the ECO record.
    * - F2
      - Scaling the burst would put a new level on the tails of earlier blocks: a carrier at ``L`` = 255 disabled by a packet with bits 15:8 at 0 sends its tails 48 dB high, and a step cuts two thirds of a block's response at one sample.

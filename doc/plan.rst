@@ -1311,16 +1311,22 @@ rms, and the usable depth depends on the carrier's rms and its EVM budget.
 Filter pipeline
 ~~~~~~~~~~~~~~~
 
-The gain ``256 - L`` is selected from the pass's carrier and registered one
-cycle after the filter's start pulse, so the select from the banks and the wire
-from them get a cycle of their own. The scaling takes a register stage on the
-stream's path into the filter. Its final add is a Kogge-Stone adder written out
-in the RTL, because synthesis maps adder operators as ripple chains, about
-0.6 ns a bit at ss, and a 24-bit ripple does not fit the period there. The read
-issue of the past blocks and the coefficients starts one cycle later, so their
-data still stands beside the scaled sample, and the spare register after the
-saturation is gone, so the output still reaches the sample registers eight
-cycles after stream sample ``n``.
+The pass's level is selected from its carrier's bank and registered a cycle
+after the filter's start pulse, so the select from the banks and the wire from
+them get a cycle of their own, and the gain ``256 - L`` is registered a cycle
+later. The scaling takes two register stages on the stream's path into the
+filter: the nine rows and a constant row reduced to a carry-save pair, then the
+final add, a Kogge-Stone adder written out in the RTL. Synthesis maps adder
+operators as ripple chains, about 0.6 ns a bit at ss, and a full adder takes
+about 1.3 to 1.6 ns there, so neither the ripple nor the whole scaling fits one
+period. A first layout of a one-stage scaling missed by 5 ns after repair, and
+a select with its subtraction on one cycle by 17.6 ns (runs, Level ECO).
+
+The read issue of the past blocks and the coefficients starts two cycles later,
+so their data still stands beside the scaled sample. The saturation register and
+the spare register after it are gone, and the saturated result feeds the sample
+registers directly, so the output still reaches them eight cycles after stream
+sample ``n``.
 
 .. list-table::
    :header-rows: 1
@@ -1330,39 +1336,43 @@ cycles after stream sample ``n``.
      - level ECO
    * - 1
      - pass settings, read issue
-     - pass settings, issue start
+     - pass settings, first delay
    * - 2
      - read request
-     - gain ``256 - L``, read issue
+     - level, second delay
    * - 3
      - read fetch
-     - read request
+     - gain ``256 - L``, read issue
    * - 4
      - read arrival, beside stream sample 0
-     - read fetch
+     - read request
    * - 5
      - operands
+     - read fetch, stream sample 0 reduced to a carry-save pair
+   * - 6
+     - products
      - read arrival, stream sample 0 scaled
-   * - 6 to 10
-     - products, tap sum, two accumulate stages, saturation
-     - operands, products, tap sum, two accumulate stages
+   * - 7 to 10
+     - tap sum, two accumulate stages, saturation
+     - operands, products, tap sum, first accumulate stage
    * - 11
      - spare register
-     - saturation
+     - second accumulate stage
    * - 12
      - output registers
-     - output registers
+     - output registers, through the saturation
 
 The write of each filter-state address still follows its last read in the pass,
-since reads and writes move by the same cycle. No multicycle or false path is
+since reads and writes move by the same cycles. No multicycle or false path is
 added.
 
 Layout, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The new logic is 128 bank flops (8 bits, 8 carriers, pending and active), a
-  9-bit gain register, a one-bit issue start, 32 scaled-sample flops and two
-  16x9 scaling lanes. The 32-bit spare register and its two control bits go.
+* The new logic is 128 bank flops (8 bits, 8 carriers, pending and active), an
+  8-bit level and a 9-bit gain register, two delay bits, two scaling lanes with
+  a 47-bit carry-save register each, and 32 scaled-sample flops. The saturation
+  register, the spare register and the spare stage's two control bits go.
 * The patched RTL is synthesized on the updated kit with every banned cell
   dont_use. The cones of the registers whose function changed are copied into
   the kit ECO's database and the dead gates are swept. The new cells are placed
