@@ -334,12 +334,12 @@ check-power-sources: $(BLOCK_DIR)/final.def scripts/power_sources.py
 	@cmp $(BUILD)/checks/$(DESIGN)/power.toml $(POWER_SOURCES) || { echo "$(POWER_SOURCES) is not that of this layout: make power-sources"; exit 1; }
 
 # SIGN-OFF
-# The three designs, each rebuilt from this checkout: the frozen eight-carrier layout, its
-# ECO under the derived kit and the six-carrier derivative. Each gets the whole sign-off with
-# its figures recorded, its hand-off views and the project's own checks on its netlist. The
-# ECO's layout and the derivative's may be built while the frozen design is being signed off
-# (make -j 3 signoff), but the sign-off runs go one after the other. make release runs all
-# three with the release bars instead of the record.
+# The four designs, each rebuilt from this checkout: the frozen eight-carrier layout, its
+# ECO under the derived kit, the level ECO on that ECO's database and the six-carrier
+# derivative. Each gets the whole sign-off with its figures recorded, its hand-off views and
+# the project's own checks on its netlist. Layouts may be built while another design is being
+# signed off (make -j 3 signoff), but the sign-off runs go one after the other. make release
+# runs all four with the release bars instead of the record.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN = signoff run signoff/$(1).toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 SRAM_GDS_ARGS = $(foreach sram,$(SRAMS),--gds $(sram)=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds --lef $(sram)=$(VIEW_DIR)/$(sram).lef)
@@ -355,10 +355,10 @@ define OWN_CHECKS
 	python3 scripts/check_ring_joins.py --def $(1)/final.def --report $(3) $(SRAM_GDS_ARGS)
 endef
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-derivative derivative-gds signoff-block release \
+.PHONY: signoff signoff-frozen signoff-eco signoff-eco2 signoff-derivative derivative-gds signoff-block release \
 	check-ring-joins-bad
 
-signoff: signoff-frozen signoff-eco signoff-derivative
+signoff: signoff-frozen signoff-eco signoff-eco2 signoff-derivative
 
 signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
 	$(call SIGNOFF_RUN,$(DESIGN))
@@ -381,7 +381,29 @@ signoff-eco: eco kit-record released-eco | signoff-frozen
 derivative-gds: kit
 	$(MAKE) DESIGN=vanderhoof_txm6 gds
 
-signoff-derivative: derivative-gds released-derivative | signoff-eco
+# The level ECO on the kit ECO's routed database: its sign-off, hand-off views with its abstract
+# against the kit ECO's, the ECO check against the kit ECO's layout, the banned-cell check
+# on its netlists, equivalence with the patched RTL, every case on its final netlist and the
+# own checks.
+signoff-eco2: eco2 eco2-unit | signoff-eco
+	$(call SIGNOFF_RUN,$(ECO2))
+	$(MAKE) handoff HANDOFF_BUILD=$(ECO2_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
+	@if cmp -s $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef; then \
+	    echo "abstract: identical to the kit ECO's"; \
+	else \
+	    diff $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef > $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff || true; \
+	    echo "abstract: differs from the kit ECO's in $$(grep -c '^[<>]' $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff) lines, listed in $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff"; \
+	fi
+	$(MAKE) check-eco FROZEN_DEF=$(ECO_DIR)/final.def ECO_DEF=$(ECO2_DIR)/final.def CHECK_ECO_LIMIT=6
+	python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) $(ECO2_NETLIST) $(ECO2_DIR)/final.v
+	$(MAKE) test-check-banned-cells
+	$(MAKE) eco2-equivalence
+	$(MAKE) eco2-netlist-bench
+	ln -sfn ../$(DESIGN)/views $(ECO2_DIR)/views
+	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO2_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
+	$(call OWN_CHECKS,$(ECO2_DIR),$(KIT_DIR),$(ECO2_DIR)/reports/5_route_route_drc.rpt)
+
+signoff-derivative: derivative-gds released-derivative | signoff-eco2
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block
 
 # The derivative's sign-off. The scan bench takes the top module by name, and the

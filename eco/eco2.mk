@@ -82,10 +82,12 @@ $(ECO2_BASE_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(MACRO_LEFS) $(M
 # Each step saves its database, and the next one starts from it. The patch copies the
 # changed registers' cones into the kit ECO's database; scan, clock and a repair on global
 # routes follow, then the detailed route, a repair on the extracted wires, and the finish.
-ECO2_ENV = BLOCK_DIR=$(ECO2_DIR) KIT_DIR=$(KIT_DIR) KIT_LIB_DIR=$(KIT_DIR) \
+ECO2_ENV = BLOCK_DIR=$(ECO2_DIR) KIT_DIR=$(KIT_DIR) KIT_LIB_DIR=$(KIT_DIR) ECO2_BASE_SPEF_DIR=$(ECO_DIR) \
 	LIB_SLOW=$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl
+ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl scripts/filter_spef.py
 ECO2_PATCH_SCRIPTS := flow/eco2_patch.tcl scripts/eco_cones.py
+# Nets of the patched netlist that the kit ECO's database already computes.
+ECO2_REUSE := eco/level_reuse.txt
 ECO2_STAGE = $(ECO2_ENV) ECO2_STEP=$(1) $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/$(2).log) > /dev/null \
 	|| (tail -40 $(ECO2_DIR)/$(2).log; exit 1)
 ECO2_REPORTS := $(foreach stage,0_base final,$(foreach mode,func shift,$(ECO2_DIR)/reports/$(stage)_$(mode)_summary.txt))
@@ -97,17 +99,17 @@ eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/reports/eco2_changes.txt $(ECO2_REPORTS)
 	    echo "$$(basename $$report _summary.txt): $$(grep -E '^(setup|hold)_(wns|tns)|violations' $$report | tr '\n' ' ')"; \
 	done
 
-# Up to the repair on global routes, where the patch is judged.
-eco2-placed: $(ECO2_DIR)/4_repair.odb
+# Up to the repairs before routing, where the patch is judged.
+eco2-placed: $(ECO2_DIR)/4_shift.odb
 
 $(ECO2_DIR)/0_base.odb: $(ECO_DIR)/final.def $(ECO2_SCRIPTS) $(KIT_DIR)/kit.log
 	@mkdir -p $(ECO2_DIR)
 	ECO2_START=$(ECO_DIR)/final.odb $(call ECO2_STAGE,base,0_base)
 	@grep -E "^(fill and decap|largest clock)" $(ECO2_DIR)/0_base.log
 
-$(ECO2_DIR)/1_patch.odb: $(ECO2_DIR)/0_base.odb $(ECO2_NETLIST) $(ECO2_BASE_NETLIST) $(ECO2_PATCH_SCRIPTS)
+$(ECO2_DIR)/1_patch.odb: $(ECO2_DIR)/0_base.odb $(ECO2_NETLIST) $(ECO2_BASE_NETLIST) $(ECO2_PATCH_SCRIPTS) $(ECO2_REUSE)
 	$(ECO2_ENV) ECO2_DIR=$(ECO2_DIR) ECO2_START=$(ECO2_DIR)/0_base.odb ECO2_NETLIST=$(ECO2_NETLIST) \
-	    ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_CHANGED= \
+	    ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_CHANGED= ECO2_REUSE=$(ECO2_REUSE) \
 	    $(call RUN_LAYOUT,flow/eco2_patch.tcl,$(ECO2_DIR)/1_patch.log) > /dev/null || (tail -40 $(ECO2_DIR)/1_patch.log; exit 1)
 	@grep -E "^(changed registers|added|removed|swept)" $(ECO2_DIR)/1_patch.log || true
 
@@ -117,14 +119,19 @@ $(ECO2_DIR)/2_scan.odb: $(ECO2_DIR)/1_patch.odb $(ECO2_SCRIPTS)
 
 $(ECO2_DIR)/3_clock.odb: $(ECO2_DIR)/2_scan.odb $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,clock,3_clock)
-	@grep -E "^clock leaf" $(ECO2_DIR)/3_clock.log
+	@grep -E "^clock" $(ECO2_DIR)/3_clock.log
 
 $(ECO2_DIR)/4_repair.odb: $(ECO2_DIR)/3_clock.odb $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,repair,4_repair)
 	@grep -E "^cells changed" $(ECO2_DIR)/4_repair.log
 	@cat $(ECO2_DIR)/reports/4_repair_summary.txt
 
-$(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/4_repair.odb $(ECO2_SCRIPTS)
+$(ECO2_DIR)/4_shift.odb: $(ECO2_DIR)/4_repair.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,shift,4_shift)
+	@grep -E "^cells changed" $(ECO2_DIR)/4_shift.log
+	@cat $(ECO2_DIR)/reports/4_shift_summary.txt
+
+$(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/4_shift.odb $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,route,5_route)
 
 $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/5_route.odb $(ECO2_SCRIPTS)
@@ -141,6 +148,12 @@ $(ECO2_DIR)/reports/eco2_changes.txt: $(ECO2_DIR)/final.def $(ECO2_SCRIPTS)
 	$(ECO2_ENV) ECO2_STEP=count ECO2_DB=$(ECO2_DIR)/final.odb $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/count.log) > /dev/null \
 	    || (tail -20 $(ECO2_DIR)/count.log; exit 1)
 	@cat $@
+
+# The same count on a database before the finish, such as 4_shift, while the patch is judged.
+$(ECO2_DIR)/reports/%_count_changes.txt: $(ECO2_DIR)/%.odb $(ECO2_SCRIPTS)
+	$(ECO2_ENV) ECO2_STEP=count ECO2_DB=$< ECO2_COUNT_LABEL=$*_count $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/count_$*.log) > /dev/null \
+	    || (tail -20 $(ECO2_DIR)/count_$*.log; exit 1)
+	@head -7 $@
 
 # TIMING BEFORE AND AFTER
 # Each mode in a session of its own, on the updated kit's extraction rules.
@@ -162,14 +175,15 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/merge_gds.py
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, with the scan enable held low and the
 # scan outputs off both sides. The patched synthesis's stages guide the check.
-ECO2_EQUIV_DIR := $(ECO2_DIR)/equivalence
+ECO2_EQUIV_DIR ?= $(ECO2_DIR)/equivalence
+ECO2_EQUIV_NETLIST ?= $(ECO2_DIR)/final.v
 
 .PHONY: eco2-equivalence
 eco2-equivalence: $(ECO2_DIR)/final.def $(ECO2_NETLIST)
 	rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)/in
 	$(call RUN_REFERENCE,$(ECO2_EQUIV_DIR)/in/reference.v,$(ECO2_RTL_FILES),$(ECO2_LIB_SLOW)) > $(ECO2_EQUIV_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(ECO2_EQUIV_DIR)/reference.log; exit 1)
-	tclsh flow/strip_ports.tcl $(ECO2_DIR)/final.v $(ECO2_EQUIV_DIR)/in/netlist.v scan_out
+	tclsh flow/strip_ports.tcl $(ECO2_EQUIV_NETLIST) $(ECO2_EQUIV_DIR)/in/netlist.v scan_out
 	cp -r $(ECO2_DIR)/synth/stages $(ECO2_EQUIV_DIR)/in/stages
 	cp $(ECO2_LIB_SLOW) $(MACRO_LIBS) $(ECO2_EQUIV_DIR)/in/
 	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$($(call EQUIV_GOLDEN_X,$(ECO2_EQUIV_DIR)/in/reference.v.findings))|" \

@@ -1,15 +1,16 @@
 diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
 --- a/rtl/txm_config.sv	2026-12-25 22:35:57.942775776 +0000
-+++ b/rtl/txm_config.sv	2026-12-25 22:36:15.521381275 +0000
-@@ -32,6 +32,7 @@
++++ b/rtl/txm_config.sv	2026-12-25 23:56:45.832297789 +0000
+@@ -32,6 +32,8 @@
    output logic [2:0]                   active_reserved,
    output logic [15:0]                  active_clip_threshold,
    output logic [15:0]                  active_radius,
-+  output logic [7:0][7:0]              active_level,
++  input  logic [2:0]                   level_carrier,
++  output logic [7:0]                   level,
    output logic [9:0]                   offset,
    output logic                         coef_valid,
  
-@@ -51,6 +52,7 @@
+@@ -51,6 +53,7 @@
    localparam int MODULATION_LSB = 2;
    localparam int RESERVED_LSB = 4;
    localparam int ENABLE_BIT = 7;
@@ -17,7 +18,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
  
    // PACKET HEADER
    logic [1:0] packet_type;
-@@ -115,6 +117,7 @@
+@@ -115,6 +118,7 @@
    logic [7:0][1:0]   bank_active_modulation;
    logic [7:0][2:0]   bank_active_reserved;
    logic [7:0][15:0]  bank_active_threshold;
@@ -25,7 +26,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
    logic [7:0]        bank_takes_pending;
  
    assign commit_settings = config_word_valid
-@@ -134,11 +137,13 @@
+@@ -134,11 +138,13 @@
        logic [1:0]  pending_modulation;
        logic [2:0]  pending_reserved;
        logic [15:0] pending_threshold;
@@ -39,7 +40,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        logic [5:0]  tag_distance;
        logic        take_pending;
  
-@@ -169,11 +174,13 @@
+@@ -169,11 +175,13 @@
            pending_modulation <= '0;
            pending_reserved <= '0;
            pending_threshold <= '0;
@@ -53,7 +54,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
          end else begin
            if (take_pending) begin
              active_enable_bank <= pending_enable;
-@@ -181,6 +188,7 @@
+@@ -181,6 +189,7 @@
              active_modulation_bank <= pending_modulation;
              active_reserved_bank <= pending_reserved;
              active_threshold <= pending_threshold;
@@ -61,7 +62,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
              pending_valid_bank <= 1'b0;
            end
            if (write) begin
-@@ -191,6 +199,7 @@
+@@ -191,6 +200,7 @@
              pending_modulation <= config_word_data[MODULATION_LSB +: 2];
              pending_reserved <= config_word_data[RESERVED_LSB +: 3];
              pending_threshold <= staged[0];
@@ -69,7 +70,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
            end
          end
        end
-@@ -207,6 +216,7 @@
+@@ -207,6 +217,7 @@
        assign bank_active_modulation[carrier] = active_modulation_bank;
        assign bank_active_reserved[carrier] = active_reserved_bank;
        assign bank_active_threshold[carrier] = active_threshold;
@@ -77,7 +78,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        assign bank_takes_pending[carrier] = take_pending;
      end else begin : g_absent
        assign bank_pending_valid[carrier] = 1'b0;
-@@ -221,6 +231,7 @@
+@@ -221,6 +232,7 @@
        assign bank_active_modulation[carrier] = '0;
        assign bank_active_reserved[carrier] = '0;
        assign bank_active_threshold[carrier] = '0;
@@ -85,21 +86,22 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        assign bank_takes_pending[carrier] = 1'b0;
      end
    end
-@@ -228,6 +239,10 @@
+@@ -228,6 +240,11 @@
    assign pending_valid = bank_pending_valid[NUM_CARRIERS-1:0];
    assign pending_tag = bank_pending_tag[NUM_CARRIERS-1:0];
  
-+  // The filter reads each carrier's level from its active bank, which holds from the
-+  // carrier's load to the end of its filter pass.
-+  assign active_level = bank_active_level;
++  // The filter reads its pass's level from the carrier's active bank, which holds from the
++  // carrier's load to the end of its filter pass. The select stands beside the banks, so
++  // only the chosen level crosses to the filter.
++  assign level = bank_active_level[level_carrier];
 +
    // ACTIVATION ANSWER
    logic        answer_from_pending;
    logic [1:0]  answer_modulation;
 diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
 --- a/rtl/txm_level_add.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/txm_level_add.sv	2026-12-25 23:24:20.750213606 +0000
-@@ -0,0 +1,35 @@
++++ b/rtl/txm_level_add.sv	2026-12-25 23:54:27.165345958 +0000
+@@ -0,0 +1,39 @@
 +// Final add of a scaled sample's carry-save pair, keeping bits 23 to 8.
 +module txm_level_add (
 +  input  logic [23:0] sum,
@@ -107,10 +109,13 @@ diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
 +  output logic [15:0] scaled
 +);
 +
-+  // Kogge-Stone carries, since a ripple add of 24 bits does not fit the period at ss. The
-+  // result never leaves the 16-bit range.
-+  logic [23:0] generate_bits [6];
-+  logic [23:0] propagate_bits [6];
++  // Sklansky carries, since a ripple add of 24 bits does not fit the period at ss on the
++  // ECO's wires. Synthesis would rebuild an adder that the text writes out as other logic,
++  // which it may turn into a ripple of adder cells, so each level is kept as a net. At
++  // level l a bit in an odd block of 2^l bits takes the group below from the last bit of
++  // the block before. The result never leaves the 16-bit range.
++  (* keep *) logic [23:0] generate_bits [6];
++  (* keep *) logic [23:0] propagate_bits [6];
 +  logic [23:0] total;
 +
 +  always_comb begin
@@ -118,11 +123,12 @@ diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
 +    propagate_bits[0] = sum ^ carry;
 +    for (int level = 1; level < 6; level++) begin
 +      for (int bit_index = 0; bit_index < 24; bit_index++) begin
-+        if (bit_index >= (1 << (level - 1))) begin
++        if (((bit_index >> (level - 1)) & 1) == 1) begin
 +          generate_bits[level][bit_index] = generate_bits[level-1][bit_index]
-+              | (propagate_bits[level-1][bit_index] & generate_bits[level-1][bit_index-(1<<(level-1))]);
++              | (propagate_bits[level-1][bit_index]
++                 & generate_bits[level-1][((bit_index >> (level - 1)) << (level - 1)) - 1]);
 +          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index]
-+              & propagate_bits[level-1][bit_index-(1<<(level-1))];
++              & propagate_bits[level-1][((bit_index >> (level - 1)) << (level - 1)) - 1];
 +        end else begin
 +          generate_bits[level][bit_index] = generate_bits[level-1][bit_index];
 +          propagate_bits[level][bit_index] = propagate_bits[level-1][bit_index];
@@ -205,18 +211,19 @@ diff -ruN a/rtl/txm_level_reduce.sv b/rtl/txm_level_reduce.sv
 +endmodule
 diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 --- a/rtl/txm_polyphase_filter.sv	2026-12-25 22:35:57.943039659 +0000
-+++ b/rtl/txm_polyphase_filter.sv	2026-12-25 23:24:20.737909245 +0000
-@@ -14,6 +14,9 @@
++++ b/rtl/txm_polyphase_filter.sv	2026-12-26 00:07:33.077197313 +0000
+@@ -14,6 +14,10 @@
    input  logic        block_clear,
    input  logic [2:0]  block_clear_carrier,
  
-+  // FROM CONFIGURATION
-+  input  logic [7:0][7:0] carrier_level,     // attenuation of each carrier's active bank
++  // CONFIGURATION
++  output logic [2:0]  level_carrier,
++  input  logic [7:0]  carrier_level,         // attenuation in the active bank of level_carrier
 +
    // FROM TRANSFORM
    input  logic        stream_valid,
    input  logic [7:0]  stream_index,
-@@ -73,7 +76,7 @@
+@@ -73,7 +77,7 @@
    output logic [15:0] smp_q
  );
  
@@ -225,14 +232,23 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
    localparam int NEW_BLOCK_WRITE_FIRST = 16; // samples 0 to 15 are written on their second visit
  
    // The rows of a Baugh-Wooley product add up to its value plus 2^31 - 2^16, and
-@@ -254,9 +257,33 @@
+@@ -254,9 +258,42 @@
      assign previous_slot = {~pass_rotation[0], pass_carrier >= 3'd3};
    end
  
 +  // LEVEL
 +  // The pass's level is taken from its carrier's bank a cycle after the start pulse, so the
-+  // select and the wire from the banks have a cycle of their own, and the gain follows a
-+  // cycle later. The read issue waits for the two cycles that the scaling takes.
++  // select and the wires to and from the banks have a cycle of their own, and the gain
++  // follows a cycle later. The read issue waits for the two cycles that the scaling takes.
++  // The select has a register of its own beside the pass's carrier, which keeps its loads.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      level_carrier <= 3'd0;
++    end else if (filter_start) begin
++      level_carrier <= filter_carrier;
++    end
++  end
++
 +  logic [1:0] issue_delay;
 +  logic [7:0] pass_level;
 +  logic [8:0] pass_gain;
@@ -247,7 +263,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (issue_delay[0]) begin
-+      pass_level <= carrier_level[pass_carrier];
++      pass_level <= carrier_level;
 +    end
 +    pass_gain <= 9'd256 - 9'(pass_level);
 +  end
@@ -261,7 +277,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
    logic       issue_running;
    logic [7:0] issue_count;
  
-@@ -264,7 +291,7 @@
+@@ -264,7 +301,7 @@
      if (!rst_n) begin
        issue_running <= 1'b0;
        issue_count <= 8'd0;
@@ -270,7 +286,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
        issue_running <= 1'b1;
        issue_count <= 8'd0;
      end else if (issue_running) begin
-@@ -356,6 +383,38 @@
+@@ -356,6 +393,38 @@
      end
    end
  
@@ -309,7 +325,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
    // OPERANDS
    logic [31:0] state_read_data [FILTER_MACROS];
    logic [31:0] current_sample;
-@@ -371,7 +430,7 @@
+@@ -371,7 +440,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -318,7 +334,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      past_sample[1] <= pass_tap1_valid ? state_read_data[previous_macro] : 32'd0;
      past_sample[2] <= pass_tap2_valid ? state_read_data[current_macro] : 32'd0;
      coefficient[0] <= coef_port0_read_data[15:0];
-@@ -532,16 +591,11 @@
+@@ -532,16 +601,12 @@
    end
  
    // SATURATE
@@ -326,8 +342,9 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 -  // register keeps that latency.
 -  logic [31:0] filtered [6:STAGES];
 +  // The saturated result goes straight to the sample registers, since the scaling took the
-+  // cycle of the register that held it.
-+  logic [31:0] filtered;
++  // cycle of the register that held it. It is kept as a net of its own, which the ECO takes
++  // from the logic that fed that register in the released layout.
++  (* keep *) logic [31:0] filtered;
  
 -  always_ff @(posedge clk) begin
 -    filtered[6] <= {saturate(accumulated[1]), saturate(accumulated[0])};
@@ -339,7 +356,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
  
    // OUTPUT
    txm_sample_output u_sample_output (
-@@ -551,7 +605,7 @@
+@@ -551,7 +616,7 @@
      .result_first(stage_first[STAGES]),
      .result_carrier(pass_carrier),
      .result_underrun(pass_underrun),
@@ -348,7 +365,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      .smp_valid(smp_valid),
      .smp_first(smp_first),
      .smp_underrun(smp_underrun),
-@@ -564,7 +618,7 @@
+@@ -564,7 +629,7 @@
    logic busy;
  
    always_comb begin
@@ -357,7 +374,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
      for (int stage = 1; stage <= STAGES; stage++) begin
        busy = busy | stage_valid[stage];
      end
-@@ -576,7 +630,6 @@
+@@ -576,7 +641,6 @@
      if (rst_n) begin
        pass_drained: assert (!filter_start || !busy);
        blocks_apart: assert (!issue_running || current_macro != previous_macro);
@@ -365,7 +382,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
        for (int macro = 0; macro < FILTER_MACROS; macro++) begin
          ports_apart: assert (!(state_write_enable[macro] && state_read_enable[macro]
                                 && state_write_address == state_read_address));
-@@ -585,6 +638,27 @@
+@@ -585,6 +649,27 @@
    end
  
  `ifndef SYNTHESIS
@@ -395,51 +412,56 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
  
 diff -ruN a/rtl/vanderhoof_txm.sv b/rtl/vanderhoof_txm.sv
 --- a/rtl/vanderhoof_txm.sv	2026-12-25 22:35:57.943692532 +0000
-+++ b/rtl/vanderhoof_txm.sv	2026-12-25 22:35:58.085598219 +0000
-@@ -113,6 +113,7 @@
++++ b/rtl/vanderhoof_txm.sv	2026-12-25 23:56:45.832923760 +0000
+@@ -113,6 +113,8 @@
    logic [15:0] active_clip_threshold;
    logic [15:0] active_radius;
    logic [9:0]  offset;
-+  logic [7:0][7:0] active_level;
++  logic [2:0]  level_carrier;
++  logic [7:0]  pass_level;
    logic        coef_valid;
    logic        status_present;
    logic [1:0]  status_burst_type;
-@@ -391,6 +392,7 @@
+@@ -391,6 +393,8 @@
      .active_reserved      (active_reserved),
      .active_clip_threshold(active_clip_threshold),
      .active_radius        (active_radius),
-+    .active_level         (active_level),
++    .level_carrier        (level_carrier),
++    .level                (pass_level),
      .offset               (offset),
      .coef_valid           (coef_valid),
      .coef_write_enable    (coef_write_enable),
-@@ -711,6 +713,7 @@
+@@ -711,6 +715,8 @@
      .filter_underrun        (filter_underrun),
      .block_clear            (block_clear),
      .block_clear_carrier    (block_clear_carrier),
-+    .carrier_level          (active_level),
++    .level_carrier          (level_carrier),
++    .carrier_level          (pass_level),
      .stream_valid           (stream_valid),
      .stream_index           (stream_index),
      .stream_data            (stream_data),
 diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
 --- a/tests/unit/filter_tb.sv	2026-12-25 22:42:32.150682639 +0000
-+++ b/tests/unit/filter_tb.sv	2026-12-25 22:42:44.530591049 +0000
-@@ -42,6 +42,7 @@
++++ b/tests/unit/filter_tb.sv	2026-12-25 23:57:12.705608858 +0000
+@@ -42,6 +42,8 @@
    logic        stream_valid = 1'b0;
    logic [7:0]  stream_index = 8'd0;
    logic [31:0] stream_data = 32'd0;
 +  logic [7:0][7:0] carrier_level = '0;
++  logic [2:0]      level_carrier;
  
    logic        state_port0_enable [4];
    logic        state_port0_write [4];
-@@ -76,6 +77,7 @@
+@@ -76,6 +78,8 @@
      .filter_underrun(filter_underrun),
      .block_clear(block_clear),
      .block_clear_carrier(block_clear_carrier),
-+    .carrier_level(carrier_level),
++    .level_carrier(level_carrier),
++    .carrier_level(carrier_level[level_carrier]),
      .stream_valid(stream_valid),
      .stream_index(stream_index),
      .stream_data(stream_data),
-@@ -198,7 +200,8 @@
+@@ -198,7 +202,8 @@
    // Vanderhoof-TXM plan and specification, Polyphase filter and Memories (coefficient
    // layout).
    int          coefficient [TAPS];
@@ -449,7 +471,7 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
    logic [31:0] past_block [CARRIERS][1:2][BLOCK];
    bit          past_valid [CARRIERS][1:2];
  
-@@ -216,6 +219,12 @@
+@@ -216,6 +221,12 @@
      return part == 1 ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
    endfunction
  
@@ -462,19 +484,19 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
    function automatic logic [15:0] sat16(input longint value);
      if (value > 32767) begin
        return 16'h7fff;
-@@ -299,6 +308,11 @@
+@@ -299,6 +310,11 @@
      end
    endtask
  
 +  // LEVELS
 +  int pass_level = 0;
-+  int level_carrier;
++  int changed_carrier;
 +  int level_passes [4] = '{0, 0, 0, 0};   // passes at L = 1, 128, 255 and other non-zero levels
 +
    // DRIVER
    // Inputs change 1 ns after a rising edge, as a register of the scheduler or the
    // transform would drive them, and away from the edge in every simulator. Edge
-@@ -334,13 +348,24 @@
+@@ -334,13 +350,24 @@
      if (offset >= 0 && offset < SAMPLES) begin
        stream_valid <= 1'b1;
        stream_index <= 8'(offset);
@@ -492,15 +514,15 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
 +    if (start) begin
 +      carrier_level[carrier] <= 8'(pass_level);
 +    end else if ($urandom_range(0, 39) == 0) begin
-+      level_carrier = $urandom_range(0, CARRIERS - 1);
-+      if (edge_number > gate_until || level_carrier != last_start_carrier) begin
-+        carrier_level[level_carrier] <= 8'($urandom_range(0, 255));
++      changed_carrier = $urandom_range(0, CARRIERS - 1);
++      if (edge_number > gate_until || changed_carrier != last_start_carrier) begin
++        carrier_level[changed_carrier] <= 8'($urandom_range(0, 255));
 +      end
 +    end
    endtask
  
    task automatic core_reset();
-@@ -440,8 +465,24 @@
+@@ -440,8 +467,24 @@
  
        if (start) begin
          data_style = $urandom_range(0, 2);
@@ -526,7 +548,7 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
          end
        end
        if (clear) begin
-@@ -480,7 +521,10 @@
+@@ -480,7 +523,10 @@
        $display("%0d bursts not seen", burst_count - checked_burst);
        mismatches++;
      end

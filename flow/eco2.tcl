@@ -108,6 +108,24 @@ proc changed_cells {before} {
     return $changed
 }
 
+# A cell that keeps its master goes back to its place if repair moved it, so that only new
+# and resized cells move.
+proc restore_places {before} {
+    set restored 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [is_fill $inst]} continue
+        lassign [dict get $before $name] master x y orientation
+        lassign [$inst getLocation] now_x now_y
+        if {[[$inst getMaster] getName] eq $master && ($now_x != $x || $now_y != $y || [$inst getOrient] ne $orientation)} {
+            $inst setOrient $orientation
+            $inst setLocation $x $y
+            incr restored
+        }
+    }
+    puts "cells put back in place: $restored"
+}
+
 # LEGALIZATION
 # Every placed cell but the given ones is locked while the legalizer runs.
 proc legalize_cells {names} {
@@ -163,6 +181,45 @@ proc take_up_wires {cells pins_before label} {
     return [dict size $nets]
 }
 
+# PARASITICS BEFORE ROUTING
+# Nets that the ECO left as they were keep the kit ECO's extracted parasitics, and the rest
+# take global-route estimates, so that only the change is judged on estimates.
+proc annotate_unchanged_nets {label} {
+    global block_dir timing_corners
+    set base [dict create]
+    set channel [open $block_dir/base_nets.tsv r]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        dict set base [lindex $fields 0] [lindex $fields 1]
+    }
+    close $channel
+    set changed {}
+    set now [net_pins]
+    dict for {name pins} $now {
+        if {![dict exists $base $name] || [dict get $base $name] ne [join $pins]} {
+            lappend changed $name
+        }
+    }
+    set gone {}
+    dict for {name pins} $base {
+        if {![dict exists $now $name]} {
+            lappend gone $name
+        }
+    }
+    set list_path $block_dir/${label}_changed_nets.txt
+    set channel [open $list_path w]
+    puts $channel [join [concat $changed $gone] \n]
+    close $channel
+    puts "$label: [llength $changed] nets changed since the kit ECO, on estimates, and [llength $gone] gone"
+    estimate_parasitics -global_routing
+    foreach corner $timing_corners {
+        set spef $block_dir/${label}_$corner.spef
+        exec python3 scripts/filter_spef.py $::env(ECO2_BASE_SPEF_DIR)/final_$corner.spef $spef --drop $list_path
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+}
+
 # DETAILED ROUTE AND ANTENNAS
 # The router's own antenna cure may add a buf_1, which the updated kit bans, so it cures
 # with metal bridges and the rest get diodes.
@@ -210,9 +267,19 @@ proc write_spefs {name corners} {
 }
 
 # SCAN SOURCES
-# The chain link into a scan pin, traced back through the buffers that hold repair added.
+# The chain link into a scan pin, traced back through the buffers, delay cells and inverter
+# pairs that repair added.
 proc is_buffer {inst} {
-    regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+    regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv|bufinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
 }
 
 proc net_driver {net} {
@@ -252,14 +319,18 @@ proc link_net {source} {
     if {[string match port:* $source]} {
         set net [[$block findBTerm [string range $source 5 end]] getNet]
         while {[llength [$net getITerms]] == 1 && [is_buffer [[lindex [$net getITerms] 0] getInst]]} {
-            set net [[[[lindex [$net getITerms] 0] getInst] findITerm X] getNet]
+            set net [[output_pin [[lindex [$net getITerms] 0] getInst]] getNet]
         }
         return $net
     }
-    return [[[$block findInst $source] findITerm Q] getNet]
+    set q [[$block findInst $source] findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create $block "${source}_scan_q"]
+    }
+    return [$q getNet]
 }
 
-# A net that nothing reads any more goes, with the buffers that drove it.
+# A net that nothing reads any more goes, with the buffers and inverters that drove it.
 proc sweep_unread {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
     set driver ""
@@ -292,61 +363,116 @@ proc is_first_stage {inst clock} {
     expr {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock}
 }
 
-# CHAIN CUT
-# The released rule: core_clk flops sorted west to east, cut into chains of equal length
-# within one flop, each walked in columns, and no chain ending on a synchronizer's first
-# stage. Only links that the new order changes are rewired.
-proc recut_core_chains {core_chains} {
+# CHAIN ORDER
+# A chain as it stands, traced back from its scan output to its scan input.
+proc trace_chain {chain} {
     set block [block]
-    set core {}
+    set order {}
+    set source [link_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    while {$source ne "port:scan_in\[$chain\]"} {
+        if {$source eq "" || [string match port:* $source] || [llength $order] > 10000} {
+            error "chain $chain breaks after [llength $order] flops, at '$source'"
+        }
+        set order [linsert $order 0 $source]
+        set source [link_source [[[$block findInst $source] findITerm SCD] getNet]]
+    }
+    return $order
+}
+
+# CHAIN CUT
+# The released chains 1 to 7 taken as one sequence from west to east. Removed flops leave
+# it, each new core_clk flop joins it after the nearest flop of the kit ECO, and the sequence
+# is cut into chains of equal length within one flop, as the released rule cuts. No chain
+# ends on a synchronizer's first stage. Only links that the new order changes are rewired.
+proc recut_core_chains {core_chains base_order} {
+    set block [block]
+    set present [dict create]
     foreach inst [$block getInsts] {
         if {![is_scan_flop $inst]} continue
         set clock [clock_source [$inst findITerm CLK]]
         if {$clock eq "core_clk"} {
-            lappend core [list [lindex [$inst getLocation] 0] $inst]
+            dict set present [$inst getName] $inst
         } elseif {$clock ne "coder_clk"} {
             error "[$inst getName]: clocked by '$clock', which no chain takes"
         }
     }
-    set sorted {}
-    foreach item [lsort -integer -index 0 $core] {
-        lappend sorted [lindex $item 1]
+    set sequence {}
+    set base_names [dict create]
+    foreach name $base_order {
+        dict set base_names $name 1
+        if {[dict exists $present $name]} {
+            lappend sequence $name
+        }
     }
-    set column_width [microns_to_dbu 60.0]
-    set count [llength $sorted]
+    puts "scan flops of the kit ECO kept: [llength $sequence] of [llength $base_order]"
+
+    # Each new flop follows its nearest kept flop, nearer ones first.
+    set followers [dict create]
+    set added 0
+    dict for {name inst} $present {
+        if {[dict exists $base_names $name]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach other $sequence {
+            lassign [[dict get $present $other] getLocation] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        dict lappend followers $best [list $best_distance $name]
+        incr added
+    }
+    set joined {}
+    foreach name $sequence {
+        lappend joined $name
+        if {[dict exists $followers $name]} {
+            foreach item [lsort -integer -index 0 [dict get $followers $name]] {
+                lappend joined [lindex $item 1]
+            }
+        }
+    }
+    puts "scan flops joined: $added"
+
+    set count [llength $joined]
     set relinked 0
     set lengths {}
     for {set chain 1} {$chain <= $core_chains} {incr chain} {
         set first [expr {($chain - 1) * $count / $core_chains}]
         set last [expr {$chain * $count / $core_chains - 1}]
-        set order [serpentine [lrange $sorted $first $last] $column_width]
-        for {set turn 0} {[is_first_stage [lindex $order end] core_clk]} {incr turn} {
+        set order [lrange $joined $first $last]
+        for {set turn 0} {[is_first_stage [$block findInst [lindex $order end]] core_clk]} {incr turn} {
             if {$turn >= [llength $order]} {
                 error "every flop of chain $chain is a synchronizer's first stage"
             }
             set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
         }
         set previous "port:scan_in\[$chain\]"
-        foreach inst $order {
-            set scan_pin [$inst findITerm SCD]
-            if {[link_source [$scan_pin getNet]] ne $previous} {
-                set old_net [$scan_pin getNet]
-                $scan_pin disconnect
+        foreach name $order {
+            set scan_pin [[$block findInst $name] findITerm SCD]
+            set old_net [$scan_pin getNet]
+            if {$old_net eq "NULL" || [link_source $old_net] ne $previous} {
+                if {$old_net ne "NULL"} {
+                    $scan_pin disconnect
+                    sweep_unread $old_net
+                }
                 $scan_pin connect [link_net $previous]
-                sweep_unread $old_net
                 incr relinked
             }
-            set previous [$inst getName]
+            set previous $name
         }
         relink_scan_out $chain $previous
         lappend lengths [llength $order]
         puts "scan chain $chain: [llength $order] flops, core_clk"
     }
     puts "scan links changed: $relinked"
-    return $lengths
+    return [list $lengths $relinked]
 }
 
-# scan_out keeps its buffers: the first one after the old last flop takes the new one.
+# scan_out keeps its buffers and inverter pairs: the first cell after the old last flop
+# takes the new one.
 proc relink_scan_out {chain last} {
     set block [block]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -387,17 +513,19 @@ proc clock_leaf_fanouts {} {
 # Into the scaled samples (the multiply), into the gain (the bank select), and from the
 # level banks, worst first.
 proc report_new_paths {prefix corner} {
-    foreach {name pins} {
-        scale {u_filter.scaled_sample*/D}
-        gain {u_filter.pass_gain*/D}
+    foreach {name side pins} {
+        scale max {u_filter.scaled_sample*/D}
+        gain max {u_filter.pass_gain*/D}
+        level max {u_config.g_bank*level*/D}
+        new_hold min {u_filter.scaled_sample*/D u_filter.pass_gain*/D u_config.g_bank*level*/D}
     } {
-        report_checks -path_delay max -corner $corner -to [get_pins $pins] -group_path_count 3 \
+        set ends [get_pins -quiet $pins]
+        if {[llength $ends] == 0} {
+            error "no pin matches $pins"
+        }
+        report_checks -path_delay $side -corner $corner -to $ends -group_path_count 3 \
             -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_${name}_$corner.rpt
     }
-    report_checks -path_delay max -corner $corner -from [get_pins {u_config.g_bank*level*/Q}] -group_path_count 3 \
-        -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_level_$corner.rpt
-    report_checks -path_delay min -corner $corner -to [get_pins {u_filter.scaled_sample*/D u_filter.pass_gain*/D u_config.g_bank*level*/D}] \
-        -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_new_hold_$corner.rpt
 }
 
 # BASE
@@ -417,6 +545,16 @@ if {$step eq "base"} {
     set channel [open $block_dir/base_clock.txt w]
     puts $channel "largest_leaf_fanout $largest"
     close $channel
+    set channel [open $block_dir/base_nets.tsv w]
+    dict for {name pins} [net_pins] {
+        puts $channel "$name\t[join $pins]"
+    }
+    close $channel
+    set channel [open $block_dir/base_chains.txt w]
+    for {set chain 1} {$chain <= $scan_core_chains} {incr chain} {
+        puts $channel [trace_chain $chain]
+    }
+    close $channel
     puts "fill and decap removed: [remove_fill]"
     puts "largest clock leaf: $largest pins"
     save_stage 0_base
@@ -428,13 +566,20 @@ if {$step eq "scan"} {
     set before [cell_states]
     set pins_before [net_pins]
     global_route -start_incremental
-    set lengths [recut_core_chains $scan_core_chains]
+    set base_order {}
+    set channel [open $block_dir/base_chains.txt r]
+    while {[gets $channel line] >= 0} {
+        lappend base_order {*}$line
+    }
+    close $channel
+    lassign [recut_core_chains $scan_core_chains $base_order] lengths relinked
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     if {$spread > 1} {
         error "core chains differ by $spread flops: $lengths"
     }
     set channel [open $report_dir/2_scan_chains.txt w]
     puts $channel "core_chain_lengths $lengths"
+    puts $channel "links_changed $relinked"
     close $channel
     take_up_wires [changed_cells $before] $pins_before 2_scan
     global_route -end_incremental
@@ -443,8 +588,32 @@ if {$step eq "scan"} {
 }
 
 # CLOCK
-# No leaf may drive more clock pins than the tree's largest leaf did. A leaf over that
-# gives its new flops to a buffer of their own beside them.
+# Each new flop takes the nearest leaf among the siblings of the leaf that the patch gave it
+# (leaf buffers on the same branch net, so the same gate and the same depth), as long as no
+# leaf drives more clock pins than the tree's largest leaf did. New flops that find no room
+# get a new leaf buffer of the siblings' kind on that branch, beside them.
+proc leaf_driver {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+proc clock_pin_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc distance {a_x a_y b_x b_y} {
+    expr {abs($a_x - $b_x) + abs($a_y - $b_y)}
+}
+
 if {$step eq "clock"} {
     load_eco2 $block_dir/2_scan.odb
     set base [read_states $block_dir/base_cells.tsv]
@@ -453,58 +622,122 @@ if {$step eq "clock"} {
     set pins_before [net_pins]
     global_route -start_incremental
     set block [block]
-    set fanouts [clock_leaf_fanouts]
+
+    # New flops by the branch net above their leaf buffer.
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $base [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set buffer [leaf_driver [$pin getNet]]
+        if {$buffer eq ""} {
+            error "[$inst getName]: its clock net has no driver"
+        }
+        # A flop straight on a gate's output stays there.
+        if {![is_buffer $buffer]} continue
+        dict lappend branches [[[$buffer findITerm A] getNet] getName] $pin
+    }
+
     set added {}
-    dict for {name fanout} $fanouts {
-        if {$fanout <= $largest} continue
-        set net [$block findNet $name]
-        set moved {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "CLK" && ![dict exists $base [$inst getName]]} {
-                lappend moved $iterm
+    set moved 0
+    dict for {branch_name pins} $branches {
+        set branch [$block findNet $branch_name]
+        set leaves {}
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                set leaf [$iterm getInst]
+                lappend leaves [list $leaf [[output_pin $leaf] getNet]]
             }
         }
-        if {[llength $moved] == 0} {
-            error "clock leaf $name drives $fanout pins, over $largest, and has no new flop"
+        set master [[[lindex $leaves 0 0] getMaster] getName]
+
+        # The new flops leave their leaves first, so that each is placed afresh.
+        foreach pin $pins {
+            $pin disconnect
         }
-        set index [llength $added]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_leaf_$index]
-        set output [odb::dbNet_create $block eco2_clock_leaf_${index}_net]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        set x 0
-        set y 0
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $output
-            lassign [[$iterm getInst] getLocation] inst_x inst_y
-            incr x $inst_x
-            incr y $inst_y
+        set homeless {}
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach item $leaves {
+                lassign $item leaf net
+                if {[clock_pin_count $net] >= $largest} continue
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set d [distance $x $y $leaf_x $leaf_y]
+                if {$best eq "" || $d < $best_distance} {
+                    set best $net
+                    set best_distance $d
+                }
+            }
+            if {$best eq ""} {
+                lappend homeless $pin
+            } else {
+                $pin connect $best
+                incr moved
+            }
         }
-        $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-        $buffer setPlacementStatus PLACED
-        lappend added [$buffer getName]
-        puts "clock leaf $name: $fanout pins, [llength $moved] new flops moved behind [$buffer getName]"
+
+        # Leaves of their own, each for up to the largest leaf's count, nearest first.
+        while {[llength $homeless] > 0} {
+            set index [llength $added]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco2_clock_leaf_$index]
+            set output [odb::dbNet_create $block eco2_clock_leaf_${index}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $branch
+            [output_pin $buffer] connect $output
+            lassign [[[lindex $homeless 0] getInst] getLocation] seed_x seed_y
+            set keyed {}
+            foreach pin $homeless {
+                lassign [[$pin getInst] getLocation] x y
+                lappend keyed [list [distance $x $y $seed_x $seed_y] $pin]
+            }
+            set keyed [lsort -integer -index 0 $keyed]
+            set taken [lrange $keyed 0 [expr {$largest - 1}]]
+            set homeless {}
+            foreach item [lrange $keyed $largest end] {
+                lappend homeless [lindex $item 1]
+            }
+            set x 0
+            set y 0
+            foreach item $taken {
+                set pin [lindex $item 1]
+                $pin connect $output
+                lassign [[$pin getInst] getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+            }
+            $buffer setLocation [expr {$x / [llength $taken]}] [expr {$y / [llength $taken]}]
+            $buffer setPlacementStatus PLACED
+            lappend added [$buffer getName]
+            puts "clock branch $branch_name: [$buffer getName] takes [llength $taken] new flops"
+        }
     }
     global_connect
     if {[llength $added] > 0} {
         legalize_cells $added
     }
-    puts "clock leaf buffers added: [llength $added]"
+    set worst 0
+    dict for {name fanout} [clock_leaf_fanouts] {
+        set worst [expr {max($worst, $fanout)}]
+    }
+    puts "clock: $moved new flops on existing leaves, [llength $added] leaf buffers added, largest leaf $worst pins (kit ECO $largest)"
+    if {$worst > $largest} {
+        error "a clock leaf drives $worst pins, over the kit ECO's largest of $largest"
+    }
     take_up_wires [changed_cells $before] $pins_before 3_clock
     global_route -end_incremental
     check_no_banned 3_clock
     save_stage 3_clock
 }
 
-# REPAIR ON GLOBAL ROUTES
-# Design rules, setup and hold on the global routes' estimates, before any detailed route,
-# so that the new logic is judged where it is cheap to change.
+# REPAIR BEFORE ROUTING
+# Design rules, setup and hold in functional mode, on estimates for the changed nets, before
+# any detailed route, so that the new logic is judged where it is cheap to change.
 if {$step eq "repair"} {
+    set ::env(SIGNOFF_MODE) func
     load_eco2 $block_dir/3_clock.odb
-    estimate_parasitics -global_routing
+    annotate_unchanged_nets 4_repair_before
     report_corners 4_repair_before
     set before [cell_states]
     set pins_before [net_pins]
@@ -512,8 +745,10 @@ if {$step eq "repair"} {
     set_max_fanout $max_fanout [current_design]
     repair_design
     repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence size
-    repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence {size buffer}
+    repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence {size buffer} \
+        -skip_buffer_removal -skip_gate_cloning -skip_remap
     repair_timing -hold -hold_margin $eco2_placed_hold_margin -hold_missed_only
+    restore_places $before
     set changed [changed_cells $before]
     puts "cells changed by repair: [llength $changed]"
     if {[llength $changed] > 0} {
@@ -521,7 +756,7 @@ if {$step eq "repair"} {
     }
     take_up_wires [changed_cells $before] $pins_before 4_repair
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    annotate_unchanged_nets 4_repair
     report_corners 4_repair
     foreach corner $timing_corners {
         report_new_paths $report_dir/4_repair $corner
@@ -532,9 +767,34 @@ if {$step eq "repair"} {
     save_stage 4_repair
 }
 
+# HOLD IN SHIFT MODE
+# The changed chain links are timed only with the scan enable high.
+if {$step eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+    load_eco2 $block_dir/4_repair.odb
+    annotate_unchanged_nets 4_shift_before
+    report_corners 4_shift_before
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco2_placed_hold_margin -hold_missed_only
+    restore_places $before
+    set changed [changed_cells $before]
+    puts "cells changed by the shift hold repair: [llength $changed]"
+    if {[llength $changed] > 0} {
+        legalize_cells $changed
+    }
+    take_up_wires [changed_cells $before] $pins_before 4_shift
+    global_route -end_incremental
+    annotate_unchanged_nets 4_shift
+    report_corners 4_shift
+    check_no_banned 4_shift
+    save_stage 4_shift
+}
+
 # DETAILED ROUTE
 if {$step eq "route"} {
-    load_eco2 $block_dir/4_repair.odb
+    load_eco2 $block_dir/4_shift.odb
     route_and_cure 5_route
     check_no_banned 5_route
     save_stage 5_route
@@ -557,8 +817,10 @@ if {$step eq "eco"} {
     set_max_fanout $max_fanout [current_design]
     repair_design
     repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence size
-    repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence {size buffer}
+    repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence {size buffer} \
+        -skip_buffer_removal -skip_gate_cloning -skip_remap
     repair_timing -hold -hold_margin $eco2_routed_hold_margin -hold_missed_only
+    restore_places $before
     set changed [changed_cells $before]
     puts "cells changed by the routed repair: [llength $changed]"
     if {[llength $changed] > 0} {
@@ -671,7 +933,8 @@ if {$step eq "count"} {
     }
     set base_count [expr {[dict size $base] - [llength [macro_insts]]}]
     set share [expr {double($added + $removed) / $base_count}]
-    set channel [open $report_dir/eco2_changes.txt w]
+    set label [expr {[info exists ::env(ECO2_COUNT_LABEL)] ? $::env(ECO2_COUNT_LABEL) : "eco2"}]
+    set channel [open $report_dir/${label}_changes.txt w]
     puts $channel "base_cells $base_count"
     foreach kind {added removed resized resized_moved moved} {
         puts $channel "$kind [set $kind]"
@@ -681,7 +944,7 @@ if {$step eq "count"} {
         puts $channel "added_master $master [dict get $added_masters $master]"
     }
     close $channel
-    puts [exec cat $report_dir/eco2_changes.txt]
+    puts [exec cat $report_dir/${label}_changes.txt]
     if {$moved > 0} {
         error "$moved unchanged cells moved: [join [lrange $moved_names 0 9] {, }]"
     }

@@ -1,10 +1,10 @@
 # LEVEL ECO SETTINGS
-# Slack kept in hand, setup at ss and hold at ff. Placement wires are estimates, so the
-# stage before routing keeps more.
+# Slack kept in hand, setup at ss and hold at ff. Before routing the changed nets are
+# estimates, so setup keeps more there, and hold is left to the routed repair but for
+# what already fails.
 set eco2_placed_setup_margin 0.30
-set eco2_placed_hold_margin 0.08
+set eco2_placed_hold_margin 0.0
 set eco2_routed_setup_margin 0.05
 set eco2_routed_hold_margin 0.03
 set eco2_change_limit 0.06          ;# added and removed cells, as a share of the kit ECO's
-set eco2_clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set eco2_clock_slew_limit 0.150     ;# ns at every clock pin, as the hand-off's limit at tt
