@@ -1311,10 +1311,11 @@ rms, and the usable depth depends on the carrier's rms and its EVM budget.
 Filter pipeline
 ~~~~~~~~~~~~~~~
 
-The pass's level is selected from its carrier's bank and registered a cycle
-after the filter's start pulse, so the select from the banks and the wire from
-them get a cycle of their own, and the gain ``256 - L`` is registered a cycle
-later. The scaling takes two register stages on the stream's path into the
+The pass's level is selected beside the banks, by a select register that the
+filter loads with the pass's carrier at the start pulse, and registered in the
+filter a cycle later, so the select and the wires to and from the banks get a
+cycle of their own and only the chosen 8 bits cross the strip. The gain
+``256 - L`` is registered a cycle later still. The scaling takes two register stages on the stream's path into the
 filter: the nine rows and a constant row reduced to a carry-save pair, then the
 final add, a Kogge-Stone adder written out in the RTL. Synthesis maps adder
 operators as ripple chains, about 0.6 ns a bit at ss, and a full adder takes
@@ -1369,10 +1370,12 @@ added.
 Layout, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The new logic is 128 bank flops (8 bits, 8 carriers, pending and active), an
-  8-bit level and a 9-bit gain register, two delay bits, two scaling lanes with
-  a 47-bit carry-save register each, and 32 scaled-sample flops. The saturation
-  register, the spare register and the spare stage's two control bits go.
+* The new logic is 128 bank flops (8 bits, 8 carriers, pending and active), a
+  3-bit select, an 8-bit level and a 9-bit gain register, two delay bits, two
+  scaling lanes with a 47-bit carry-save register each, and 32 scaled-sample
+  flops. The saturation register, the spare register and the spare stage's two
+  control bits go. The saturated result is taken from the logic that fed the
+  saturation register in the kit ECO's database, not copied anew.
 * The patched RTL is synthesized on the updated kit with every banned cell
   dont_use. The cones of the registers whose function changed are copied into
   the kit ECO's database and the dead gates are swept. The new cells are placed
