@@ -28,6 +28,8 @@ RUN_BENCH_SIMULATOR = tools/run_bench_poppy.sh
 # EQUIVALENCE
 # The job runs in its own real folder, with its inputs one folder below.
 EQUIV_JOB_TEMPLATE = tools/eqcheck_job.yaml
+# A netlist against another, register by register, where clock gates have copies.
+EQUIV_NETLIST_JOB_TEMPLATE = tools/eqcheck_netlist_job.yaml
 
 # Where the reference holds values that the RTL leaves open (x, undriven nets, full or
 # parallel cases), the netlist may take any value there. Elsewhere it must agree with
