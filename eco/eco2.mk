@@ -172,21 +172,80 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/merge_gds.py
 	    -rd "gds_files=$(CELL_GDS) $(SRAM_GDS)" > $(ECO2_DIR)/gds.log 2>&1 || (tail -20 $(ECO2_DIR)/gds.log; exit 1)
 	@tail -1 $(ECO2_DIR)/gds.log
 
-# EQUIVALENCE
-# The ECO's final netlist against the patched RTL, with the scan enable held low and the
-# scan outputs off both sides. The patched synthesis's stages guide the check.
-ECO2_EQUIV_DIR ?= $(ECO2_DIR)/equivalence
-ECO2_EQUIV_NETLIST ?= $(ECO2_DIR)/final.v
+# EQUIVALENCE IN TWO PROOFS
+# The ECO's netlist against the patched synthesized netlist, register by register, and that
+# netlist against the patched RTL, as the placed netlist against the RTL. Only an exit 0 of
+# both passes. The kit ECO's clock gates have copies that the tree builder made, which only
+# the netlist job lets stand for their gate. A proof of a routed database's netlist
+# directly against the RTL ends without an answer here, on the kit ECO's unchanged database
+# too. $(1) is the netlist, $(2) the folder.
+ECO2_HINTS ?= $(dir $(ECO2_NETLIST))stages
+ECO2_EQUIV_LIBS = $(subst $(space),$(comma) ,$(foreach lib,$(ECO2_LIB_SLOW) $(MACRO_LIBS),'in/$(notdir $(lib))'))
 
-.PHONY: eco2-equivalence
+define ECO2_EQUIVALENCE
+	rm -rf $(2) && mkdir -p $(2)/netlist/in $(2)/rtl/in
+	tclsh flow/strip_ports.tcl $(1) $(2)/netlist/in/netlist.v scan_out
+	tclsh flow/strip_ports.tcl $(ECO2_NETLIST) $(2)/netlist/in/golden.v scan_out
+	cp $(ECO2_LIB_SLOW) $(MACRO_LIBS) $(2)/netlist/in/
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(ECO2_EQUIV_LIBS)|" \
+	    $(EQUIV_NETLIST_JOB_TEMPLATE) > $(2)/netlist/job.yaml
+	$(call RUN_REFERENCE,$(2)/rtl/in/reference.v,$(ECO2_RTL_FILES),$(ECO2_LIB_SLOW)) > $(2)/rtl/reference.log 2>&1 || (tail -20 $(2)/rtl/reference.log; exit 1)
+	tclsh flow/strip_ports.tcl $(ECO2_NETLIST) $(2)/rtl/in/netlist.v scan_out
+	cp -r $(ECO2_HINTS) $(2)/rtl/in/stages
+	cp $(ECO2_LIB_SLOW) $(MACRO_LIBS) $(2)/rtl/in/
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$($(call EQUIV_GOLDEN_X,$(2)/rtl/in/reference.v.findings))|" \
+	    -e "s|@LIBS@|$(ECO2_EQUIV_LIBS)|" $(EQUIV_JOB_TEMPLATE) > $(2)/rtl/job.yaml
+	@result=0; for proof in netlist rtl; do \
+	    cd $$(realpath $(2)/$$proof) && start=$$(date +%s) && status=0 && { $(RUN_EQUIV) > run.log 2>&1 || status=$$?; }; \
+	    echo "equivalence $$proof exit $$status after $$(( $$(date +%s) - start )) s"; grep -i "verdict" run.log | tail -1 | cut -c1-300; \
+	    [ $$status -eq 0 ] || result=1; cd $(CURDIR); \
+	done; exit $$result
+endef
+
+.PHONY: eco2-equivalence eco2-patch-equivalence eco2-equivalence-of test-eco2-patch
+
 eco2-equivalence: $(ECO2_DIR)/final.def $(ECO2_NETLIST)
-	rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)/in
-	$(call RUN_REFERENCE,$(ECO2_EQUIV_DIR)/in/reference.v,$(ECO2_RTL_FILES),$(ECO2_LIB_SLOW)) > $(ECO2_EQUIV_DIR)/reference.log 2>&1 \
-	    || (tail -20 $(ECO2_EQUIV_DIR)/reference.log; exit 1)
-	tclsh flow/strip_ports.tcl $(ECO2_EQUIV_NETLIST) $(ECO2_EQUIV_DIR)/in/netlist.v scan_out
-	cp -r $(ECO2_DIR)/synth/stages $(ECO2_EQUIV_DIR)/in/stages
-	cp $(ECO2_LIB_SLOW) $(MACRO_LIBS) $(ECO2_EQUIV_DIR)/in/
-	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$($(call EQUIV_GOLDEN_X,$(ECO2_EQUIV_DIR)/in/reference.v.findings))|" \
-	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(ECO2_LIB_SLOW) $(MACRO_LIBS),'in/$(notdir $(lib))'))|" \
-	    $(EQUIV_JOB_TEMPLATE) > $(ECO2_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO2_EQUIV_DIR)) && $(RUN_EQUIV)
+	$(MAKE) --no-print-directory eco2-equivalence-of ECO2_EQUIV_OF=$(ECO2_DIR)/final.v ECO2_EQUIV_AT=$(ECO2_DIR)/equivalence
+
+eco2-patch-equivalence: $(ECO2_DIR)/1_patch.odb $(ECO2_NETLIST)
+	$(MAKE) --no-print-directory eco2-equivalence-of ECO2_EQUIV_OF=$(ECO2_DIR)/1_patch.v ECO2_EQUIV_AT=$(ECO2_DIR)/patch_equivalence
+
+# Any netlist of the ECO, named by ECO2_EQUIV_OF, with its proofs in ECO2_EQUIV_AT.
+eco2-equivalence-of:
+	@test -s "$(ECO2_EQUIV_OF)" || { echo "no netlist '$(ECO2_EQUIV_OF)'"; exit 1; }
+	$(call ECO2_EQUIVALENCE,$(ECO2_EQUIV_OF),$(ECO2_EQUIV_AT))
+
+# BAD INPUTS OF THE PATCH
+# The step must refuse a new netlist whose registers are not the database's, here the new
+# netlist with every register of the filter renamed. A copy of the patched netlist in which
+# one changed register is back on its old cone, as if that cone had not been copied, must
+# fail the netlist proof, which must name that register among the points that differ. That
+# proof ends without a trace (exit 2, not 1), since the copy's registers no longer pair up
+# one to one with the synthesized netlist's.
+ECO2_BAD_DIR ?= $(ECO2_DIR)_bad
+ECO2_PATCH_RUN = $(ECO2_ENV) ECO2_DIR=$(1) BLOCK_DIR=$(1) ECO2_START=$(ECO2_DIR)/0_base.odb \
+	ECO2_NETLIST=$(2) ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_CHANGED= ECO2_REUSE=$(ECO2_REUSE) \
+	$(call RUN_LAYOUT,flow/eco2_patch.tcl,$(1)/1_patch.log) > /dev/null
+
+test-eco2-patch: $(ECO2_DIR)/1_patch.odb $(ECO2_NETLIST)
+	@mkdir -p $(ECO2_BAD_DIR)/renamed $(ECO2_BAD_DIR)/uncopied
+	python3 tests/eco2/rename_registers.py $(ECO2_NETLIST) $(ECO2_BAD_DIR)/renamed/$(DESIGN).v --prefix u_filter.
+	@if $(call ECO2_PATCH_RUN,$(ECO2_BAD_DIR)/renamed,$(ECO2_BAD_DIR)/renamed/$(DESIGN).v); then \
+	    echo "the patch step took a netlist whose filter registers were renamed"; exit 1; \
+	elif ! grep -q "registers do not match" $(ECO2_BAD_DIR)/renamed/1_patch.log; then \
+	    tail -20 $(ECO2_BAD_DIR)/renamed/1_patch.log; echo "the patch step failed on the renamed netlist for another reason"; exit 1; \
+	else \
+	    echo "the patch step refused the renamed netlist:"; grep "^FAIL" $(ECO2_BAD_DIR)/renamed/1_patch.log | cut -c1-240; \
+	fi
+	python3 tests/eco2/make_uncopied.py $(ECO2_DIR)/0_start.v $(ECO2_DIR)/1_patch.v $(ECO2_DIR)/reports/1_patch_cones.txt \
+	    $(ECO2_BAD_DIR)/uncopied/1_patch.v --lef $(SC_LEF) $(MACRO_LEFS) | tee $(ECO2_BAD_DIR)/uncopied/register.txt
+	@status=0; $(MAKE) --no-print-directory eco2-equivalence-of ECO2_EQUIV_OF=$(ECO2_BAD_DIR)/uncopied/1_patch.v \
+	    ECO2_EQUIV_AT=$(ECO2_BAD_DIR)/uncopied/equivalence > $(ECO2_BAD_DIR)/uncopied.log 2>&1 || status=$$?; \
+	register=$$(cut -d' ' -f1 $(ECO2_BAD_DIR)/uncopied/register.txt); \
+	if [ $$status -ne 0 ] && grep -qE "^equivalence netlist exit [12] " $(ECO2_BAD_DIR)/uncopied.log \
+	        && grep "points that differ" $(ECO2_BAD_DIR)/uncopied/equivalence/netlist/run.log | grep -qF "$$register"; then \
+	    echo "the patch with the old cone of $$register failed the equivalence check:"; \
+	    grep -E "^equivalence" $(ECO2_BAD_DIR)/uncopied.log; \
+	else \
+	    tail -20 $(ECO2_BAD_DIR)/uncopied.log; echo "the patch with the old cone of $$register did not fail the equivalence check at that register"; exit 1; \
+	fi
