@@ -397,7 +397,7 @@ signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(MAKE) check-eco FROZEN_DEF=$(ECO_DIR)/final.def ECO_DEF=$(ECO2_DIR)/final.def CHECK_ECO_LIMIT=6
 	python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) $(ECO2_NETLIST) $(ECO2_DIR)/final.v
 	$(MAKE) test-check-banned-cells
-	$(MAKE) eco2-equivalence
+	$(MAKE) eco2-equivalence test-eco2-patch
 	$(MAKE) eco2-netlist-bench
 	ln -sfn ../$(DESIGN)/views $(ECO2_DIR)/views
 	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO2_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)

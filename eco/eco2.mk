@@ -85,7 +85,7 @@ $(ECO2_BASE_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(MACRO_LEFS) $(M
 ECO2_ENV = BLOCK_DIR=$(ECO2_DIR) KIT_DIR=$(KIT_DIR) KIT_LIB_DIR=$(KIT_DIR) ECO2_BASE_SPEF_DIR=$(ECO_DIR) \
 	LIB_SLOW=$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl scripts/filter_spef.py
-ECO2_PATCH_SCRIPTS := flow/eco2_patch.tcl scripts/eco_cones.py
+ECO2_PATCH_SCRIPTS := flow/eco2_patch.tcl scripts/eco_cones.py flow/$(DESIGN)/eco2.tcl
 # Nets of the patched netlist that the kit ECO's database already computes.
 ECO2_REUSE := eco/level_reuse.txt
 ECO2_STAGE = $(ECO2_ENV) ECO2_STEP=$(1) $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/$(2).log) > /dev/null \

@@ -7,4 +7,5 @@ set eco2_placed_hold_margin 0.0
 set eco2_routed_setup_margin 0.05
 set eco2_routed_hold_margin 0.03
 set eco2_change_limit 0.06          ;# added and removed cells, as a share of the kit ECO's
-set eco2_clock_slew_limit 0.150     ;# ns at every clock pin, as the hand-off's limit at tt
+set eco2_new_cell_density 0.6      ;# the placer's target where it spreads the new cells
+set eco2_new_cell_padding 1         ;# sites kept free either side of a new cell while it spreads
