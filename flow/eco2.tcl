@@ -471,28 +471,33 @@ proc recut_core_chains {core_chains base_order} {
     return [list $lengths $relinked]
 }
 
-# scan_out keeps its buffers and inverter pairs: the first cell after the old last flop
-# takes the new one.
+# scan_out keeps its buffers and inverter pairs: the deepest of them that serves the port
+# alone takes the new last flop. A buffer whose output also feeds logic is never moved, since
+# repair may have shared a flop's buffer between the port and functional loads.
 proc relink_scan_out {chain last} {
     set block [block]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set net [$bterm getNet]
     if {[link_source $net] eq $last} return
-    set new_net [[[$block findInst $last] findITerm Q] getNet]
-    set buffer ""
-    while {$net ne "NULL"} {
+    set new_net [link_net $last]
+    set exclusive ""
+    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} break
-        set buffer [$driver getInst]
-        set net [[$buffer findITerm A] getNet]
+        set exclusive [$driver getInst]
+        set net [[$exclusive findITerm A] getNet]
     }
-    if {$buffer eq ""} {
+    if {$exclusive eq ""} {
+        set old_net [$bterm getNet]
         $bterm disconnect
         $bterm connect $new_net
+        sweep_unread $old_net
     } else {
-        set input [$buffer findITerm A]
+        set input [$exclusive findITerm A]
+        set old_net [$input getNet]
         $input disconnect
         $input connect $new_net
+        sweep_unread $old_net
     }
     puts "scan_out\[$chain\] now after $last"
 }

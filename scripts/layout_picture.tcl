@@ -1,5 +1,5 @@
 # Usage: openroad -exit scripts/layout_picture.tcl, with DEF_FILE, IMAGE_FILE and VIEW_DIR set,
-# and PICTURE_NETS=clock for a picture of the clock nets alone
+# PICTURE_NETS=clock for a picture of the clock nets alone, and PICTURE_AREA as below
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
@@ -21,5 +21,10 @@ set options {
 if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "clock"} {
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Reset false} \
         -display_option {Layers/li1 false}
+}
+# An area in um (PICTURE_AREA = "x1 y1 x2 y2") shows where a change went, beside the
+# same area of the layout before it.
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
 }
 save_image -width 1600 {*}$options $::env(IMAGE_FILE)
