@@ -31,10 +31,14 @@ read -r -a rtl_files <<< "$(design_field files)"
 read -r -a defines <<< "$(design_field defines)"
 
 # A netlist in BENCH_NETLIST stands in for the RTL, with the kit's cell models and the
-# bench's SRAM models. Its scan inputs are held low by the bench.
+# bench's SRAM models. Its scan inputs are held low by the bench. The clock-gate check is left
+# out there, since it counts the RTL's gates and a routed netlist holds their copies.
+bench_files=(-f tb/bench.f)
 if [ -n "${BENCH_NETLIST:-}" ]; then
   [ -f "$BENCH_NETLIST" ] || { echo "no netlist $BENCH_NETLIST"; exit 1; }
   rtl_files=("$BENCH_NETLIST")
+  bench_files=(tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+    tb/vanderhoof_txm_tb.sv)
 fi
 
 # RUNS
@@ -73,7 +77,7 @@ for run in "${runs[@]}"; do
   status=0
   timeout 1800 poppy sim --threads 4 --seed "$seed" \
     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
-    --top vanderhoof_txm_tb "${rtl_files[@]}" -f tb/bench.f \
+    --top vanderhoof_txm_tb "${rtl_files[@]}" "${bench_files[@]}" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
     "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   last_line=$(grep -v -e '^poppy: ' -e ': warning: ' "$log" | tail -n 1 || true)
