@@ -302,7 +302,7 @@ issue keeps each filter-state write after the last read of its address.
    * - N1
      - The released rule orders each chain by columns 60 um wide, walked by y, so the flops that change chain at a cut are interleaved through the boundary columns. A fresh cut changes several hundred links, not only those at the new flops and the cut points, and each new link between flops on different gates needs hold at ff.
      - minor
-     - The released rule is kept, as the plan states it, so that the chains follow one rule that a tester's pattern flow can rebuild. The ECO record gives the number of links changed and the hold buffers they took, and hold repair runs on every changed link.
+     - The reader's fix is taken. The released chains 1 to 7 are read from the kit ECO's database as one sequence from west to east, removed flops leave it, each new flop joins it after its nearest flop, and the sequence is cut into seven chains of equal length within one flop, as the released rule cuts. A fresh sort of the ECO database by the released rule changed 5,646 of 6,412 links on a trial patch, since placement and repair have moved flops since the chains were cut. The level ECO changed 439 links. Hold repair in shift mode runs on them.
      - The changed link count in the ECO record, hold at ff in both modes at sign-off, and the scan shift check on the ECO netlist.
    * - N2
      - The plan named no way to turn the patch into cells on the routed database. A fresh synthesis renames every gate of the configuration and the filter, so nothing there could be held in place.

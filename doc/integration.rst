@@ -474,6 +474,34 @@ synchronizers. Under the 20 ns bound the view reads the reset slack in
 layouts), so the chip should not time the reset pins in ``shift`` from the
 view. The block holds them to that bound in its own sign-off.
 
+Level ECO
+---------
+
+``vanderhoof_txm_eco2`` is the kit ECO's layout with the per-carrier output
+level taken in by a functional ECO (plan and specification, Level ECO:
+per-carrier output level). Its function changes: bits 15:8 of carrier settings
+word 1 set each carrier's attenuation, which the other blocks ignore. Its LEF
+macro, GDS cell, netlist module and timing library keep the name
+``vanderhoof_txm``, so it replaces the kit ECO's views one for one and cannot
+stand on one chip beside it.
+
+Everything above holds for it as for the kit ECO. The outline, macros, pins,
+pin order, supply grid and abstract are unchanged, which ``make signoff-eco2``
+shows by the ECO check against the kit ECO's DEF and by comparing the two
+abstracts. Ports, port budgets, clocks, modes and resets are the eight-carrier
+block's, and the output timing is too: ``smp_first`` comes at the same edge from
+the same sample registers. The new logic stands by the configuration banks and
+by the filter, on the existing gated clocks of the banks and of the filter.
+
+The timing views are new, since the new logic and its repair moved the paths
+inside the block. Every port's view agrees with the block's own flat timing
+within 20 ps at every corner in both modes (``make check-timing-views``). The
+scan chains keep their ports: chain 0 is unchanged, and chains 1 to 7 keep the
+released order with the new flops beside their nearest neighbours, cut again
+into seven chains of equal length, so a test program must take the new chain
+contents from this netlist. The ECO record
+(runs, Level ECO) gives the figures.
+
 Six-carrier derivative
 ----------------------
 

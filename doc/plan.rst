@@ -1383,15 +1383,16 @@ Layout, scan and clock
   Added and removed cells stay within 6% of the kit ECO's placed cells, and a
   cell that keeps its name and master keeps its place.
 * Macros, pins, pin order, outline and grid do not move.
-* The core chains 1 to 7 are cut again from the ECO database by the released
-  rule, so they stay balanced within one flop. Flops that change chain at a cut
-  are walked into their new chain's columns, so links change there as well as at
-  the new flops, and hold repair covers every changed link. Chain 0 holds only
+* The core chains 1 to 7 are read from the kit ECO's database as one sequence
+  from west to east. Removed flops leave it, each new flop joins it after its
+  nearest flop, and it is cut into seven chains of equal length within one flop,
+  as the released rule cuts, so links change only at the new and removed flops
+  and at the cuts. Hold repair covers every changed link. Chain 0 holds only
   coder_clk flops and is unchanged.
-* The new flops take the existing gated bank clocks and the filter's clock at
-  the nearest leaf. A leaf that would drive more clock pins than the tree's
-  largest leaf did gives its new flops to an updated-kit clock buffer of their
-  own.
+* The new flops take the existing gated bank clocks and the filter's clock: a
+  leaf of their own branch within 40 um that has room, else a new clkbuf_16 leaf
+  on that branch beside them. No leaf drives more clock pins than the tree's
+  largest leaf did (33).
 * Every new or repair cell comes from the updated kit.
 
 The derivative ignores bits 15:8. It takes the level at its next build, from the

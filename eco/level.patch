@@ -211,7 +211,7 @@ diff -ruN a/rtl/txm_level_reduce.sv b/rtl/txm_level_reduce.sv
 +endmodule
 diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 --- a/rtl/txm_polyphase_filter.sv	2026-12-25 22:35:57.943039659 +0000
-+++ b/rtl/txm_polyphase_filter.sv	2026-12-26 00:07:33.077197313 +0000
++++ b/rtl/txm_polyphase_filter.sv	2026-12-26 01:06:57.666907289 +0000
 @@ -14,6 +14,10 @@
    input  logic        block_clear,
    input  logic [2:0]  block_clear_carrier,
@@ -293,7 +293,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 +  // SCALED STREAM
 +  // The scaling takes two stages: the rows and their carry-save sum, then the final add.
 +  logic [23:0]  scale_sum [2];
-+  logic [23:1]  scale_carry [2];   // bit 0 of a carry row is never set
++  logic [23:6]  scale_carry [2];   // bits 5 to 0 of the carry row are never set
 +  logic [23:0]  reduced_sum [2];
 +  logic [23:0]  reduced_carry [2];
 +  logic [15:0]  scaled [2];
@@ -309,7 +309,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 +
 +    txm_level_add u_add (
 +      .sum   (scale_sum[part]),
-+      .carry ({scale_carry[part], 1'b0}),
++      .carry ({scale_carry[part], 6'd0}),
 +      .scaled(scaled[part])
 +    );
 +  end
@@ -317,7 +317,7 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
 +  always_ff @(posedge clk) begin
 +    for (int part = 0; part < 2; part++) begin
 +      scale_sum[part] <= reduced_sum[part];
-+      scale_carry[part] <= reduced_carry[part][23:1];
++      scale_carry[part] <= reduced_carry[part][23:6];
 +    end
 +    scaled_sample <= {scaled[1], scaled[0]};
 +  end

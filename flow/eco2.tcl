@@ -594,9 +594,11 @@ if {$step eq "scan"} {
 
 # CLOCK
 # Each new flop takes the nearest leaf among the siblings of the leaf that the patch gave it
-# (leaf buffers on the same branch net, so the same gate and the same depth), as long as no
-# leaf drives more clock pins than the tree's largest leaf did. New flops that find no room
-# get a new leaf buffer of the siblings' kind on that branch, beside them.
+# (leaf buffers on the same branch net, so the same gate and the same depth), as long as that
+# leaf's buffer is near and no leaf drives more clock pins than the tree's largest leaf did.
+# New flops that find no such leaf get new leaf buffers on that branch, each for the new
+# flops around one of them. Leaves stretched to far flops broke the clock-pin slew limit at tt
+# (326 ps against 150 on 446 pins) in the first layout.
 proc leaf_driver {net} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -654,7 +656,6 @@ if {$step eq "clock"} {
                 lappend leaves [list $leaf [[output_pin $leaf] getNet]]
             }
         }
-        set master [[[lindex $leaves 0 0] getMaster] getName]
 
         # The new flops leave their leaves first, so that each is placed afresh.
         foreach pin $pins {
@@ -670,6 +671,7 @@ if {$step eq "clock"} {
                 if {[clock_pin_count $net] >= $largest} continue
                 lassign [$leaf getLocation] leaf_x leaf_y
                 set d [distance $x $y $leaf_x $leaf_y]
+                if {$d > [microns_to_dbu $eco2_clock_leaf_reach]} continue
                 if {$best eq "" || $d < $best_distance} {
                     set best $net
                     set best_distance $d
@@ -686,7 +688,7 @@ if {$step eq "clock"} {
         # Leaves of their own, each for up to the largest leaf's count, nearest first.
         while {[llength $homeless] > 0} {
             set index [llength $added]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco2_clock_leaf_$index]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_leaf_$index]
             set output [odb::dbNet_create $block eco2_clock_leaf_${index}_net]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $branch
@@ -698,10 +700,14 @@ if {$step eq "clock"} {
                 lappend keyed [list [distance $x $y $seed_x $seed_y] $pin]
             }
             set keyed [lsort -integer -index 0 $keyed]
-            set taken [lrange $keyed 0 [expr {$largest - 1}]]
+            set taken {}
             set homeless {}
-            foreach item [lrange $keyed $largest end] {
-                lappend homeless [lindex $item 1]
+            foreach item $keyed {
+                if {[llength $taken] < $largest && [lindex $item 0] <= [microns_to_dbu [expr {2 * $eco2_clock_leaf_reach}]]} {
+                    lappend taken $item
+                } else {
+                    lappend homeless [lindex $item 1]
+                }
             }
             set x 0
             set y 0
@@ -748,7 +754,7 @@ if {$step eq "repair"} {
     set pins_before [net_pins]
     global_route -start_incremental
     set_max_fanout $max_fanout [current_design]
-    repair_design
+    repair_design -slew_margin $eco2_design_rule_margin -cap_margin $eco2_design_rule_margin
     repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence size
     repair_timing -setup -setup_margin $eco2_placed_setup_margin -sequence {size buffer} \
         -skip_buffer_removal -skip_gate_cloning -skip_remap
@@ -820,7 +826,7 @@ if {$step eq "eco"} {
     set pins_before [net_pins]
     global_route -start_incremental
     set_max_fanout $max_fanout [current_design]
-    repair_design
+    repair_design -slew_margin $eco2_design_rule_margin -cap_margin $eco2_design_rule_margin
     repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence size
     repair_timing -setup -setup_margin $eco2_routed_setup_margin -sequence {size buffer} \
         -skip_buffer_removal -skip_gate_cloning -skip_remap
@@ -888,8 +894,11 @@ if {$step eq "report"} {
         file delete $block_dir/${stage}_${mode}_$corner.spef
     }
     report_corners ${stage}_$mode
-    foreach corner $timing_corners {
-        report_new_paths $report_dir/${stage}_${mode} $corner
+    # The kit ECO's database has no new logic to report.
+    if {$stage ne "0_base"} {
+        foreach corner $timing_corners {
+            report_new_paths $report_dir/${stage}_${mode} $corner
+        }
     }
 }
 

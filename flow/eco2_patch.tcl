@@ -224,13 +224,23 @@ proc leaf_nets {reference} {
             return [buffer_tree [$iterm getNet]]
         }
         const {
+            # A tie's own net only, and none that reaches a macro pin: a buffer behind a tie
+            # may be an SRAM pin's own driver, whose slew a new load would spoil.
             set output [expr {$name ? "HI" : "LO"}]
             set nets {}
             foreach inst [$block getInsts] {
                 if {![string match *__conb_* [[$inst getMaster] getName]]} continue
                 set iterm [$inst findITerm $output]
-                if {[$iterm getNet] ne "NULL"} {
-                    lappend nets {*}[buffer_tree [$iterm getNet]]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set to_macro 0
+                foreach load [$net getITerms] {
+                    if {[[[$load getInst] getMaster] isBlock]} {
+                        set to_macro 1
+                    }
+                }
+                if {!$to_macro} {
+                    lappend nets $net
                 }
             }
             if {[llength $nets] == 0} {

@@ -5,7 +5,10 @@
 set eco2_placed_setup_margin 0.30
 set eco2_placed_hold_margin 0.0
 set eco2_routed_setup_margin 0.05
-set eco2_routed_hold_margin 0.03
+set eco2_routed_hold_margin 0.05
+set eco2_design_rule_margin 10     ;# percent kept under the slew and capacitance limits, for sign-off's own extraction
 set eco2_change_limit 0.06          ;# added and removed cells, as a share of the kit ECO's
 set eco2_new_cell_density 0.6      ;# the placer's target where it spreads the new cells
 set eco2_new_cell_padding 1         ;# sites kept free either side of a new cell while it spreads
+set eco2_clock_leaf_reach 40.0      ;# um from a leaf buffer within which a new flop may join its leaf
+set eco2_clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16   ;# a new leaf, as the tree's own leaves
