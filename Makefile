@@ -401,7 +401,7 @@ signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(MAKE) eco2-netlist-bench
 	ln -sfn ../$(DESIGN)/views $(ECO2_DIR)/views
 	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO2_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
-	$(call OWN_CHECKS,$(ECO2_DIR),$(KIT_DIR),$(ECO2_DIR)/reports/5_route_route_drc.rpt)
+	$(call OWN_CHECKS,$(ECO2_DIR),$(KIT_DIR),$$(ls -t $(ECO2_DIR)/reports/*_route_drc.rpt | head -1))
 
 signoff-derivative: derivative-gds released-derivative | signoff-eco2
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block

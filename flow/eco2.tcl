@@ -595,7 +595,8 @@ if {$step eq "scan"} {
 # CLOCK
 # Each new flop takes the nearest leaf among the siblings of the leaf that the patch gave it
 # (leaf buffers on the same branch net, so the same gate and the same depth), as long as that
-# leaf's buffer is near and no leaf drives more clock pins than the tree's largest leaf did.
+# leaf's buffer is near and it drives at most a few more clock pins than the tree's largest
+# leaf did.
 # New flops that find no such leaf get new leaf buffers on that branch, each for the new
 # flops around one of them. Leaves stretched to far flops broke the clock-pin slew limit at tt
 # (326 ps against 150 on 446 pins) in the first layout.
@@ -668,7 +669,7 @@ if {$step eq "clock"} {
             set best_distance 0
             foreach item $leaves {
                 lassign $item leaf net
-                if {[clock_pin_count $net] >= $largest} continue
+                if {[clock_pin_count $net] >= $largest + $eco2_clock_leaf_extra} continue
                 lassign [$leaf getLocation] leaf_x leaf_y
                 set d [distance $x $y $leaf_x $leaf_y]
                 if {$d > [microns_to_dbu $eco2_clock_leaf_reach]} continue
@@ -685,13 +686,34 @@ if {$step eq "clock"} {
             }
         }
 
-        # Leaves of their own, each for up to the largest leaf's count, nearest first.
+        # Leaves of their own, each for a small group of flops near one another. They
+        # hang, a few to each, on new branch buffers beside the branch's own, on the net
+        # above it, so that the new flops sit as deep in the tree as their neighbours and the
+        # branch keeps its load. New leaves on the branch itself had made the filter's registers on it 0.4 ns
+        # later than the rest.
+        set leaf_parent $branch
+        set branch_driver [leaf_driver $branch]
+        set leaves_on_parent 0
         while {[llength $homeless] > 0} {
+            if {$leaves_on_parent % $eco2_clock_branch_leaves == 0 && $branch_driver ne "" && [is_buffer $branch_driver]} {
+                set index [llength $added]
+                set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_branch_$index]
+                set leaf_parent [odb::dbNet_create $block eco2_clock_branch_${index}_net]
+                $leaf_parent setSigType CLOCK
+                [$branch_buffer findITerm A] connect [[$branch_driver findITerm A] getNet]
+                [output_pin $branch_buffer] connect $leaf_parent
+                lassign [$branch_driver getLocation] driver_x driver_y
+                $branch_buffer setLocation $driver_x $driver_y
+                $branch_buffer setPlacementStatus PLACED
+                lappend added [$branch_buffer getName]
+                puts "clock branch $branch_name: [$branch_buffer getName] beside [$branch_driver getName]"
+            }
+            incr leaves_on_parent
             set index [llength $added]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_leaf_$index]
             set output [odb::dbNet_create $block eco2_clock_leaf_${index}_net]
             $output setSigType CLOCK
-            [$buffer findITerm A] connect $branch
+            [$buffer findITerm A] connect $leaf_parent
             [output_pin $buffer] connect $output
             lassign [[[lindex $homeless 0] getInst] getLocation] seed_x seed_y
             set keyed {}
@@ -703,7 +725,7 @@ if {$step eq "clock"} {
             set taken {}
             set homeless {}
             foreach item $keyed {
-                if {[llength $taken] < $largest && [lindex $item 0] <= [microns_to_dbu [expr {2 * $eco2_clock_leaf_reach}]]} {
+                if {[llength $taken] < $eco2_clock_new_leaf_pins && [lindex $item 0] <= [microns_to_dbu $eco2_clock_leaf_reach]} {
                     lappend taken $item
                 } else {
                     lappend homeless [lindex $item 1]
@@ -732,9 +754,20 @@ if {$step eq "clock"} {
     dict for {name fanout} [clock_leaf_fanouts] {
         set worst [expr {max($worst, $fanout)}]
     }
-    puts "clock: $moved new flops on existing leaves, [llength $added] leaf buffers added, largest leaf $worst pins (kit ECO $largest)"
-    if {$worst > $largest} {
-        error "a clock leaf drives $worst pins, over the kit ECO's largest of $largest"
+    puts "clock: $moved new flops on existing leaves, [llength $added] clock buffers added, largest leaf $worst pins (kit ECO $largest)"
+
+    # Insertion of every core_clk register at ss on placement estimates, against the limit of
+    # the clock arrival check.
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock: core_clk insertion at ss on estimates %.3f to %.3f ns, spread %.3f ns" \
+        [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    if {$worst > $largest + $eco2_clock_leaf_extra} {
+        error "a clock leaf drives $worst pins, over the kit ECO's largest of $largest and $eco2_clock_leaf_extra more"
     }
     take_up_wires [changed_cells $before] $pins_before 3_clock
     global_route -end_incremental

@@ -681,25 +681,54 @@ foreach inst $new_cells {
 }
 
 # SPREADING AND LEGALIZATION
-# Every placed cell but the new and retyped ones is locked while the placer spreads the new
-# cells from their query points and the legalizer puts them on sites. Left at their query
-# points, the new cells of the scaling crowd the filter and overflow the global routes there
-# by some 2,400 tracks (152% at the tightest spot); spread to a density of 0.6 with a site
-# either side, the overflow of the new nets fell to 132 tracks.
-set moving [dict create]
+# The new flops are legalized first at their query points, beside the registers that share
+# their clocks, so that they can join the clock leaves there. Then every placed cell but the
+# new gates is locked while the placer spreads those from their query points and the
+# legalizer puts them on sites. Left at their query points, the new gates of the scaling
+# crowd the filter and overflow the global routes there by some 2,400 tracks (152% at the
+# tightest spot); spread to a density of 0.6 with a site either side, the overflow of the
+# new nets fell to 132 tracks. Spread with the gates, the new flops had landed up to 460 um
+# from their clock leaves.
+proc legalize_only {moving_cells} {
+    set moving [dict create]
+    foreach inst $moving_cells {
+        dict set moving [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+set new_flops {}
+set new_gates {}
 foreach inst $new_cells {
-    dict set moving [$inst getName] 1
-}
-foreach name $retyped {
-    dict set moving $name 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        lappend new_flops $inst
+    } else {
+        lappend new_gates $inst
     }
 }
+foreach name $retyped {
+    lappend new_flops [$block findInst $name]
+}
+foreach inst $new_gates {
+    $inst setPlacementStatus NONE
+}
+set locked [legalize_only $new_flops]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_gates {
+    lassign [dict get $position $inst] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+set locked [legalize_only $new_gates]
 global_placement -incremental -skip_initial_place -density $eco2_new_cell_density \
     -pad_left $eco2_new_cell_padding -pad_right $eco2_new_cell_padding
 detailed_placement
