@@ -249,3 +249,10 @@ test-eco2-patch: $(ECO2_DIR)/1_patch.odb $(ECO2_NETLIST)
 	else \
 	    tail -20 $(ECO2_BAD_DIR)/uncopied.log; echo "the patch with the old cone of $$register did not fail the equivalence check at that register"; exit 1; \
 	fi
+
+# PICTURE
+# Where the level ECO added and removed cells, over the kit ECO's layout, for the ECO record.
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DIR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_DIR)/final.def $(ECO2_DIR)/final.def doc/images/vanderhoof_txm_eco2_changes.png \
+	    --lef $(SC_LEF) $(MACRO_LEFS) --scale 2.5

@@ -5,7 +5,7 @@
 set eco2_placed_setup_margin 0.30
 set eco2_placed_hold_margin 0.0
 set eco2_routed_setup_margin 0.05
-set eco2_routed_hold_margin 0.05
+set eco2_routed_hold_margin 0.10
 set eco2_design_rule_margin 10     ;# percent kept under the slew and capacitance limits, for sign-off's own extraction
 set eco2_change_limit 0.06          ;# added and removed cells, as a share of the kit ECO's
 set eco2_new_cell_density 0.6      ;# the placer's target where it spreads the new cells

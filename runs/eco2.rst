@@ -1,0 +1,180 @@
+Level ECO
+=========
+
+The per-carrier output level (plan and specification, Level ECO: per-carrier
+output level) was taken by a functional ECO on the kit ECO's routed database
+(``build/vanderhoof_txm_eco/final.odb``) with ``make eco2``, into
+``build/vanderhoof_txm_eco2/``. The figures below come from the development run
+of the flow with the settings of commit 49102d9 and a routed hold margin of
+0.10 ns, at eight threads, and from sign-off's checks on that layout (all groups
+but the rule decks, with ``--record``). The release 1.3 run rebuilt it
+(runs, Release 1.3).
+
+Patch
+-----
+
+``eco/level.patch`` applies to a copy of ``rtl/`` and the filter's unit checks.
+The patched RTL and the unpatched RTL are both synthesized on the updated kit,
+and ``scripts/eco_cones.py`` compares the cone of every register of the two
+netlists, by structure and, where the structure differs, by function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - registers whose cone changed (issue counter and flag, operand register of
+       tap 0, sample registers)
+     - 75
+   * - new registers (level banks, select, level, gain, delays, scaling stages)
+     - 266
+   * - removed registers (saturation and spare registers, spare stage's control)
+     - 68
+   * - gates copied from the patched netlist
+     - 1,407
+   * - nets taken from the database (the saturated result, eco/level_reuse.txt)
+     - 32
+   * - cells added and removed by the patch step
+     - 1,673 and 137
+
+The new gates were placed at the centre of the cells they connect to, the new
+flops legalized there, and the new gates spread by the placer with every other
+cell locked. Their distance from the query point after legalization is 44 um on
+average and 615 um at most. Both proofs of ``make eco2-patch-equivalence``
+passed on the patched database: its netlist against the patched synthesis,
+register by register (3 s), and that netlist against the patched RTL (7 s).
+
+What the placed timing decided
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout tried
+     - what it showed
+     - change
+   * - one scaling stage, select and subtraction of ``256 - L`` on one cycle
+     - setup -17.6 ns on the gain at ss before repair and -5.0 ns on the scaling
+       after repair; synthesis had turned the written Kogge-Stone add into a
+       ripple of adder cells
+     - the level registered a cycle before the gain, two scaling stages, the
+       saturation register taken out, the adder's levels kept as nets
+   * - new cells left at their query points
+     - global-route overflow of 2,390 tracks by the filter (152% at
+       3,450, 552 um), 27 shorts left after detailed routing
+     - the new gates spread to a density of 0.6 with a site either side
+       (overflow of the new nets 132)
+   * - scan_out moved with the first buffer after the old last flop
+     - the scan step's netlist failed the proof (23 points, SRAM addresses among
+       them), since repair had shared that buffer with functional loads
+     - only a buffer that serves the port alone is moved
+   * - constant carry bits taken from a tie's buffer tree
+     - 0.67 ns of slew at ``u_work_ram1`` addr1[7], whose pin buffer took them
+     - carry bits 5 to 0 are not registered, constants come from a tie's own net
+   * - new flops spread with the gates and put on far leaves
+     - clock-pin slew up to 451 ps at tt, 1.04 ns of core_clk skew at ss
+     - new flops legalized at their query points, leaves within 60 um, new
+       leaves of 16 pins at most on new branch buffers
+
+Scan and clock
+--------------
+
+The released chains 1 to 7 were read from the kit ECO's database as one
+sequence, the 68 removed flops left it, each new flop joined it after its
+nearest flop, and the sequence was cut into seven chains of 944 or 945 flops.
+440 scan links changed. Chain 0 (279 coder_clk flops) is unchanged. The scan
+shift check shifted 2,179 bits through every chain of the final netlist intact.
+
+43 new flops joined existing leaves of their own branch. The rest took 64 new
+clkbuf_16 cells, leaves and branch buffers, on the bank gates' trees and the
+filter gate's copies. No leaf drives more than the tree's 33 clock pins.
+
+Repair and routing
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it did
+   * - repair before routing (func, estimates on changed nets only)
+     - 95 buffers for slew and capacitance on new nets, 8 hold buffers, 132 cells
+       changed
+   * - hold in shift mode
+     - 1 hold buffer
+   * - detailed route
+     - 72 markers left, all the SRAM ring joins of the kit ECO, which the
+       ring-join check measures clear; no antenna fault
+   * - repair on extracted wires (hold margin 0.10 ns at ff)
+     - 8 buffers, 30 hold buffers, 51 cells changed, routed again
+   * - counts against the kit ECO
+     - 35,205 cells; 1,879 added, 169 removed (5.82%, bound 6%), 21 resized
+       (7 of them moved), 0 kept cells moved
+
+Timing
+------
+
+Before and after, on the flow's own extraction with the updated kit's rules
+(``make eco2`` reports 0_base and final), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and check
+     - kit ECO
+     - level ECO
+   * - func setup at ss
+     - +0.134
+     - +0.154 (``decision_carrier`` to ``active_clip_threshold``)
+   * - func hold at ff
+     - +0.105
+     - +0.098
+   * - shift setup at ss
+     - +6.465
+     - +6.370
+   * - shift hold at ff
+     - +0.105
+     - +0.098
+
+Sign-off's own timing of the same layout passes at every corner and in both
+modes; its figures are in the sign-off table below. The flow's extraction reads
+the kit ECO 0.37 ns worse than sign-off does. The worst paths through the new
+logic at ss on the flow's extraction: into the scaled samples +6.16 ns, into the
+gain +4.83 ns, into the level banks +4.99 ns; the closest hold of the new logic
+at ff is +0.29 ns.
+
+Clock arrival
+-------------
+
+The own clock arrival check fails at ss: core_clk arrives at its 6,631
+registers between 4.066 and 4.645 ns, 0.579 ns apart against the check's limit
+of 0.5 ns, and passes at tt and ff. The kit ECO had
+4.034 to 4.364 ns. The latest registers are new flops of the filter on the new
+leaves under the filter gate's copies, whose branch buffers drive long wires to
+them. Sign-off's clock checks pass (port-register skew, clock-pin slew), so no
+port path loses its budget, but the check is listed as not met.
+
+Checks on the final layout
+--------------------------
+
+* ``make eco2-equivalence``: the ECO netlist against the patched synthesis
+  (register by register, clock-gate copies allowed to stand for their gate)
+  and the patched synthesis against the patched RTL, both exit 0.
+* ``make eco2-netlist-bench``: all eighteen eight-carrier and level cases pass
+  four-state on the final netlist (41 s).
+* The ECO check against the kit ECO's DEF passes: no banned cell, macros, pins,
+  pin order, outline and grid unchanged. The banned-cell check passes on the
+  patched synthesis and the final netlist.
+* The hand-off abstract equals the kit ECO's but for the antenna figures of
+  ``scan_en`` and ``scan_in[2]`` to ``scan_in[6]``, whose loads changed. Every
+  timing view agrees with the block within 10 ps at every corner in both modes.
+* The scan shift, four-state reset and ring-join checks pass. The clock arrival
+  check fails at ss as above.
+
+.. image:: ../doc/images/vanderhoof_txm_eco2_changes.png
+   :width: 100%
+
+The picture (``scripts/eco_picture.py``) marks the cells that the level ECO added
+in red and those it removed in blue, over the kit ECO's cells in grey: the level
+banks by the configuration in the west, the scaling and the level select by the
+filter, and the removed output stages by the filter's south end.
