@@ -384,7 +384,8 @@ derivative-gds: kit
 # The level ECO on the kit ECO's routed database: its sign-off, hand-off views with its abstract
 # against the kit ECO's, the ECO check against the kit ECO's layout, the banned-cell check
 # on its netlists, equivalence with the patched RTL, every case on its final netlist and the
-# own checks.
+# own checks. The clock arrival check comes last, since it fails at ss on this layout
+# (runs, Level ECO) and the others must still run.
 signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(call SIGNOFF_RUN,$(ECO2))
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO2_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
@@ -401,7 +402,13 @@ signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(MAKE) eco2-netlist-bench
 	ln -sfn ../$(DESIGN)/views $(ECO2_DIR)/views
 	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO2_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
-	$(call OWN_CHECKS,$(ECO2_DIR),$(KIT_DIR),$$(ls -t $(ECO2_DIR)/reports/*_route_drc.rpt | head -1))
+	tools/check_scan_shift.sh $(ECO2_DIR)/final.v $(BUILD)/checks/$(ECO2)/scan_shift
+	tools/check_reset_x.sh --netlist $(ECO2_DIR)/final.v --build $(BUILD)/checks/$(ECO2)/reset_x
+	tests/scan/run_bad_chain.sh $(ECO2_DIR)/final.v
+	python3 scripts/check_ring_joins.py --def $(ECO2_DIR)/final.def \
+	    --report $$(ls -t $(ECO2_DIR)/reports/*_route_drc.rpt | head -1) $(SRAM_GDS_ARGS)
+	tests/clock/run_bad_arrival.sh $(ECO2_DIR) $(BUILD)/checks/$(ECO2)/clock_arrival_bad
+	BLOCK_DIR=$(ECO2_DIR) KIT_LIB_DIR=$(KIT_DIR) sta -no_splash -exit scripts/check_clock_arrival.tcl
 
 signoff-derivative: derivative-gds released-derivative | signoff-eco2
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block
