@@ -16,5 +16,12 @@ if BLOCK_DIR=$bad_dir sta -no_splash -exit scripts/check_clock_arrival.tcl > "$b
   echo "clock arrival check passed a capture register off its tree"
   exit 1
 fi
-grep -E "^FAIL" "$bad_dir/check.log" | head -3
+# The refusal must name an SRAM port's capture registers, not only the skew over all
+# registers, which a layout may already miss.
+if ! grep -qE "^FAIL .* port [0-9]+: macro clock" "$bad_dir/check.log"; then
+  grep -E "^FAIL" "$bad_dir/check.log" | head -3
+  echo "clock arrival check did not refuse the late capture register at its SRAM port"
+  exit 1
+fi
+grep -E "^FAIL .* port [0-9]+: macro clock" "$bad_dir/check.log" | head -3
 echo "clock arrival check refused the late capture register"
