@@ -597,14 +597,18 @@ sample and gain. Both refuse a scaling whose rounding constant is 0x8000 in
 place of 0x8080, and the filter check refuses a gain taken by the scheduler's
 carrier in place of the pass's.
 
-A development run of the sign-off command's coverage and mutant checks on the
-level ECO's configuration (``--only coverage,mutants``) gave 99.6% of lines and
-99.0% of branches, and by the design's own bench 26 of 30 mutants over all
-modules and 16 of 20 in control logic, against bars of 26 and 14. One drawn
-mutant lies in the new scaling, and ``level_carriers`` catches it. The five
-survivors are those of the eight-carrier release's draw: the two survivors of
-release 1.1, the write-pointer synchronizer without its reset, the parser's
-grid-wait decision and the filter's stage valid bits without their reset.
+The sign-off command's coverage and mutant checks on the level ECO's
+configuration gave 99.6% of lines and 99.0% of branches. A first run, on the
+patch with one scaling stage, caught 26 of 30 mutants over all modules and 16 of
+20 in control logic by the design's own bench; one drawn mutant lay in the new
+scaling, and ``level_carriers`` caught it. Its five survivors were those of the
+eight-carrier release's draw: the two survivors of release 1.1, the
+write-pointer synchronizer without its reset, the parser's grid-wait decision
+and the filter's stage valid bits without their reset. The run that recorded
+the final layout's figures, on the patch as released, caught 27 of 30 and 17 of
+20, against bars of 26 and 14. The ECO's final netlist passes all eighteen
+cases four-state (``make eco2-netlist-bench``), and sign-off's gate-level runs
+pass on it and on the patched synthesis.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -639,8 +643,9 @@ Known weaknesses
 * The two survivors of release 1.1 are unreachable by proof only for clip
   thresholds of 15,684 or more. For lower thresholds the bound does not close
   and ``make survivor-bounds`` fails.
-* The level ECO's mutants over all modules are exactly on the bar (26 of 30 by
-  its own bench), so a new draw or an RTL change may take it below.
+* The level ECO's mutants are one and three above their bars (27 of 30 and 17
+  of 20 by its own bench), so a new draw or an RTL change may take the first
+  below it.
 * No model run measures EVM or noise against the level. The plan states the
   steps in dB, and the usable depth is left to the coder.
 * Packets for carriers 6 and 7 show only through the stream's timing and
