@@ -500,7 +500,38 @@ scan chains keep their ports: chain 0 is unchanged, and chains 1 to 7 keep the
 released order with the new flops beside their nearest neighbours, cut again
 into seven chains of equal length, so a test program must take the new chain
 contents from this netlist. The ECO record
-(runs, Level ECO) gives the figures.
+(runs, Level ECO) gives the figures, which come from the development run that
+recorded them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kit ECO
+     - level ECO
+   * - setup at ss, hold at ff
+     - +0.508 ns, +0.101 ns
+     - +0.500 ns, +0.057 ns
+   * - ``core_clk`` mean insertion at ss (sign-off)
+     - 4.13 ns
+     - 4.20 ns
+   * - ``core_clk`` insertion at ss, earliest to latest register (own check)
+     - 4.03 to 4.36 ns
+     - 4.07 to 4.65 ns
+   * - port-register skew, clock-pin slew at tt
+     - 0.120 ns, 125.2 ps
+     - 0.204 ns, 146.1 ps
+   * - power at the workload, of it clock
+     - 60.45 mW, 6.64 mW
+     - 60.86 mW, 6.71 mW
+   * - static IR drop
+     - 0.39%
+     - 0.39%
+
+The latest registers are new flops of the filter, 0.28 ns later than the kit
+ECO's latest, and the spread over all registers misses the clock arrival
+check's 0.5 ns at ss. The port budgets still hold, since they count from the
+mean arrival and the port registers' own skew is 0.204 ns.
 
 Six-carrier derivative
 ----------------------
