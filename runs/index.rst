@@ -125,6 +125,38 @@ that rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - every layout identical to its release (1.1 for the eight-carrier designs, 1.2 for the derivative)
+   * - level ECO, one scaling stage
+     - repair before routing
+     - -5.0 (after repair; -17.6 before)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 1,709 cells added by the patch
+   * - level ECO, new cells at their query points
+     - detailed route
+     - +0.047 (flow's extraction)
+     - 0
+     - +0.041
+     - 2,390 tracks of the new nets
+     - 27 shorts and 3 spacing faults beside the 72 ring joins
+     - scan_out relink broke the function (netlist proof failed)
+   * - level ECO, new flops spread with the gates
+     - to GDS, sign-off clocks and electrical
+     - +0.170 (flow's extraction)
+     - 0
+     - +0.051
+     - 132 tracks
+     - 72 ring joins
+     - clock-pin slew 451 ps at tt, clock skew 1.04 ns
+   * - level ECO, as released (settings of 49102d9, hold margin 0.10)
+     - to GDS, sign-off but the rule decks (28 passed, figures recorded)
+     - +0.500
+     - 0
+     - +0.057 at ff
+     - 132 tracks
+     - 72 ring joins
+     - 1,879 cells added and 169 removed (5.82%); own clock arrival check 0.579 ns at ss
 
 Records
 -------
@@ -141,3 +173,4 @@ Records
 * Six-carrier derivative (release 1.2: decisions, plan against layout, beside the eight-carrier block)
 * Release 1.2 (with the report's verdict lines beside it)
 * Release 1.2.1 (with the report's verdict lines and the density deck's lines beside it)
+* Level ECO (release 1.3: patch, placement, scan, clock, repair, timing before and after, picture)
