@@ -606,7 +606,15 @@ eight-carrier release's draw: the two survivors of release 1.1, the
 write-pointer synchronizer without its reset, the parser's grid-wait decision
 and the filter's stage valid bits without their reset. The run that recorded
 the final layout's figures, on the patch as released, caught 27 of 30 and 17 of
-20, against bars of 26 and 14. The ECO's final netlist passes all eighteen
+20, against bars of 26 and 14. Four of its mutants lie in the new logic: one in
+the final add and one in the rows, which ``level_carriers`` catches, the select
+register's load enable stuck at 1, which the proof shows changes no output, and
+the level register's load enable stuck at 1, which survives. That register then
+follows the bank of the pass's carrier in every cycle, which differs only where
+that bank changes during its own carrier's pass. A bank changes only at its
+carrier's load, which never falls in that carrier's filter pass (design review,
+Level ECO review), so no input at the ports reaches it and no case can show it.
+The other survivors are those of the eight-carrier release's draw. The ECO's final netlist passes all eighteen
 cases four-state (``make eco2-netlist-bench``), and sign-off's gate-level runs
 pass on it and on the patched synthesis.
 
