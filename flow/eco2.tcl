@@ -595,8 +595,9 @@ if {$step eq "scan"} {
 # CLOCK
 # Each new flop takes the nearest leaf among the siblings of the leaf that the patch gave it
 # (leaf buffers on the same branch net, so the same gate and the same depth), as long as that
-# leaf's buffer is near and it drives at most a few more clock pins than the tree's largest
-# leaf did.
+# leaf's buffer is near, it drives at most a few more clock pins than the tree's largest
+# leaf did, and it takes only a few new flops: a leaf that went from 14 to 33 pins had made
+# its registers the latest of the block at ss, 0.23 ns later than in the kit ECO.
 # New flops that find no such leaf get new leaf buffers on that branch, each for the new
 # flops around one of them. Leaves stretched to far flops broke the clock-pin slew limit at tt
 # (326 ps against 150 on 446 pins) in the first layout.
@@ -647,6 +648,7 @@ if {$step eq "clock"} {
     }
 
     set added {}
+    set branch_buffers {}
     set moved 0
     dict for {branch_name pins} $branches {
         set branch [$block findNet $branch_name]
@@ -662,6 +664,10 @@ if {$step eq "clock"} {
         foreach pin $pins {
             $pin disconnect
         }
+        set own_pins [dict create]
+        foreach item $leaves {
+            dict set own_pins [[lindex $item 1] getName] [clock_pin_count [lindex $item 1]]
+        }
         set homeless {}
         foreach pin $pins {
             lassign [[$pin getInst] getLocation] x y
@@ -670,6 +676,7 @@ if {$step eq "clock"} {
             foreach item $leaves {
                 lassign $item leaf net
                 if {[clock_pin_count $net] >= $largest + $eco2_clock_leaf_extra} continue
+                if {[clock_pin_count $net] >= [dict get $own_pins [$net getName]] + $eco2_clock_leaf_growth} continue
                 lassign [$leaf getLocation] leaf_x leaf_y
                 set d [distance $x $y $leaf_x $leaf_y]
                 if {$d > [microns_to_dbu $eco2_clock_leaf_reach]} continue
@@ -687,12 +694,28 @@ if {$step eq "clock"} {
         }
 
         # Leaves of their own, each for a small group of flops near one another. They
-        # hang, a few to each, on new branch buffers beside the branch's own, on the net
-        # above it, so that the new flops sit as deep in the tree as their neighbours and the
-        # branch keeps its load. New leaves on the branch itself had made the filter's registers on it 0.4 ns
+        # hang, a few to each, on new branch buffers on the net above the branch's own, so
+        # that the new flops sit as deep in the tree as their neighbours and the branch keeps
+        # its load. New leaves on the branch itself had made the filter's registers on it 0.4 ns
         # later than the rest.
+        # Where a delay cell drives the branch buffer alone, as under the filter gate's
+        # copies, the new branch buffer takes a delay cell of its own on that cell's input,
+        # and both stand beside it, so that the weak delay cell drives a short wire and the
+        # branch buffer the long one. A second load on the delay cell had made every register
+        # below it 0.14 ns later at ss, and the new flops 0.58 ns later than the earliest
+        # register; with the branch buffer at the centre of its leaves, 300 um from the
+        # delay cell, they were later still (0.83 ns on estimates).
         set leaf_parent $branch
         set branch_driver [leaf_driver $branch]
+        set delay_cell ""
+        if {$branch_driver ne "" && [is_buffer $branch_driver]} {
+            set above [[$branch_driver findITerm A] getNet]
+            set above_driver [leaf_driver $above]
+            if {$above_driver ne "" && [string match *clkdlybuf* [[$above_driver getMaster] getName]] \
+                    && [llength [$above getITerms]] == 2} {
+                set delay_cell $above_driver
+            }
+        }
         set leaves_on_parent 0
         while {[llength $homeless] > 0} {
             if {$leaves_on_parent % $eco2_clock_branch_leaves == 0 && $branch_driver ne "" && [is_buffer $branch_driver]} {
@@ -700,13 +723,32 @@ if {$step eq "clock"} {
                 set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_clock_leaf_buffer] eco2_clock_branch_$index]
                 set leaf_parent [odb::dbNet_create $block eco2_clock_branch_${index}_net]
                 $leaf_parent setSigType CLOCK
-                [$branch_buffer findITerm A] connect [[$branch_driver findITerm A] getNet]
+                if {$delay_cell ne ""} {
+                    set delay [odb::dbInst_create $block [$delay_cell getMaster] eco2_clock_delay_$index]
+                    set delay_net [odb::dbNet_create $block eco2_clock_delay_${index}_net]
+                    $delay_net setSigType CLOCK
+                    [$delay findITerm A] connect [[$delay_cell findITerm A] getNet]
+                    [output_pin $delay] connect $delay_net
+                    [$branch_buffer findITerm A] connect $delay_net
+                    lassign [$delay_cell getLocation] delay_x delay_y
+                    $delay setLocation $delay_x $delay_y
+                    $delay setPlacementStatus PLACED
+                    lappend added [$delay getName]
+                    puts "clock branch $branch_name: [$delay getName] beside [$delay_cell getName]"
+                } else {
+                    [$branch_buffer findITerm A] connect [[$branch_driver findITerm A] getNet]
+                }
                 [output_pin $branch_buffer] connect $leaf_parent
-                lassign [$branch_driver getLocation] driver_x driver_y
-                $branch_buffer setLocation $driver_x $driver_y
+                set beside $branch_driver
+                if {$delay_cell ne ""} {
+                    set beside $delay_cell
+                }
+                lassign [$beside getLocation] beside_x beside_y
+                $branch_buffer setLocation $beside_x $beside_y
                 $branch_buffer setPlacementStatus PLACED
                 lappend added [$branch_buffer getName]
-                puts "clock branch $branch_name: [$branch_buffer getName] beside [$branch_driver getName]"
+                lappend branch_buffers $branch_buffer
+                puts "clock branch $branch_name: [$branch_buffer getName] beside [$beside getName]"
             }
             incr leaves_on_parent
             set index [llength $added]
@@ -766,6 +808,26 @@ if {$step eq "clock"} {
     set arrivals [lsort -real $arrivals]
     puts [format "clock: core_clk insertion at ss on estimates %.3f to %.3f ns, spread %.3f ns" \
         [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    # The same for the registers below each new branch buffer.
+    set arrival_of [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        dict set arrival_of [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+    }
+    foreach branch_buffer $branch_buffers {
+        set branch_arrivals {}
+        foreach leaf_iterm [[[output_pin $branch_buffer] getNet] getITerms] {
+            if {![$leaf_iterm isInputSignal]} continue
+            foreach flop_iterm [[[output_pin [$leaf_iterm getInst]] getNet] getITerms] {
+                set key [string map {\\ {}} "[[$flop_iterm getInst] getName]/CLK"]
+                if {[dict exists $arrival_of $key]} {
+                    lappend branch_arrivals [dict get $arrival_of $key]
+                }
+            }
+        }
+        set branch_arrivals [lsort -real $branch_arrivals]
+        puts [format "clock: %s on estimates %.3f to %.3f ns at %d registers" [$branch_buffer getName] \
+            [lindex $branch_arrivals 0] [lindex $branch_arrivals end] [llength $branch_arrivals]]
+    }
     if {$worst > $largest + $eco2_clock_leaf_extra} {
         error "a clock leaf drives $worst pins, over the kit ECO's largest of $largest and $eco2_clock_leaf_extra more"
     }

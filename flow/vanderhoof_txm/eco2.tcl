@@ -12,6 +12,7 @@ set eco2_new_cell_density 0.6      ;# the placer's target where it spreads the n
 set eco2_new_cell_padding 1         ;# sites kept free either side of a new cell while it spreads
 set eco2_clock_leaf_reach 60.0      ;# um from a leaf buffer within which a new flop may join its leaf
 set eco2_clock_leaf_extra 0         ;# clock pins a leaf may take beyond the tree's largest leaf
+set eco2_clock_leaf_growth 4        ;# new flops that one existing leaf may take
 set eco2_clock_new_leaf_pins 16     ;# clock pins of a new leaf at most
 set eco2_clock_branch_leaves 64      ;# new leaves on one new branch buffer at most
 set eco2_clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16   ;# a new leaf, as the tree's own leaves
