@@ -384,8 +384,7 @@ derivative-gds: kit
 # The level ECO on the kit ECO's routed database: its sign-off, hand-off views with its abstract
 # against the kit ECO's, the ECO check against the kit ECO's layout, the banned-cell check
 # on its netlists, equivalence with the patched RTL, every case on its final netlist and the
-# own checks. The clock arrival check comes last, since it fails at ss on this layout
-# (runs, Level ECO) and the others must still run.
+# own checks.
 signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(call SIGNOFF_RUN,$(ECO2))
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO2_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
