@@ -5,10 +5,9 @@ The per-carrier output level (plan and specification, Level ECO: per-carrier
 output level) was taken by a functional ECO on the kit ECO's routed database
 (``build/vanderhoof_txm_eco/final.odb``) with ``make eco2``, into
 ``build/vanderhoof_txm_eco2/``. The figures below come from the development run
-of the flow with the settings of commit 49102d9 and a routed hold margin of
-0.10 ns, at eight threads, and from sign-off's checks on that layout (all groups
-but the rule decks, with ``--record``). The release 1.3 run rebuilt it
-(runs, Release 1.3).
+of the flow of commit 58eb708 (whose clock step gives new branch buffers delay
+cells of their own), at eight threads, and from the sign-off run on that layout
+with ``--record``. The release 1.3 run rebuilt it (runs, Release 1.3).
 
 Patch
 -----
@@ -75,6 +74,18 @@ What the placed timing decided
      - clock-pin slew up to 451 ps at tt, 1.04 ns of core_clk skew at ss
      - new flops legalized at their query points, leaves within 60 um, new
        leaves of 16 pins at most on new branch buffers
+   * - new branch buffers on the output of the delay cell above the filter
+       gate's branch, and existing leaves taking any number of new flops
+     - the own clock arrival check failed at ss: 4.066 to 4.645 ns, 0.579 ns
+       against 0.5 (the released 1.3 candidate, commit 49102d9's flow); the
+       second load on each weak delay cell made every register below it 0.14 ns
+       later, and a leaf grown from 14 to 33 pins 0.23 ns later than in the kit
+       ECO. Leaves of up to 41 pins, branch buffers of three leaves and a branch
+       buffer above the delay cell had each read worse
+     - a delay cell of the same kind for each such branch buffer, both beside the
+       delay cell that they copy, and at most 4 new flops on an existing leaf:
+       3.997 to 4.460 ns (0.463 ns); a branch buffer at the centre of its
+       leaves, 300 um from its delay cell, had read 0.83 ns on estimates
 
 Scan and clock
 --------------
@@ -85,9 +96,13 @@ nearest flop, and the sequence was cut into seven chains of 944 or 945 flops.
 440 scan links changed. Chain 0 (279 coder_clk flops) is unchanged. The scan
 shift check shifted 2,179 bits through every chain of the final netlist intact.
 
-43 new flops joined existing leaves of their own branch. The rest took 64 new
-clkbuf_16 cells, leaves and branch buffers, on the bank gates' trees and the
-filter gate's copies. No leaf drives more than the tree's 33 clock pins.
+19 new flops joined existing leaves of their own branch, at most 4 on one
+leaf. The rest took 65 new clkbuf_16 cells, leaves and branch buffers, on the
+bank gates' trees and the filter gate's copies. Under three of the filter
+gate's copies a delay cell drives the branch buffer; there each new branch
+buffer took its own delay cell of the same kind (clkdlybuf4s25_2) on that
+cell's input, so 68 clock cells were added in all. No leaf drives more than the
+tree's 33 clock pins.
 
 Repair and routing
 ------------------
@@ -98,18 +113,18 @@ Repair and routing
    * - step
      - what it did
    * - repair before routing (func, estimates on changed nets only)
-     - 95 buffers for slew and capacitance on new nets, 8 hold buffers, 132 cells
+     - 94 buffers for slew and capacitance on new nets, 1 hold buffer, 126 cells
        changed
    * - hold in shift mode
-     - 1 hold buffer
+     - none needed
    * - detailed route
      - 72 markers left, all the SRAM ring joins of the kit ECO, which the
        ring-join check measures clear; no antenna fault
    * - repair on extracted wires (hold margin 0.10 ns at ff)
-     - 8 buffers, 30 hold buffers, 51 cells changed, routed again
+     - 8 buffers, 27 hold buffers, 50 cells changed, routed again
    * - counts against the kit ECO
-     - 35,205 cells; 1,879 added, 169 removed (5.82%, bound 6%), 21 resized
-       (7 of them moved), 0 kept cells moved
+     - 35,205 cells; 1,871 added, 169 removed (5.79%, bound 6%), 24 resized
+       (8 of them moved), 0 kept cells moved
 
 Timing
 ------
@@ -125,23 +140,23 @@ Before and after, on the flow's own extraction with the updated kit's rules
      - level ECO
    * - func setup at ss
      - +0.134
-     - +0.154 (``decision_carrier`` to ``active_clip_threshold``)
+     - +0.118 (``decision_carrier`` to ``active_clip_threshold``)
    * - func hold at ff
      - +0.105
-     - +0.098
+     - +0.099
    * - shift setup at ss
      - +6.465
-     - +6.370
+     - +6.274
    * - shift hold at ff
      - +0.105
-     - +0.098
+     - +0.099
 
 Sign-off's own timing of the same layout passes at every corner and in both
 modes; its figures are in the sign-off table below. The flow's extraction reads
 the kit ECO 0.37 ns worse than sign-off does. The worst paths through the new
-logic at ss on the flow's extraction: into the scaled samples +6.16 ns, into the
-gain +4.83 ns, into the level banks +4.99 ns; the closest hold of the new logic
-at ff is +0.29 ns.
+logic at ss on the flow's extraction: into the scaled samples +6.36 ns, into the
+gain +4.96 ns, into the level banks +4.98 ns; the closest hold of the new logic
+at ff is +0.33 ns.
 
 Clock arrival
 -------------
