@@ -1389,10 +1389,16 @@ Layout, scan and clock
   as the released rule cuts, so links change only at the new and removed flops
   and at the cuts. Hold repair covers every changed link. Chain 0 holds only
   coder_clk flops and is unchanged.
-* The new flops take the existing gated bank clocks and the filter's clock: a
-  leaf of their own branch within 40 um that has room, else a new clkbuf_16 leaf
-  on that branch beside them. No leaf drives more clock pins than the tree's
-  largest leaf did (33).
+* The new flops take the existing gated bank clocks and the filter's clock. A
+  new flop joins a leaf of its own branch within 60 um that has room, at most
+  four new flops on one leaf; the others get new clkbuf_16 leaves of at most 16
+  pins beside them, hung on a new branch buffer on the net above the branch's
+  own, so that they sit as deep in the tree as their neighbours. Where a delay
+  cell alone drives the branch's buffer, the new branch buffer takes a delay
+  cell of its own of the same kind, beside that one, and leaves its load alone.
+  No leaf drives more clock pins than the tree's largest leaf did (33), and
+  core_clk's arrivals over all registers stay within the clock arrival check's
+  0.5 ns at every corner.
 * Every new or repair cell comes from the updated kit.
 
 The derivative ignores bits 15:8. It takes the level at its next build, from the

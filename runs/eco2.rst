@@ -77,7 +77,7 @@ What the placed timing decided
    * - new branch buffers on the output of the delay cell above the filter
        gate's branch, and existing leaves taking any number of new flops
      - the own clock arrival check failed at ss: 4.066 to 4.645 ns, 0.579 ns
-       against 0.5 (the released 1.3 candidate, commit 49102d9's flow); the
+       against 0.5 (the flow of commit 49102d9, in the first release 1.3 run); the
        second load on each weak delay cell made every register below it 0.14 ns
        later, and a leaf grown from 14 to 33 pins 0.23 ns later than in the kit
        ECO. Leaves of up to 41 pins, branch buffers of three leaves and a branch
@@ -85,7 +85,8 @@ What the placed timing decided
      - a delay cell of the same kind for each such branch buffer, both beside the
        delay cell that they copy, and at most 4 new flops on an existing leaf:
        3.997 to 4.460 ns (0.463 ns); a branch buffer at the centre of its
-       leaves, 300 um from its delay cell, had read 0.83 ns on estimates
+       leaves, 300 um from its delay cell, had given a spread of 0.83 ns on
+       placement estimates
 
 Scan and clock
 --------------
@@ -152,7 +153,7 @@ Before and after, on the flow's own extraction with the updated kit's rules
      - +0.099
 
 Sign-off's own timing of the same layout passes at every corner and in both
-modes; its figures are in the sign-off table below. The flow's extraction reads
+modes: setup +0.507 ns at ss and hold +0.063 ns at ff (README, targets table). The flow's extraction reads
 the kit ECO 0.37 ns worse than sign-off does. The worst paths through the new
 logic at ss on the flow's extraction: into the scaled samples +6.36 ns, into the
 gain +4.96 ns, into the level banks +4.98 ns; the closest hold of the new logic
@@ -161,30 +162,43 @@ at ff is +0.33 ns.
 Clock arrival
 -------------
 
-The own clock arrival check fails at ss: core_clk arrives at its 6,631
-registers between 4.066 and 4.645 ns, 0.579 ns apart against the check's limit
-of 0.5 ns, and passes at tt and ff. The kit ECO had
-4.034 to 4.364 ns. The latest registers are new flops of the filter on the new
-leaves under the filter gate's copies, whose branch buffers drive long wires to
-them. Sign-off's clock checks pass (port-register skew, clock-pin slew), so no
-port path loses its budget, but the check is listed as not met.
+The own clock arrival check passes at every corner. At ss, core_clk arrives at
+its 6,631 registers between 3.997 and 4.460 ns, 0.463 ns apart against the
+check's limit of 0.5 ns (tt 0.278 ns, ff 0.182 ns); the kit ECO had 4.034 to
+4.364 ns. The earliest registers are new flops of the filter's scaling under a
+new branch buffer with five leaves; the latest are limiter registers, which sit
+0.16 ns later than in the kit ECO on this extraction, every stage of their
+unchanged subtree a little slower. Every SRAM's capture registers lie within
+0.30 ns of its clock pin. Sign-off reads a core_clk skew of 0.520 ns, a
+port-register skew of 0.201 ns and a clock-pin slew of 130.8 ps at tt.
+
+The layout of the first release 1.3 run (the flow of commit 49102d9) missed
+the check at ss, 4.066 to 4.645 ns: its new branch buffers shared the output of
+the delay cell above the filter gate's branches, and one existing leaf had
+taken 19 new flops. The table above gives the change.
 
 Checks on the final layout
 --------------------------
 
+From ``make signoff-eco2`` on the development layout:
+
+* Sign-off: SIGNOFF PASS, 30 passed (``--record``, so the record check had
+  nothing to judge); mutants 27 of 30 and 17 of 20, coverage 99.6% of lines and
+  99.0% of branches; DRC with density clean.
 * ``make eco2-equivalence``: the ECO netlist against the patched synthesis
-  (register by register, clock-gate copies allowed to stand for their gate)
-  and the patched synthesis against the patched RTL, both exit 0.
+  (register by register, clock-gate copies allowed to stand for their gate, 2 s)
+  and the patched synthesis against the patched RTL (5 s), both exit 0.
 * ``make eco2-netlist-bench``: all eighteen eight-carrier and level cases pass
-  four-state on the final netlist (41 s).
-* The ECO check against the kit ECO's DEF passes: no banned cell, macros, pins,
-  pin order, outline and grid unchanged. The banned-cell check passes on the
-  patched synthesis and the final netlist.
+  four-state on the final netlist (39 s).
+* The ECO check against the kit ECO's DEF passes: 1,871 cells added, 169
+  removed, 24 resized, none kept moved (5.86% of 35,214, limit 6%); no banned
+  cell; macros, pins, pin order, outline and grid unchanged. The banned-cell
+  check passes on the patched synthesis and the final netlist.
 * The hand-off abstract equals the kit ECO's but for the antenna figures of
   ``scan_en`` and ``scan_in[2]`` to ``scan_in[6]``, whose loads changed. Every
   timing view agrees with the block within 10 ps at every corner in both modes.
-* The scan shift, four-state reset and ring-join checks pass. The clock arrival
-  check fails at ss as above.
+* The scan shift, four-state reset, ring-join and clock arrival checks pass,
+  each refusing its bad input.
 
 .. image:: ../doc/images/vanderhoof_txm_eco2_changes.png
    :width: 100%
