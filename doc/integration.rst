@@ -511,16 +511,16 @@ recorded them:
      - level ECO
    * - setup at ss, hold at ff
      - +0.508 ns, +0.101 ns
-     - +0.500 ns, +0.057 ns
+     - +0.507 ns, +0.063 ns
    * - ``core_clk`` mean insertion at ss (sign-off)
      - 4.13 ns
-     - 4.20 ns
+     - 4.21 ns
    * - ``core_clk`` insertion at ss, earliest to latest register (own check)
      - 4.03 to 4.36 ns
-     - 4.07 to 4.65 ns
+     - 4.00 to 4.46 ns
    * - port-register skew, clock-pin slew at tt
      - 0.120 ns, 125.2 ps
-     - 0.204 ns, 146.1 ps
+     - 0.201 ns, 130.8 ps
    * - power at the workload, of it clock
      - 60.45 mW, 6.64 mW
      - 60.86 mW, 6.71 mW
@@ -528,10 +528,10 @@ recorded them:
      - 0.39%
      - 0.39%
 
-The latest registers are new flops of the filter, 0.28 ns later than the kit
-ECO's latest, and the spread over all registers misses the clock arrival
-check's 0.5 ns at ss. The port budgets still hold, since they count from the
-mean arrival and the port registers' own skew is 0.204 ns.
+The earliest registers are new flops of the filter's scaling, and the latest are
+limiter registers; the spread over all registers, 0.463 ns, stays within the
+clock arrival check's 0.5 ns at ss. The port budgets count from the mean arrival,
+and the port registers' own skew is 0.201 ns.
 
 Six-carrier derivative
 ----------------------

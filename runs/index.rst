@@ -149,7 +149,7 @@ that rest on the macros' typical-only views are estimates.
      - 132 tracks
      - 72 ring joins
      - clock-pin slew 451 ps at tt, clock skew 1.04 ns
-   * - level ECO, as released (settings of 49102d9, hold margin 0.10)
+   * - level ECO, first release candidate (settings of 49102d9, hold margin 0.10)
      - to GDS, sign-off but the rule decks (28 passed, figures recorded)
      - +0.500
      - 0
@@ -157,6 +157,14 @@ that rest on the macros' typical-only views are estimates.
      - 132 tracks
      - 72 ring joins
      - 1,879 cells added and 169 removed (5.82%); own clock arrival check 0.579 ns at ss
+   * - level ECO, new branches with delay cells of their own (flow of 58eb708)
+     - to GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed), own checks
+     - +0.507
+     - 0
+     - +0.063 at ff
+     - not read
+     - 72 ring joins
+     - 1,871 cells added and 169 removed (5.79%); own clock arrival check 0.463 ns at ss, passes
 
 Records
 -------
