@@ -23,7 +23,7 @@ The block holds no metal fill. Its rows are filled with decap and fill cells,
 and every metal shape in its GDS is wiring, supply or the cells' and SRAMs' own
 layout. The sign-off runs the kit's density rules with the rest of the DRC
 deck. They bound the pattern density over the whole outline at 60% on li1 and
-met1 to met4 and at 76% on met5, and all three layouts pass them without fill:
+met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
 
 .. list-table::
    :header-rows: 1
@@ -31,34 +31,41 @@ met1 to met4 and at 76% on met5, and all three layouts pass them without fill:
    * - layer
      - ``vanderhoof_txm``
      - ECO
+     - level ECO
      - ``vanderhoof_txm6``
    * - li1
      - 55.3%
-     - 55.4%
+     - 55.3%
+     - 55.2%
      - 56.2%
    * - met1
      - 21.3%
      - 21.3%
      - 21.4%
+     - 21.4%
    * - met2
      - 10.0%
      - 10.0%
+     - 10.1%
      - 9.9%
    * - met3
      - 5.8%
      - 5.7%
+     - 6.0%
      - 5.9%
    * - met4
      - 9.3%
-     - 9.3%
+     - 9.2%
+     - 9.4%
      - 9.6%
    * - met5
      - 0%
      - 0%
      - 0%
+     - 0%
 
 The figures are the deck's own (one minus the figure that its log prints for
-each layer), from the release 1.2.1 run (Runs, Release 1.2.1). The highest layer is li1, 3.8 points under its bound
+each layer), from the release 1.3 run (Runs, Release 1.3). The highest layer is li1, 3.8 points under its bound
 on the derivative, and all of it lies in the cells and the SRAMs, since the
 router uses met1 to met4 only. The deck checks no lower bound
 and no density in windows, so a chip rule of either kind is not covered here.

@@ -165,6 +165,22 @@ that rest on the macros' typical-only views are estimates.
      - not read
      - 72 ring joins
      - 1,871 cells added and 169 removed (5.79%); own clock arrival check 0.463 ns at ss, passes
+   * - release 1.3, first call (commit 29a9f90)
+     - to GDS, whole sign-off with the release bars for three designs (SIGNOFF PASS three times), own checks
+     - +0.587, +0.508, +0.500
+     - 0
+     - +0.102, +0.101, +0.057 at ff
+     - 0, 0, not read
+     - 0
+     - exit 2: the level ECO's own clock arrival check 0.579 ns at ss; the derivative's sign-off left out
+   * - release 1.3, all four designs (commit 8570fb5)
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS four times), own checks
+     - +0.587, +0.508, +0.507, +0.605
+     - 0
+     - +0.102, +0.101, +0.063, +0.081 at ff
+     - 0, 0, not read, 0
+     - 0
+     - released layouts identical; the level ECO's routed DEF identical to its development run's
 
 Records
 -------
@@ -182,3 +198,4 @@ Records
 * Release 1.2 (with the report's verdict lines beside it)
 * Release 1.2.1 (with the report's verdict lines and the density deck's lines beside it)
 * Level ECO (release 1.3: patch, placement, scan, clock, repair, timing before and after, picture)
+* Release 1.3 (with the report's verdict lines and the density deck's lines beside it)
