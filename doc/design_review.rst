@@ -312,7 +312,7 @@ issue keeps each filter-state write after the last read of its address.
    * - N3
      - A first draft of the patch renamed the filter's saturation register, so 32 unchanged flops would have counted as removed and added.
      - minor
-     - The register keeps its released name, ``filtered[6]``. Only the spare stage (``filtered[7]`` with its valid and first bits) goes.
+     - The patch as built removes both the saturation register ``filtered[6]`` and the spare stage (``filtered[7]`` with its valid and first bits), as F1 and the plan say. The saturated result keeps the name ``filtered`` on a kept net that feeds the sample registers, and the ECO step takes its logic from the kit ECO's database, so the saturation flops count as removed and their logic is not copied anew. This row first said that the register kept its name, which the patch never did.
      - The ECO step's list of changed registers, in the ECO record.
    * - N4
      - The plan's 1,600 cells are 4.5% of the kit ECO's instances, and the kit ECO's own bound of 5% would leave almost nothing for removed cells, hold buffers and repair.
@@ -324,3 +324,43 @@ issue keeps each filter-state write after the last read of its address.
      - minor
      - The plan and the interface note state the steps and that the usable depth depends on the carrier's rms and its EVM budget. Finer or deeper control belongs in the up-converter.
      - The plan's section Level ECO: per-carrier output level. No model run measures EVM against ``L``, and that is listed as open.
+
+Derivative with the output level review
+---------------------------------------
+
+The plan's section Derivative with the output level was read against the
+requirements, the whole plan and the project as built: the level patch, the
+derivative's filter-state map, configuration, floorplan scripts, bench and
+Makefile. The patch was applied to a scratch copy of the RTL and applied
+exactly. That reading gave G1 to G4, before the derivative's new layout was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G1
+     - The derivative's sign-off waited on a byte compare with the 1.2 build, which any netlist with the level fails. Without it nothing compared positions: the configuration had no ``[frozen]`` table and the floorplan check reads pin sides and macro orientation only. Widening the filter's gap from 600 to 660 um would move the filter-state macros 60 um and all 38 ``smp_*`` pins 30 um east with every check passing, and chip integration would get a LEF that no longer matches the abstract it holds.
+     - serious
+     - The derivative's configuration has a ``[frozen]`` table against the routed DEF that the 1.2 commit builds (ports, pins, pin order, outline). ``make released-derivative`` compares macros, pins, outline and grid with that DEF as the ECO check does, without its bound on changed cells, and the hand-off LEF with the 1.2 commit's, where only antenna figures may differ. The floorplan, pin and grid scripts and their settings are held, and congestion is met by placement and routing settings.
+     - Sign-off's frozen check, and the macro, grid and LEF compares, each refusing a copy with one macro or one pin moved (``tests/released/run_bad_abstract.sh``).
+   * - G2
+     - The derivative's bench holds twelve runs, the most that the sign-off bench takes. Five level runs would make seventeen and fail the design check, and in an extra bench they count for nothing at a release, while the derivative stood one mutant above each bar (27 of 30, 15 of 20). Moving released runs out would drop the count where ``six_reset_cut`` or ``six_release`` is the only catch of a drawn mutant.
+     - serious
+     - The level scenarios join existing runs as further parts, within the bench's 40 s, and all twelve released runs stay. The main bench's mutant counts are read at the development run, and a survivor in the new logic gets a better test before the release.
+     - The design check in CI, and the mutant counts of the development run and the release run.
+   * - G3
+     - The plan gave 44.4% rising to 45.5%, which needs about 61,000 um2 of new cells, 47 um2 a cell against the derivative's 13.8. The level ECO measured 19,400 um2 added, repair and clock cells included, 0.35 points of the derivative's core.
+     - minor
+     - The plan gives about 44.8%, from the level ECO's measured area.
+     - The utilization that the floorplan check measures on the new layout.
+   * - G4
+     - ``make released`` compared the frozen block, the kit ECO and the derivative with their release builds, but not the level ECO. A change to its scripts, its reuse list or the patch made while the derivative takes the level would change its routed DEF with every check passing.
+     - minor
+     - ``make released-eco2`` compares the level ECO's routed DEF with the build of the 1.3 commit, and refuses a copy with one cell moved.
+     - That compare in the release run.

@@ -215,7 +215,7 @@ Registers reached through the stream
      - carrier settings word 1
      - load at or after its tag
      - 0
-   * - attenuation ``L`` (``vanderhoof_txm_eco2`` only)
+   * - attenuation ``L`` (``vanderhoof_txm_eco2`` and ``vanderhoof_txm6``)
      - carrier
      - 8
      - carrier settings word 1, bits 15:8
@@ -266,11 +266,13 @@ the sample of that edge may or may not be seen.
 Output level
 ------------
 
-``vanderhoof_txm_eco2`` reads bits 15:8 of carrier settings word 1 as the
-carrier's attenuation ``L``. The frozen block ``vanderhoof_txm``, the kit ECO
-``vanderhoof_txm_eco`` and the derivative ``vanderhoof_txm6`` ignore those bits,
-so a coder that sets a level there gets the full level. Bits 30:16 of word 1 are
-unused in every block.
+From release 1.4 both ``vanderhoof_txm_eco2`` and the derivative
+``vanderhoof_txm6`` read bits 15:8 of carrier settings word 1 as the carrier's
+attenuation ``L``, with the same arithmetic, reset value and port timing, the
+derivative on carriers 0 to 5. The frozen block ``vanderhoof_txm`` and the kit
+ECO ``vanderhoof_txm_eco`` ignore those bits, so a coder that sets a level there
+gets the full level. The derivative of release 1.2 ignored them too. Bits 30:16
+of word 1 are unused in every block.
 
 Every sample of a carrier-symbol's block, on I and on Q, is scaled once by
 ``(x * (256 - L) + 128) >> 8``, rounded half up, with the ``L`` that the

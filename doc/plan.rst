@@ -161,8 +161,9 @@ load of that carrier for a symbol whose count is at or after the tag (see
 Configuration banks).
 
 Bits 15:8 of word 1 carry a per-carrier attenuation in ``vanderhoof_txm_eco2``
-alone (see Level ECO: per-carrier output level). The other blocks ignore them,
-and a coder must leave them at 0 there.
+and, from release 1.4, in ``vanderhoof_txm6`` (see Level ECO: per-carrier output
+level). The frozen block and the kit ECO ignore them, and a coder must leave them
+at 0 there.
 
 Global settings packets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1266,6 +1267,41 @@ sd3, dlymetal6s4s and s6s, clkdlybuf4s) and buffers of drive 2 and up.
 The block needs no kit ECO, but keeps its own ECO settings
 (``flow/vanderhoof_txm6/eco.tcl``) for later changes.
 
+Output level
+~~~~~~~~~~~~
+
+From release 1.4 the derivative reads the output level on carriers 0 to 5 as
+``vanderhoof_txm_eco2`` does (see Level ECO: per-carrier output level), with the
+same arithmetic, reset value and port timing (``smp_first`` at edge
+``E + 4000 + O + 3888c``). ``rtl/`` stays as released, so that the eight-carrier
+netlist still rebuilds byte for byte. The derivative is synthesized from the copy
+that make writes by applying ``eco/level.patch``, the level ECO's patch
+unchanged, with ``TXM_THREE_FILTER_MACROS`` defined. The patch covers both
+filter-state maps, and the filter's unit check runs on the three-macro map. The
+bank select reads carriers 6 and 7 as level 0, since their banks are absent.
+
+The derivative is a new layout, but chip integration already holds its abstract
+from release 1.2, so the abstract is kept:
+
+* The outline (5,310 x 1,061 um), pins, pin order, macro placement and
+  orientation and the power grid are those of release 1.2. Sign-off's frozen
+  check holds ports, pins, pin order and outline to the routed DEF that the 1.2
+  commit builds. Macros and the grid are compared with the same DEF as the ECO
+  check compares them, without its bound on changed cells, and the hand-off LEF
+  may differ from the 1.2 commit's only in antenna figures.
+* The floorplan, pin and power grid scripts and their settings are held as
+  released. Placement, clock tree and routing run on the new netlist, and a
+  script changes only for a cause read in this build's reports.
+* Chains are cut by the released rule on the new placement, chain 0 holding the
+  coder_clk flops and chains 1 to 7 balanced within one flop. The clock
+  structure is rebuilt by its script, and the new flops take the filter's and
+  the configuration's gated clocks.
+
+The level ECO added 19,400 um2 of cells to the kit ECO's layout, repair and clock
+cells included. At six carriers that is 0.019 / 5.564 = 0.35 points of the
+core, so utilization rises from 44.4% to about 44.8%. The outline was derived
+at 44% for the chip and is not derived again.
+
 Level ECO: per-carrier output level
 -----------------------------------
 
@@ -1401,6 +1437,5 @@ Layout, scan and clock
   0.5 ns at every corner.
 * Every new or repair cell comes from the updated kit.
 
-The derivative ignores bits 15:8. It takes the level at its next build, from the
-same patch applied to a copy, as a layout of its own with its own sign-off, since
-the eight-carrier netlist in ``rtl/`` stays as released.
+The derivative of release 1.2 ignores bits 15:8. From release 1.4 it takes the
+level from the same patch, as a layout of its own (see Derivative: output level).
