@@ -254,6 +254,16 @@ clock-loads: $(BLOCK_DIR)/4_detail_place.odb scripts/clock_loads.tcl
 	    $(call RUN_LAYOUT,scripts/clock_loads.tcl,$(BLOCK_DIR)/clock_loads.log) > /dev/null
 	@tail -1 $(BLOCK_DIR)/clock_loads.log
 
+# LEVEL STAGE AT PLACEMENT
+# The worst path into each register of the filter's level stage, from the placed database,
+# for a layout that reads the level.
+.PHONY: level-paths
+level-paths: $(BLOCK_DIR)/4_detail_place.odb scripts/level_paths.tcl
+	LEVEL_PATHS_DB=$(BLOCK_DIR)/4_detail_place.odb LEVEL_PATHS_REPORT=$(BLOCK_DIR)/reports/4_level_paths.rpt \
+	    $(call RUN_LAYOUT,scripts/level_paths.tcl,$(BLOCK_DIR)/level_paths.log) > /dev/null \
+	    || (tail -20 $(BLOCK_DIR)/level_paths.log; exit 1)
+	@head -8 $(BLOCK_DIR)/reports/4_level_paths.rpt
+
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan enable held low.
 EQUIV_DIR := $(BLOCK_DIR)/equivalence
@@ -385,7 +395,7 @@ derivative-gds: kit
 # against the kit ECO's, the ECO check against the kit ECO's layout, the banned-cell check
 # on its netlists, equivalence with the patched RTL, every case on its final netlist and the
 # own checks.
-signoff-eco2: eco2 eco2-unit | signoff-eco
+signoff-eco2: eco2 eco2-unit released-eco2 | signoff-eco
 	$(call SIGNOFF_RUN,$(ECO2))
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO2_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	@if cmp -s $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef; then \
@@ -445,13 +455,15 @@ release:
 # RELEASED LAYOUTS
 # Each layout against the one that its release commit builds in a clone of its own, and a
 # copy with one cell moved, which must be refused. The eight-carrier netlist and routed DEF
-# and the ECO's routed DEF are those of release 1.1, the derivative's those of release 1.2.
+# and the ECO's routed DEF are those of release 1.1, the level ECO's routed DEF that of
+# release 1.3.
 RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
+LEVEL_RELEASED_COMMIT := 3b80d2fbb018d3789cfc3a89d91e52dc9590c501
 DERIVATIVE_RELEASED_COMMIT := 059f8bb99c2c6680d248cf4db37bfef60bd98fc5
 RELEASED_DIR := $(BUILD)/released
 
-.PHONY: released released-frozen released-eco released-derivative
-released: released-frozen released-eco released-derivative
+.PHONY: released released-frozen released-eco released-eco2 released-derivative
+released: released-frozen released-eco released-eco2 released-derivative
 
 released-frozen: $(NETLIST) $(BLOCK_DIR)/final.def
 	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(THREADS)
@@ -464,11 +476,31 @@ released-eco: $(ECO_DIR)/final.def | released-frozen
 	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) \
 	    $(RELEASED_DIR)/moved_cell_eco $(DESIGN) $(DESIGN)_eco
 
+released-eco2: $(ECO2_DIR)/final.def | released-eco
+	scripts/compare_released.sh $(LEVEL_RELEASED_COMMIT) $(RELEASED_DIR)/v1.3 $(ECO2_DIR) $(THREADS) \
+	    $(DESIGN) $(ECO2)
+	tests/released/run_bad_compare.sh $(LEVEL_RELEASED_COMMIT) $(RELEASED_DIR)/v1.3 $(ECO2_DIR) \
+	    $(RELEASED_DIR)/moved_cell_eco2 $(DESIGN) $(ECO2)
+
+# DERIVATIVE ABSTRACT
+# The derivative's layout is new, inside the abstract of release 1.2. The 1.2 commit's routed
+# DEF and abstract are built in a clone of their own. Macros, pins, pin order, outline and
+# grid are compared with that DEF as the ECO check compares them, without its bound on
+# changed cells, and the abstract may differ from that of 1.2 in antenna figures alone.
+# Sign-off's frozen check holds ports, pins, pin order and outline to the same DEF.
+DERIVATIVE_DIR := $(BUILD)/vanderhoof_txm6
+DERIVATIVE_RELEASED := $(RELEASED_DIR)/v1.2/build/vanderhoof_txm6
+DERIVATIVE_LEF := handoff/vanderhoof_txm6.lef
+
 released-derivative: derivative-gds
-	scripts/compare_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(BUILD)/vanderhoof_txm6 \
-	    $(THREADS) vanderhoof_txm6
-	tests/released/run_bad_compare.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(BUILD)/vanderhoof_txm6 \
-	    $(RELEASED_DIR)/moved_cell_derivative vanderhoof_txm6
+	scripts/build_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(THREADS) vanderhoof_txm6 \
+	    build/vanderhoof_txm6/final.def build/vanderhoof_txm6/$(DERIVATIVE_LEF)
+	$(MAKE) DESIGN=vanderhoof_txm6 $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF)
+	python3 scripts/check_eco.py $(DERIVATIVE_RELEASED)/final.def $(DERIVATIVE_DIR)/final.def \
+	    --banned $(BANNED_CELL_TABLE) --no-cell-bound
+	python3 scripts/compare_abstract.py $(DERIVATIVE_RELEASED)/$(DERIVATIVE_LEF) $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF)
+	tests/released/run_bad_abstract.sh $(DERIVATIVE_RELEASED)/final.def $(DERIVATIVE_RELEASED)/$(DERIVATIVE_LEF) \
+	    $(DERIVATIVE_DIR)/final.def $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF) $(BANNED_CELL_TABLE) $(RELEASED_DIR)/moved_abstract
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def
@@ -480,7 +512,7 @@ check-ring-joins-bad: $(BLOCK_DIR)/final.def
 	    echo "check_ring_joins refused the marker on SRAM metal:"; grep FAIL $(BUILD)/checks/bad_ring_marker.log | head -2; \
 	fi
 
-signoff-bench:
+signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(SIGNOFF_BENCH_CHECKS) -j $(THREADS) --out $(FUNCTION_OUT)
 
 # UNIT CHECKS

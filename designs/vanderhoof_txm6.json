@@ -1,30 +1,32 @@
 {
   "top": "vanderhoof_txm6",
   "files": [
-    "rtl/txm_pkg.sv",
-    "rtl/txm_butterfly.sv",
-    "rtl/txm_cdc_fifo.sv",
-    "rtl/txm_clipper.sv",
-    "rtl/txm_clock_gate.sv",
-    "rtl/txm_config.sv",
-    "rtl/txm_input_parser.sv",
-    "rtl/txm_limiter.sv",
-    "rtl/txm_limiter_lane.sv",
-    "rtl/txm_mapper.sv",
-    "rtl/txm_polyphase_filter.sv",
-    "rtl/txm_reset_sync.sv",
-    "rtl/txm_rsqrt_rom.sv",
-    "rtl/txm_sample_output.sv",
-    "rtl/txm_scheduler.sv",
-    "rtl/txm_slot_grid.sv",
-    "rtl/txm_sram_256x32.sv",
-    "rtl/txm_sram_512x32.sv",
-    "rtl/txm_sync.sv",
-    "rtl/txm_tone_constrainer.sv",
-    "rtl/txm_transform.sv",
-    "rtl/txm_twiddle_rom.sv",
-    "rtl/vanderhoof_txm.sv",
-    "rtl/vanderhoof_txm6.sv"
+    "build/vanderhoof_txm_eco2/src/rtl/txm_pkg.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_butterfly.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_cdc_fifo.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_clipper.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_clock_gate.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_config.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_input_parser.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_level_add.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_level_reduce.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_limiter.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_limiter_lane.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_mapper.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_polyphase_filter.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_reset_sync.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_rsqrt_rom.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_sample_output.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_scheduler.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_slot_grid.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_sram_256x32.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_sram_512x32.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_sync.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_tone_constrainer.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_transform.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_twiddle_rom.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/vanderhoof_txm.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/vanderhoof_txm6.sv"
   ],
   "inc": [],
   "defines": {

@@ -1,7 +1,8 @@
 # FUNCTIONAL ECO: PER-CARRIER OUTPUT LEVEL
 # vanderhoof_txm_eco2 is the kit ECO's routed database with the level patch taken in. The
 # patch applies to a copy of rtl/, which stays as released, and the copy is synthesized on
-# the updated kit with every banned cell kept out of use. The unpatched RTL is synthesized
+# the updated kit with every banned cell kept out of use. The six-carrier derivative is
+# built from the same copy. The unpatched RTL is synthesized
 # the same way, so that the ECO step can tell the changed registers by their cones.
 ECO2 := vanderhoof_txm_eco2
 ECO2_DIR ?= $(BUILD)/$(ECO2)
@@ -20,7 +21,7 @@ ECO2_DONT_USE = $(KIT_DONT_USE) $(shell awk -F'\t' 'NR > 1 {print $$1}' $(KIT_DI
 # or fuzz, so that it changes exactly what was reviewed.
 eco2-src: $(ECO2_SRC)/applied
 
-$(ECO2_SRC)/applied: $(ECO2_PATCH) $(RTL_FILES) $(wildcard tests/unit/*)
+$(ECO2_SRC)/applied: $(ECO2_PATCH) $(wildcard rtl/*.sv) $(wildcard tests/unit/*)
 	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	cp -r rtl $(ECO2_SRC)/rtl
 	mkdir -p $(ECO2_SRC)/tests && cp -r tests/unit $(ECO2_SRC)/tests/unit
@@ -30,6 +31,9 @@ $(ECO2_SRC)/applied: $(ECO2_PATCH) $(RTL_FILES) $(wildcard tests/unit/*)
 	@for file in $(ECO2_RTL_FILES); do test -s $$file || { echo "$$file is missing after the patch"; exit 1; }; done
 	@cat $(ECO2_SRC)/patch.log
 	touch $@
+
+# The derivative is synthesized from the same patched copy, with its own top and defines.
+$(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied ;
 
 # UNIT CHECKS
 # The filter with its levels against its own reference, both filter-state maps, and the

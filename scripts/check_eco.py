@@ -205,6 +205,8 @@ def main():
     parser.add_argument("--banned", default="build/kit/banned_cells.tsv")
     parser.add_argument("--limit-percent", type=float, default=5.0)
     parser.add_argument("--supply", action="append", default=None)
+    parser.add_argument("--no-cell-bound", action="store_true",
+                        help="a new layout inside the frozen abstract: cells are counted but not bounded")
     arguments = parser.parse_args()
     supplies = arguments.supply or ["vccd1", "vssd1"]
     faults = []
@@ -255,14 +257,14 @@ def main():
             moved.append(name)
     changed = len(added) + len(removed) + len(resized) + len(moved)
     percent = 100.0 * changed / len(base)
-    if percent > arguments.limit_percent:
+    if percent > arguments.limit_percent and not arguments.no_cell_bound:
         fail(f"instances: {changed} of {len(base)} changed besides swaps ({percent:.2f}%, limit {arguments.limit_percent:g}%)")
         for label, items in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
             if items:
                 print(f"  {label}: {show(items, 5)}")
     print(f"instances: base {len(base)}, swapped {len(swapped)} ({swapped_moved} of them moved), added {len(added)}, "
           f"removed {len(removed)}, resized {len(resized)}, moved {len(moved)}, changed {changed} ({percent:.2f}%, "
-          f"limit {arguments.limit_percent:g}%)")
+          + (f"limit {arguments.limit_percent:g}%)" if not arguments.no_cell_bound else "not bounded)"))
 
     # MACROS
     old_macros = {name: value for name, value in old.items() if not value[0].startswith(CELL_PREFIX)}

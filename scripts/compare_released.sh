@@ -5,8 +5,8 @@ set -euo pipefail
 
 usage="usage: compare_released.sh COMMIT CLONE_DIR BLOCK_DIR [THREADS [DESIGN [LAYOUT]]]
   DESIGN is the design to build (vanderhoof_txm), LAYOUT its folder under build/ (DESIGN).
-  The ECO layout (LAYOUT vanderhoof_txm_eco) is compared by its routed DEF alone, since its
-  netlist is that of the frozen design."
+  The ECO layouts (LAYOUT vanderhoof_txm_eco and vanderhoof_txm_eco2) are compared by their
+  routed DEF alone, since the netlist of the design folder is that of the frozen design."
 commit=${1:?$usage}
 clone=${2:?$usage}
 block=${3:?$usage}
@@ -16,23 +16,12 @@ layout=${6:-$design}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 files="synth/$design.v final.def"
-[ "$layout" = "${design}_eco" ] && files="final.def"
+case $layout in
+    "${design}_eco" | "${design}_eco2") files="final.def" ;;
+esac
 
 # RELEASED BUILD
-# One clone serves each release commit. Its own Makefile runs in a clean environment, so
-# that nothing exported by a calling make reaches its flow.
-if [ ! -f "$clone/.released_commit" ] || [ "$(cat "$clone/.released_commit")" != "$commit" ]; then
-    rm -rf "$clone"
-    git clone --quiet --no-checkout "$root" "$clone"
-    git -C "$clone" checkout --quiet "$commit"
-    echo "$commit" > "$clone/.released_commit"
-fi
-if [ ! -f "$clone/build/$layout/final.def" ]; then
-    env -i PATH="$PATH" HOME="${HOME:-/tmp}" TMPDIR=/tmp TERM="${TERM:-xterm}" \
-        PDK_ROOT="${PDK_ROOT:-/opt/pdk}" FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
-        make -C "$clone" DESIGN="$design" THREADS="$threads" "build/$layout/final.def" > "$clone.$layout.log" 2>&1 \
-        || { tail -20 "$clone.$layout.log"; echo "FAIL the release commit $commit did not build $layout"; exit 1; }
-fi
+"$root/scripts/build_released.sh" "$commit" "$clone" "$threads" "$design" "build/$layout/final.def"
 
 # COMPARISON
 status=0

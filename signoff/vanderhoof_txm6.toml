@@ -41,6 +41,14 @@ name = "ff_n40C_1v95"
 lib = ["$build/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
 rcx = "$build/kit/rules.openrcx.sky130A.min.calibre"
 
+# ABSTRACT OF RELEASE 1.2
+# Macros and the power grid have no item here, so make released-derivative compares them
+# with the same DEF.
+[frozen]
+start = "$build/released/v1.2/build/vanderhoof_txm6/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The derivative takes the output level as a new layout, but chip integration already holds its abstract from release 1.2. The cells and wires are new, while the ports, pins, pin order and outline stay as they were given."
+
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
