@@ -41,6 +41,15 @@ if [ -n "${BENCH_NETLIST:-}" ]; then
     tb/vanderhoof_txm_tb.sv)
 fi
 
+# The bank check binds into the level designs' filter and configuration, so it runs on their
+# RTL alone. The released block's RTL has no level, and a netlist has no such modules.
+check_files=()
+if [ -z "${BENCH_NETLIST:-}" ]; then
+  case $design in
+    vanderhoof_txm_eco2 | vanderhoof_txm6) check_files=(tb/txm_level_bank_check.sv) ;;
+  esac
+fi
+
 # RUNS
 # The derivative's cases are named six_*. The level cases, level_*, are for the functional
 # ECO, which also runs every eight-carrier case of the released block.
@@ -77,11 +86,15 @@ for run in "${runs[@]}"; do
   status=0
   timeout 1800 poppy sim --threads 4 --seed "$seed" \
     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
-    --top vanderhoof_txm_tb "${rtl_files[@]}" "${bench_files[@]}" \
+    --top vanderhoof_txm_tb "${rtl_files[@]}" "${bench_files[@]}" "${check_files[@]}" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
     "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   last_line=$(grep -v -e '^poppy: ' -e ': warning: ' "$log" | tail -n 1 || true)
-  if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  checked=yes
+  if [ ${#check_files[@]} -gt 0 ] && ! grep -q '^level bank check in ' "$log"; then
+    checked=no
+  fi
+  if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" && [ $checked = yes ]; then
     verdict=pass
   else
     verdict=FAIL
@@ -90,6 +103,9 @@ for run in "${runs[@]}"; do
   printf '%-18s %-4s %4d s  %s\n' "$run" "$verdict" $((SECONDS - run_start)) "$(grep -m 1 '^FIGURE' "$log" || true)"
   if [ $verdict = FAIL ]; then
     grep -v -e ': warning: ' "$log" | tail -n 4 | sed 's/^/    /'
+    if [ $checked = no ]; then
+      echo "    the level bank check did not run"
+    fi
   fi
 done
 echo "$design: ${#runs[@]} runs, $failures failed, $((SECONDS - start)) s"
