@@ -81,15 +81,17 @@ all: gds
 # CONTINUOUS INTEGRATION
 # The flow through placement, its netlist against the RTL, the floorplan and scan check
 # with its own test, and the sign-off checks that need no routing. The derivative gets the
-# same from its bench checks on, with the banned-cell check on its synthesized netlist. The
-# level ECO's patch is applied, and its unit checks and every eight-carrier and level case
-# run on the patched RTL.
+# same from its bench checks on, on the level patch's copy of the RTL, with the banned-cell
+# check on its synthesized netlist, every case in both simulators and the bank check's bad
+# input. The level ECO's unit checks and every eight-carrier and level case run on the same
+# copy.
 ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early ci-derivative ci-eco2
 
 .PHONY: ci-derivative
 ci-derivative: kit
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-bench check-banned-synth test-check-banned-cells detail_place \
-	    equivalence check-floorplan early
+	    equivalence check-floorplan early bench
+	tests/level/run_bad_bank.sh $(BUILD)/checks/level_bank_bad
 
 # VIEWS
 views: $(MACRO_LEFS) $(MACRO_LIBS)
@@ -430,6 +432,8 @@ CHECK_DIR := $(BUILD)/checks/$(DESIGN)
 
 signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 	$(call SIGNOFF_RUN,$(DESIGN))
+	$(MAKE) bench
+	tests/level/run_bad_bank.sh $(CHECK_DIR)/level_bank_bad
 	$(MAKE) handoff
 	$(MAKE) check-timing-views test-check-timing-views
 	$(MAKE) check-banned-cells test-check-banned-cells
@@ -535,7 +539,8 @@ survivor-bounds:
 	python3 scripts/survivor_bounds.py
 
 # TESTBENCH IN BOTH SIMULATORS
-bench:
+# Every case of the design, with the bank check on a design that reads the level.
+bench: $(RTL_FILES)
 	scripts/run_bench.sh
 	$(RUN_BENCH_SIMULATOR)
 

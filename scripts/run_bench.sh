@@ -30,13 +30,20 @@ PYTHON
 read -r -a rtl_files <<< "$(design_field files)"
 read -r -a defines <<< "$(design_field defines)"
 
+# The bank check binds into the level designs' filter and configuration, so it stays out of
+# the released block's runs, whose RTL has no level. Every run of a level design must show it.
+check_files=()
+case $design in
+  vanderhoof_txm_eco2 | vanderhoof_txm6) check_files=(tb/txm_level_bank_check.sv) ;;
+esac
+
 # BUILD
 # The kit's cell models are libraries, so only the cells in use are built.
 mkdir -p "$build_dir"
 verilator --binary --timing --assert -Wno-fatal -j "${THREADS:-4}" \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
   --top-module vanderhoof_txm_tb --Mdir "$build_dir/obj" -o vanderhoof_txm_tb \
-  "${rtl_files[@]}" -f tb/bench.f \
+  "${rtl_files[@]}" -f tb/bench.f "${check_files[@]}" \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
   > "$build_dir/build.log" 2>&1 || { tail -30 "$build_dir/build.log"; exit 1; }
 
@@ -74,7 +81,11 @@ for run in "${runs[@]}"; do
   timeout 300 "$build_dir/obj/vanderhoof_txm_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   # The simulator's own report lines start with a dash and follow the bench's last line.
   last_line=$(grep -v '^- ' "$log" | tail -n 1 || true)
-  if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  checked=yes
+  if [ ${#check_files[@]} -gt 0 ] && ! grep -q '^level bank check in ' "$log"; then
+    checked=no
+  fi
+  if [ $status -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" && [ $checked = yes ]; then
     verdict=pass
   else
     verdict=FAIL
@@ -83,6 +94,9 @@ for run in "${runs[@]}"; do
   printf '%-18s %-4s %3d s  %s\n' "$run" "$verdict" $((SECONDS - run_start)) "$(grep -m 1 '^FIGURE' "$log" || true)"
   if [ $verdict = FAIL ]; then
     grep -v '^- ' "$log" | tail -n 4 | sed 's/^/    /'
+    if [ $checked = no ]; then
+      echo "    the level bank check did not run"
+    fi
   fi
 done
 echo "$design testbench runs took $((SECONDS - start)) s"

@@ -13,10 +13,13 @@ gds = "$build/vanderhoof_txm6/final.gds"
 
 # SECOND BENCH
 # The clock-gate check binds a monitor into each gate cell, so it runs in a bench of its
-# own, on the derivative's workload, enables, core resets and reset phases.
+# own, on the derivative's workload, enables, core resets and reset phases. The bank check
+# binds into the filter and the configuration, and fails a run in which a carrier's active
+# bank is copied during its own filter pass. It finds neither module in the mutants' flat
+# netlist and is left out there.
 [[extra_bench]]
 top = "vanderhoof_txm_tb"
-files = ["tb/txm_gate_check.sv", "tb/vanderhoof_txm_tb.sv"]
+files = ["tb/txm_gate_check.sv", "tb/txm_level_bank_check.sv", "tb/vanderhoof_txm_tb.sv"]
 defines = { TXM_SIX_CARRIERS = 1 }
 timescale = "1ns/1ps"
 plusargs = ["+test=six_workload", "+test=six_enable", "+test=six_reset_cut", "+test=six_reset_phase"]

@@ -13,15 +13,18 @@ gds = "build/vanderhoof_txm_eco2/final.gds"
 # SECOND AND THIRD BENCHES
 # The clock-gate check binds a monitor into each gate cell, so it runs in a bench of its
 # own. The released cases that the main bench leaves out for the level cases run in a third.
+# Both take the bank check, which binds into the filter and the configuration and fails a
+# run in which a carrier's active bank is copied during its own filter pass. It finds
+# neither module in the mutants' flat netlist and is left out there.
 [[extra_bench]]
 top = "vanderhoof_txm_tb"
-files = ["tb/txm_gate_check.sv", "tb/vanderhoof_txm_tb.sv"]
+files = ["tb/txm_gate_check.sv", "tb/txm_level_bank_check.sv", "tb/vanderhoof_txm_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_phase", "+test=workload", "+test=enable", "+test=level_carriers"]
 
 [[extra_bench]]
 top = "vanderhoof_txm_tb"
-files = ["tb/vanderhoof_txm_tb.sv"]
+files = ["tb/txm_level_bank_check.sv", "tb/vanderhoof_txm_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=underrun", "+test=reset_coder", "+test=strobe", "+test=malformed", "+test=narrow"]
 

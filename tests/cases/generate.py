@@ -120,7 +120,7 @@ class Scenario:
     def __init__(self, name, seed, carriers=model.CARRIERS, levels=False):
         self.name = name
         self.carriers = carriers
-        self.levels = levels             # for the functional ECO, which reads the output level
+        self.levels = levels             # for the blocks that read the output level
         self.random = random.Random(seed)
         self.records = []
         self.word_edge = 0
@@ -620,14 +620,14 @@ SIX = 6
 def begin(scenario, name, seed):
     """A run of its own, or the next part of a joined run with the random draws of its own."""
     if scenario is None:
-        return Scenario(name, seed, SIX)
+        return Scenario(name, seed, SIX, levels=True)
     scenario.next_part()
     scenario.random = random.Random(seed)
     return scenario
 
 
 def six_workload():
-    scenario = Scenario("six_workload", 21, SIX)
+    scenario = Scenario("six_workload", 21, SIX, levels=True)
     rng = scenario.random
     offset = 40
     modulations = [2, 1, 0, 2, 1, 0]
@@ -663,7 +663,7 @@ def six_workload():
 
 
 def six_unserved():
-    scenario = Scenario("six_unserved", 22, SIX)
+    scenario = Scenario("six_unserved", 22, SIX, levels=True)
     rng = scenario.random
     widths = [0, 1, 2, 0, 1, 2]
     modulations = [0, 0, 1, 2, 2, 1]
@@ -699,11 +699,11 @@ def six_unserved():
     second = scenario.strobe(first.start + SYMBOL_CYCLES)
     third = scenario.strobe(second.start + SYMBOL_CYCLES)
     scenario.end(third.burst_end(SIX - 1) + 100)
-    return scenario
+    return carrier_levels(scenario)
 
 
 def six_settings():
-    scenario = Scenario("six_settings", 23, SIX)
+    scenario = Scenario("six_settings", 23, SIX, levels=True)
     rng = scenario.random
     carriers = carrier_rows([0, 1, 3, 5])
     carriers.append((2, 0, 2000, 3, 1, 2, True))
@@ -736,7 +736,7 @@ def six_settings():
     # the current tag during the filter pass waits for the next load
     scenario.send(third.burst(2) + 50, carrier_settings_packet(2, 2, 700, 0, 0, 3, True))
     scenario.end(third.burst_end(SIX - 1) + 100)
-    return scenario
+    return level_steps(scenario)
 
 
 def six_underrun(scenario=None):
@@ -784,7 +784,7 @@ def six_underrun(scenario=None):
 
 
 def six_enable():
-    scenario = Scenario("six_enable", 25, SIX)
+    scenario = Scenario("six_enable", 25, SIX, levels=True)
     rng = scenario.random
     carriers = carrier_rows([0, 1, 2, 4, 5]) + carrier_rows([3], tag=1)
     grids = grid_rows(rng, range(SIX), [0, 1, 2]) + grid_rows(rng, [0, 2, 3, 5], [3]) + grid_rows(rng, [0], [4])
@@ -800,11 +800,11 @@ def six_enable():
     # carrier 0 is enabled again after an idle slot
     scenario.send(schedules[1].decision(2) + 200, carrier_settings_packet(0, 4, 2100, 3, 0, 3, True))
     scenario.end(schedules[4].burst_end(0) + 100)
-    return scenario
+    return level_disables(scenario)
 
 
 def six_coefficients():
-    scenario = Scenario("six_coefficients", 26, SIX)
+    scenario = Scenario("six_coefficients", 26, SIX, levels=True)
     rng = scenario.random
     carriers = carrier_rows(range(4), tag=1)
     grids = grid_rows(rng, range(4), [0, 1])
@@ -872,7 +872,7 @@ def six_reset_core(scenario=None):
 
 
 def six_reset_coder():
-    scenario = Scenario("six_reset_coder", 28, SIX)
+    scenario = Scenario("six_reset_coder", 28, SIX, levels=True)
     rng = scenario.random
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
                    grid_rows(rng, range(SIX), [0]))
@@ -937,7 +937,7 @@ def six_reset_both(scenario=None):
 
 
 def six_strobe():
-    scenario = Scenario("six_strobe", 30, SIX)
+    scenario = Scenario("six_strobe", 30, SIX, levels=True)
     rng = scenario.random
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
                    grid_rows(rng, range(SIX), [0, 1, 2]))
@@ -963,7 +963,7 @@ def six_strobe():
 
 
 def six_malformed():
-    scenario = Scenario("six_malformed", 31, SIX)
+    scenario = Scenario("six_malformed", 31, SIX, levels=True)
     rng = scenario.random
     scenario.send(SETUP_EDGE, [0x00000000, 0x12345678, 0x7FFFFFFF])
     scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, carrier_rows(range(SIX)),
@@ -1015,7 +1015,7 @@ def six_malformed():
 
 
 def six_limits():
-    scenario = Scenario("six_limits", 32, SIX)
+    scenario = Scenario("six_limits", 32, SIX, levels=True)
     rng = scenario.random
     carriers = [
         (0, 0, 65535, 3, 2, 0, True),
@@ -1035,11 +1035,11 @@ def six_limits():
     scenario.setup(SETUP_EDGE, hot_taps(), [0, 1, 65535], 0, carriers, grids)
     schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(3)]
     scenario.end(schedules[2].burst_end(SIX - 1) + 100)
-    return scenario
+    return level_peaks(scenario)
 
 
 def six_reset_phase():
-    return phase_steps(Scenario("six_reset_phase", 33, SIX))
+    return level_cuts(phase_steps(Scenario("six_reset_phase", 33, SIX, levels=True)))
 
 
 def burst_cuts(scenario):
@@ -1106,7 +1106,7 @@ def release_headers(scenario):
 def six_release():
     scenario = six_underrun()
     scenario.name = "six_release"
-    return release_headers(scenario)
+    return level_underruns(release_headers(scenario))
 
 
 SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, six_coefficients, six_reset_core,
@@ -1299,6 +1299,195 @@ def level_limits():
 
 
 LEVEL_RUNS = [level_carriers, level_change, level_enable, level_reset, level_limits]
+
+
+# SIX-CARRIER LEVEL PARTS
+# The derivative's bench takes twelve runs, so each level part follows the released parts of
+# a run of its kind. The released parts leave bits 15:8 of word 1 at 0.
+
+def carrier_levels(scenario):
+    scenario = begin(scenario, "six_carrier_levels", 51)
+    rng = scenario.random
+    widths = [3, 3, 2, 3, 1, 0]
+    levels = [0, 1, 128, 255, 7, 200]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, [], grid_rows(rng, range(SIX), [0, 1]))
+
+    # bits 30:16 of word 1 set at random, since they stay unused
+    for carrier in range(SIX):
+        words = carrier_settings_packet(carrier, 0, 2100, widths[carrier], carrier % 3, 2, True, levels[carrier])
+        words[2] |= rng.randrange(1 << 15) << 16
+        scenario.send(SETUP_EDGE, words)
+
+    # carriers 6 and 7 have no bank, so their levels change nothing
+    scenario.send(SETUP_EDGE, level_packet(6, 0, 64))
+    scenario.send(SETUP_EDGE, level_packet(7, 0, 254))
+
+    # four symbols, so that the last two bursts of each carrier have three blocks at its level
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(4)]
+    for index, schedule in enumerate(schedules[:2]):
+        for carrier, count, burst_type, points in grid_rows(rng, range(SIX), [index + 2], index % 3):
+            scenario.send(schedule.start + 2000, grid_packet(carrier, count, burst_type, points))
+    scenario.end(schedules[-1].burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def level_steps(scenario):
+    scenario = begin(scenario, "six_level_steps", 52)
+    rng = scenario.random
+    start = [0, 255, 128, 0, 64, 7]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start),
+                   grid_rows(rng, range(SIX), [0, 1]))
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(6)]
+    first, second, third = schedules[:3]
+    sends = []
+    for index, schedule in enumerate(schedules[:4]):
+        for carrier, count, burst_type, points in grid_rows(rng, range(SIX), [index + 2], (index + 1) % 3):
+            sends.append((schedule.start + 2000, grid_packet(carrier, count, burst_type, points)))
+
+    # steps from symbol 2 on: 0 to 255, 255 to 0, 128 to 1, and a tag in the past for carrier 5
+    edge = first.decision(SIX - 1) + 200
+    sends.append((edge, level_packet(0, 2, 255)))
+    sends.append((edge, level_packet(1, 2, 0)))
+    sends.append((edge, level_packet(2, 2, 1)))
+    sends.append((edge, level_packet(5, 63, 1)))
+
+    # carrier 3 at symbol 3, first with 64 and then replaced under the same tag by 128
+    sends.append((edge, level_packet(3, 3, 64)))
+    sends.append((second.decision(SIX - 1) + 200, level_packet(3, 3, 128)))
+
+    # carrier 4 during its own slot of symbol 1, with the current tag, so symbol 1 keeps 64
+    sends.append((second.decision(4) + 1000, level_packet(4, 1, 200)))
+
+    # carrier 4 keeps its level while its modulation changes at symbol 3
+    sends.append((third.decision(SIX - 1) + 200, level_packet(4, 3, 200, modulation=0)))
+
+    # carrier 2 again at symbol 3, so that its burst of symbol 3 holds three levels
+    sends.append((third.decision(2) + 200, level_packet(2, 3, 200)))
+
+    # carrier 5 at symbol 4, after a packet with modulation code 3 that must drop its level
+    sends.append((second.decision(SIX - 1) + 200, carrier_settings_packet(5, 2, 2100, 3, 3, 2, True, 255)))
+    sends.append((third.decision(SIX - 1) + 200, level_packet(5, 4, 254)))
+    for edge, words in sorted(sends, key=lambda send: send[0]):
+        scenario.send(edge, words)
+    scenario.end(schedules[-1].burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def level_disables(scenario):
+    scenario = begin(scenario, "six_level_disables", 53)
+    rng = scenario.random
+    start = [200, 128, 64, 1, 128, 7]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start),
+                   grid_rows(rng, range(SIX), [0, 1]))
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(6)]
+    first, second, third, fourth = schedules[:4]
+    sends = []
+    for index, schedule in enumerate(schedules[:4]):
+        for carrier, count, burst_type, points in grid_rows(rng, range(SIX), [index + 2], index % 3):
+            sends.append((schedule.start + 2000, grid_packet(carrier, count, burst_type, points)))
+
+    # Carriers 0 to 3 are disabled at symbol 1, by packets at level 0, 255, 0 and 254. Their
+    # tails keep the levels of the blocks made before.
+    edge = first.decision(SIX - 1) + 200
+    sends.append((edge, level_packet(0, 1, 0, enable=False)))
+    sends.append((edge, level_packet(1, 1, 255, enable=False)))
+    sends.append((edge, level_packet(2, 1, 0, enable=False)))
+    sends.append((edge, level_packet(3, 1, 254, enable=False)))
+
+    # carrier 2 enabled again during its tails at a new level, carrier 3 after an idle slot
+    sends.append((second.decision(SIX - 1) + 200, level_packet(2, 2, 255)))
+    sends.append((second.decision(SIX - 1) + 200, level_packet(3, 4, 128)))
+
+    # carrier 5 is disabled at symbol 3 by a packet at level 128, and enabled at 255 at symbol 5
+    sends.append((third.decision(SIX - 1) + 200, level_packet(5, 3, 128, enable=False)))
+    sends.append((fourth.decision(SIX - 1) + 200, level_packet(5, 5, 255)))
+    for edge, words in sorted(sends, key=lambda send: send[0]):
+        scenario.send(edge, words)
+    scenario.end(schedules[-1].burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def level_underruns(scenario):
+    scenario = begin(scenario, "six_level_underruns", 54)
+    rng = scenario.random
+    start = [1, 255, 128, 200, 64, 7]
+
+    # Carriers 1 and 4 miss their grids of symbol 1, and carriers 2, 4 and 5 those of symbol
+    # 2. Carriers 4 and 5 take a new level at symbol 2, the load of their empty block.
+    grids = grid_rows(rng, range(SIX), [0]) + grid_rows(rng, [0, 2, 3, 5], [1]) + grid_rows(rng, [0, 1, 3], [2])
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start), grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(3)]
+    edge = schedules[0].decision(SIX - 1) + 200
+    scenario.send(edge, level_packet(4, 2, 255))
+    scenario.send(edge, level_packet(5, 2, 0))
+    scenario.end(schedules[-1].burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def level_cuts(scenario):
+    scenario = begin(scenario, "six_level_cuts", 55)
+    rng = scenario.random
+    start = [30, 255, 100, 1, 128, 200]
+    scenario.setup(SETUP_EDGE, prototype_taps(), STANDARD_RADII, 0, level_rows(start),
+                   grid_rows(rng, range(SIX), [0, 1, 2]))
+    first = scenario.strobe(FIRST_STROBE)
+    scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES)
+    third = scenario.strobe(FIRST_STROBE + 2 * SYMBOL_CYCLES)
+
+    # a pending level for a later symbol, which the reset must clear
+    scenario.send(first.decision(SIX - 1) + 200, level_packet(3, 5, 200))
+
+    # cut after 61 samples of carrier 2 at level 100, in a burst of three blocks
+    fall = core_time(third.burst(2) + 60) + CUT_PHASE_PS
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS, cut=True)
+
+    # Carrier 3 gets tag 0 at level 0, which would wait behind the cleared pending bank if the
+    # reset kept it.
+    edge = first_core_edge_after(release) + 20
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, level_rows([0, 0, 0, 0, 255, 128]),
+                   grid_rows(rng, range(SIX), [0, 1]))
+    first = scenario.strobe(edge + 1500)
+    second = scenario.strobe(first.start + SYMBOL_CYCLES)
+
+    # cut before the last sample of carrier 5 at level 128, then every carrier at level 0
+    fall = core_time(second.burst(5) + 142) + CUT_PHASE_PS
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS, cut=True)
+    edge = first_core_edge_after(release) + 20
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, level_rows([0] * SIX), grid_rows(rng, range(SIX), [0, 1]))
+    first = scenario.strobe(edge + 1500)
+    second = scenario.strobe(first.start + SYMBOL_CYCLES)
+    scenario.end(second.burst_end(SIX - 1) + 100)
+    return scenario
+
+
+def level_peaks(scenario):
+    scenario = begin(scenario, "six_level_peaks", 56)
+    rng = scenario.random
+    carriers = [
+        (0, 0, 65535, 3, 2, 0, True, 1),
+        (1, 0, 65535, 3, 2, 0, True, 255),
+        (2, 0, 0, 3, 0, 7, True, 128),
+        (3, 0, 1, 3, 1, 3, True, 254),
+        (4, 0, 100, 2, 0, 2, True, 2),
+        (5, 0, 300, 1, 1, 5, True, 127),
+    ]
+    peak = 40
+    symbols = 6
+    grids = []
+    for count in range(symbols):
+        sample = (peak - 16 * count) % dsp.POINTS
+        grids.append((0, count, 0, peak_points(2, 3, sample)))
+        grids.append((1, count, 0, [point ^ 0x24 for point in peak_points(2, 3, sample)]))
+    grids += grid_rows(rng, [2, 3, 4, 5], range(symbols))
+    scenario.setup(SETUP_EDGE, hot_taps(), [0, 1, 65535], 0, carriers, grids)
+    schedules = [scenario.strobe(FIRST_STROBE + SYMBOL_CYCLES * index) for index in range(symbols)]
+
+    # the two peak carriers swap levels at symbol 3
+    edge = schedules[0].decision(SIX - 1) + 200
+    scenario.send(edge, carrier_settings_packet(0, 3, 65535, 3, 2, 0, True, 255))
+    scenario.send(edge, carrier_settings_packet(1, 3, 65535, 3, 2, 0, True, 1))
+    scenario.end(schedules[-1].burst_end(SIX - 1) + 100)
+    return scenario
 
 
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,

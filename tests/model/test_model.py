@@ -311,6 +311,72 @@ class LevelTest(unittest.TestCase):
         self.assertEqual(self.run_block(enabled | 0x7FFF4000, True), self.run_block(enabled | 0x4000, True))
 
 
+class SixCarrierLevelTest(unittest.TestCase):
+    """The derivative reads the level of carriers 0 to 5 from their own banks, and each
+    block keeps the level of its own load in the later bursts that it feeds."""
+
+    LEVELS = [0, 1, 128, 255, 7, 200]
+    SYMBOL_CYCLES = 33000
+
+    def setUp(self):
+        rng = random.Random(18)
+        self.taps = [rng.randint(-12000, 12000) for _ in range(dsp.TAPS)]
+        self.points = {(carrier, count): [rng.randrange(64) for _ in range(48)]
+                       for carrier in range(6) for count in range(2)}
+
+    def run_block(self, settings, later=()):
+        # A packet of a later tag waits for the carrier's load, with every word behind it.
+        words = packets.coefficient_packet(self.taps) + packets.global_settings_packet([300, 200, 100], 0)
+        for carrier, tag, level in settings:
+            words += packets.carrier_settings_packet(carrier, tag, 3000, 3, carrier % 3, 2, True, level)
+        for (carrier, count), points in sorted(self.points.items()):
+            words += packets.grid_packet(carrier, count, 0, points)
+        for carrier, tag, level in later:
+            words += packets.carrier_settings_packet(carrier, tag, 3000, 3, carrier % 3, 2, True, level)
+        strobes = [2000, 2000 + self.SYMBOL_CYCLES]
+        end = strobes[-1] + model.FIRST_SAMPLE_DELAY + 5 * model.SLOT_CYCLES + 200
+        records = [(model.WORD, 0, 20, word) for word in words]
+        records += [(model.STROBE, 0, strobe, 0) for strobe in strobes] + [(model.END, 0, end, 0)]
+        block = model.Block(records, carriers=6, levels=True)
+        block.run()
+        return block
+
+    def reference(self, carrier, levels):
+        """Bursts of symbols 0 and 1 from the filter, with each block scaled by its own level."""
+        blocks = []
+        for count, level in enumerate(levels):
+            classes, real, imag = dsp.map_grid(3, carrier % 3, 2, 0, self.points[(carrier, count)])
+            block = dsp.carrier_symbol(classes, real, imag, 3000, [300, 200, 100][carrier % 3])
+            blocks.append(dsp.scale_block(block, level))
+        return [dsp.polyphase_filter([blocks[0], None, None], self.taps),
+                dsp.polyphase_filter([blocks[1], blocks[0], None], self.taps)]
+
+    def bursts(self, block, carrier):
+        return [burst.samples for burst in block.bursts if burst.carrier == carrier]
+
+    def test_level_per_carrier(self):
+        block = self.run_block([(carrier, 0, level) for carrier, level in enumerate(self.LEVELS)])
+        self.assertEqual(len(block.bursts), 12)
+        for carrier, level in enumerate(self.LEVELS):
+            self.assertEqual(self.bursts(block, carrier), self.reference(carrier, [level, level]), "carrier %d" % carrier)
+
+    def test_change_by_tag(self):
+        # carrier 5 at 255 for symbol 0 and at 0 from symbol 1, carrier 2 the other way round
+        settings = [(carrier, 0, level) for carrier, level in enumerate(self.LEVELS)]
+        settings[5] = (5, 0, 255)
+        settings[2] = (2, 0, 0)
+        block = self.run_block(settings, later=[(5, 1, 0), (2, 1, 255)])
+        self.assertEqual(self.bursts(block, 5), self.reference(5, [255, 0]))
+        self.assertEqual(self.bursts(block, 2), self.reference(2, [0, 255]))
+
+    def test_unserved_levels(self):
+        settings = [(carrier, 0, level) for carrier, level in enumerate(self.LEVELS)]
+        plain = self.run_block(settings)
+        mixed = self.run_block([(6, 0, 64), (7, 0, 254)] + settings)
+        self.assertEqual([burst.samples for burst in mixed.bursts], [burst.samples for burst in plain.bursts])
+        self.assertEqual([record.outcome for record in mixed.packet_records[2:4]], ["ignored", "ignored"])
+
+
 class CaseLevelTest(unittest.TestCase):
     """The released eight-carrier cases leave bits 15:8 of settings word 1 at 0, so the
     functional ECO must give their released bursts. A level case must not."""
@@ -355,6 +421,27 @@ class CaseLevelTest(unittest.TestCase):
         self.assertNotEqual(set(self.levels_on_stream(records)), {0})
         self.assertEqual(self.run_case(records, True), self.expected("level_carriers"))
         self.assertNotEqual(self.run_case(records, False), self.expected("level_carriers"))
+
+
+class SixCaseLevelTest(CaseLevelTest):
+    """The derivative's cases follow the model with levels. The runs that hold level parts
+    must not give their bursts without them, and the other runs set no level."""
+
+    LEVEL_HOSTS = ["six_unserved", "six_settings", "six_enable", "six_release", "six_reset_phase", "six_limits"]
+    RELEASED = ["six_workload", "six_underrun", "six_coefficients", "six_reset_core", "six_reset_coder",
+                "six_reset_both", "six_strobe", "six_malformed", "six_reset_cut"]
+
+    def run_case(self, records, levels):
+        block = model.Block(records, carriers=6, levels=levels)
+        block.run()
+        return block.expect_words()
+
+    def test_level_case(self):
+        for name in self.LEVEL_HOSTS:
+            records = self.records(name)
+            self.assertNotEqual(set(self.levels_on_stream(records)), {0}, name)
+            self.assertEqual(self.run_case(records, True), self.expected(name), name)
+            self.assertNotEqual(self.run_case(records, False), self.expected(name), name)
 
 
 if __name__ == "__main__":
