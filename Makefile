@@ -235,6 +235,49 @@ check-timing-views:
 test-check-timing-views:
 	tests/views/run_bad_view.sh $(VIEW_CHECK_BUILD) $(VIEW_CHECK_TOP) $(VIEW_CHECK_LIB_DIR) $(VIEW_CHECK_DIR)_bad
 
+# TIMING AGAINST SIGN-OFF
+# The flow's timing of a finished layout on its own extraction, at every corner in func and
+# shift, beside sign-off's figures, without rebuilding the layout. CORRELATION_BUILD names
+# the layout and CORRELATION_LIB_DIR the cell Liberty of its kit. The released layouts keep
+# the router's extraction and are reported. The derivative's flow extracts as sign-off does,
+# so there a difference of more than 50 ps fails.
+CORRELATION_BUILD ?= $(BLOCK_DIR)
+CORRELATION_LIB_DIR ?= $(KIT_LIB_DIR)
+CORRELATION_STRICT ?= $(if $(filter vanderhoof_txm6,$(DESIGN)),1,0)
+CORRELATION = BLOCK_DIR=$(1) KIT_LIB_DIR=$(2) CORRELATION_STRICT=$(3) sta -no_splash -exit scripts/timing_correlation.tcl
+
+.PHONY: timing-correlation timing-correlation-released test-timing-correlation
+timing-correlation:
+	$(call CORRELATION,$(CORRELATION_BUILD),$(CORRELATION_LIB_DIR),$(CORRELATION_STRICT))
+
+timing-correlation-released:
+	$(call CORRELATION,$(BLOCK_DIR),$(KIT_LIB_DIR),0)
+	$(call CORRELATION,$(ECO_DIR),$(KIT_DIR),0)
+	$(call CORRELATION,$(ECO2_DIR),$(KIT_DIR),0)
+
+# The table must fail where sign-off's report is missing, and the strict compare must fail
+# a layout whose ss parasitics are those of the ff corner.
+CORRELATION_BAD := $(BUILD)/checks/timing_correlation_bad
+test-timing-correlation:
+	@rm -rf $(CORRELATION_BAD) && mkdir -p $(CORRELATION_BAD)/layout
+	@if SIGNOFF_DIR=$(CORRELATION_BAD) CORRELATION_REPORT=$(CORRELATION_BAD)/no_report.txt \
+	    $(call CORRELATION,$(CORRELATION_BUILD),$(CORRELATION_LIB_DIR),0) > $(CORRELATION_BAD)/no_report.log 2>&1; then \
+	    echo "timing_correlation passed a layout without sign-off's report"; exit 1; \
+	else \
+	    echo "timing_correlation refused a layout without sign-off's report:"; grep "^missing" $(CORRELATION_BAD)/no_report.log; \
+	fi
+	@ln -s $(abspath $(CORRELATION_BUILD))/final.v $(abspath $(CORRELATION_BUILD))/views $(CORRELATION_BAD)/layout/
+	@for corner in tt_025C_1v80 ff_n40C_1v95; do \
+	    ln -s $(abspath $(CORRELATION_BUILD))/final_$$corner.spef $(CORRELATION_BAD)/layout/; \
+	done
+	@ln -s $(abspath $(CORRELATION_BUILD))/final_ff_n40C_1v95.spef $(CORRELATION_BAD)/layout/final_ss_100C_1v60.spef
+	@if SIGNOFF_DIR=$(BUILD)/signoff/$(notdir $(CORRELATION_BUILD)) CORRELATION_REPORT=$(CORRELATION_BAD)/wrong_spef.txt \
+	    $(call CORRELATION,$(CORRELATION_BAD)/layout,$(CORRELATION_LIB_DIR),1) > $(CORRELATION_BAD)/wrong_spef.log 2>&1; then \
+	    echo "the strict compare passed a layout with the ff parasitics at ss"; exit 1; \
+	else \
+	    echo "the strict compare refused a layout with the ff parasitics at ss:"; grep "^FAIL" $(CORRELATION_BAD)/wrong_spef.log; \
+	fi
+
 # INTEGRATION TABLES
 # The pin and macro tables of the integration notes, read from a DEF of the layout. The
 # derivative's tables carry its name in front, beside the eight-carrier block's.
@@ -376,6 +419,7 @@ signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
 	$(MAKE) check-timing-views test-check-timing-views
+	$(MAKE) timing-correlation
 	$(call OWN_CHECKS,$(BLOCK_DIR),$(KIT_LIB_DIR),$(BLOCK_DIR)/reports/7_route_drc.rpt)
 	$(MAKE) check-ring-joins-bad
 	tests/reset/run_bad_reset.sh
@@ -387,6 +431,7 @@ signoff-eco: eco kit-record released-eco | signoff-frozen
 	$(MAKE) check-eco test-check-eco
 	ln -sfn ../$(DESIGN)/views $(ECO_DIR)/views
 	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
+	$(MAKE) timing-correlation CORRELATION_BUILD=$(ECO_DIR) CORRELATION_LIB_DIR=$(KIT_DIR)
 	$(call OWN_CHECKS,$(ECO_DIR),$(KIT_DIR),$(ECO_DIR)/reports/1_swap_route_drc.rpt)
 
 # The kit is derived once here, for the ECO and the derivative alike.
@@ -413,6 +458,7 @@ signoff-eco2: eco2 eco2-unit released-eco2 | signoff-eco
 	$(MAKE) eco2-netlist-bench
 	ln -sfn ../$(DESIGN)/views $(ECO2_DIR)/views
 	$(MAKE) check-timing-views test-check-timing-views VIEW_CHECK_BUILD=$(ECO2_DIR) VIEW_CHECK_LIB_DIR=$(KIT_DIR)
+	$(MAKE) timing-correlation CORRELATION_BUILD=$(ECO2_DIR) CORRELATION_LIB_DIR=$(KIT_DIR)
 	tools/check_scan_shift.sh $(ECO2_DIR)/final.v $(BUILD)/checks/$(ECO2)/scan_shift
 	tools/check_reset_x.sh --netlist $(ECO2_DIR)/final.v --build $(BUILD)/checks/$(ECO2)/reset_x
 	tests/scan/run_bad_chain.sh $(ECO2_DIR)/final.v
@@ -436,6 +482,7 @@ signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 	tests/level/run_bad_bank.sh $(CHECK_DIR)/level_bank_bad
 	$(MAKE) handoff
 	$(MAKE) check-timing-views test-check-timing-views
+	$(MAKE) timing-correlation test-timing-correlation
 	$(MAKE) check-banned-cells test-check-banned-cells
 	@mkdir -p $(CHECK_DIR)
 	tools/check_scan_shift.sh $(BLOCK_DIR)/final.v $(CHECK_DIR)/scan_shift $(DESIGN)

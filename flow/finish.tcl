@@ -21,11 +21,16 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # PARASITICS
-# One extraction for each corner, with the block's kit rules for that corner.
-foreach {corner rc} $extraction_corners {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
-    write_spef $block_dir/final_$corner.spef
+# One extraction for each corner, with the block's kit rules for that corner. A block whose
+# settings ask for OpenRCX takes it from the routed DEF instead of the router's own.
+if {[info exists final_extraction] && $final_extraction eq "openrcx"} {
+    extract_with_openrcx $block_dir/final.def $::env(RULES_DIR) $block_dir/final [dict keys $extraction_corners]
+} else {
+    foreach {corner rc} $extraction_corners {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $::env(RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+        write_spef $block_dir/final_$corner.spef
+    }
 }
 foreach corner $timing_corners {
     read_spef -corner $corner $block_dir/final_$corner.spef

@@ -283,6 +283,19 @@ proc span_taken {taken y x1 x2} {
     return 0
 }
 
+# OPENRCX EXTRACTION
+# OpenROAD's extraction of a written DEF, in a session of its own, which is the extraction
+# that sign-off reads. One SPEF a corner, as PREFIX_CORNER.spef.
+set extract_script [file normalize [file dirname [info script]]/../extract.tcl]
+proc extract_with_openrcx {def rules_dir prefix corners} {
+    global extraction_corners extract_script
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES_DIR) $rules_dir
+    set ::env(EXTRACT_CORNERS) [dict filter $extraction_corners key {*}$corners]
+    set ::env(EXTRACT_PREFIX) $prefix
+    puts [exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $extract_script 2>@1]
+}
+
 # STAGE SUMMARY
 # Setup and hold at each corner, written to reports/NAME_summary.txt and printed.
 proc report_corners {name} {

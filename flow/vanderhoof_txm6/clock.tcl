@@ -365,7 +365,10 @@ set clock_delay_cells {
     sky130_fd_sc_hd__clkbuf_2 0.33
     sky130_fd_sc_hd__clkbuf_4 0.28
 }
-set clock_balance_tolerance 0.10
+# On OpenRCX's extraction the roots that a tolerance of 0.10 ns left early put core_clk's
+# arrivals 0.502 ns apart at ss, over the clock arrival check's 0.5 ns, with the earliest
+# registers in the configuration banks.
+set clock_balance_tolerance 0.05
 set clock_balance_limit 0.30    ;# ns between the earliest and latest root after global route
 
 # Arrivals are judged on wires foretold from the slow corner's extraction rules of the
