@@ -31,8 +31,11 @@ $(ECO2_SRC)/applied: $(ECO2_PATCH) $(wildcard rtl/*.sv) $(wildcard tests/unit/*)
 	@for file in $(ECO2_RTL_FILES); do test -s $$file || { echo "$$file is missing after the patch"; exit 1; }; done
 	@cat $(ECO2_SRC)/patch.log
 	touch $@
+	touch $(ECO2_SRC)/rtl/*.sv
 
 # The derivative is synthesized from the same patched copy, with its own top and defines.
+# The copy's files are touched after the mark, so that a rule of theirs without a recipe
+# runs only when the patch is applied again, and does not rebuild the derivative each time.
 $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied ;
 
 # UNIT CHECKS
