@@ -38,6 +38,9 @@ $(ECO2_SRC)/applied: $(ECO2_PATCH) $(wildcard rtl/*.sv) $(wildcard tests/unit/*)
 # runs only when the patch is applied again, and does not rebuild the derivative each time.
 $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_SRC)/applied ;
 
+# The derivative's own make calls find the copy written, so that two never write it at once.
+derivative-gds ci-derivative: $(ECO2_SRC)/applied
+
 # UNIT CHECKS
 # The filter with its levels against its own reference, both filter-state maps, and the
 # scaling at every sample and gain.
