@@ -37,7 +37,7 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 55.3%
      - 55.3%
      - 55.2%
-     - 56.2%
+     - 56.0%
    * - met1
      - 21.3%
      - 21.3%
@@ -47,7 +47,7 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 10.0%
      - 10.0%
      - 10.1%
-     - 9.9%
+     - 10.0%
    * - met3
      - 5.8%
      - 5.7%
@@ -57,7 +57,7 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 9.3%
      - 9.2%
      - 9.4%
-     - 9.6%
+     - 9.7%
    * - met5
      - 0%
      - 0%
@@ -65,8 +65,9 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 0%
 
 The figures are the deck's own (one minus the figure that its log prints for
-each layer), from the release 1.3 run (Runs, Release 1.3). The highest layer is li1, 3.8 points under its bound
-on the derivative, and all of it lies in the cells and the SRAMs, since the
+each layer), from the release 1.3 run (Runs, Release 1.3) for the eight-carrier
+layouts and from the derivative's development run of release 1.4. The highest
+layer is li1, 4.0 points under its bound on the derivative, and all of it lies in the cells and the SRAMs, since the
 router uses met1 to met4 only. The deck checks no lower bound
 and no density in windows, so a chip rule of either kind is not covered here.
 
@@ -549,8 +550,17 @@ module and timing library are named ``vanderhoof_txm6``, so both blocks can
 stand on one chip. Ports, widths, clocks, modes, port budgets, resets, pin edges,
 pin layers and pin order are the eight-carrier block's. It is built on the
 updated kit, so its netlist holds none of the banned cells and its timing views
-and parasitics come from the derived Liberty and extraction rules. Its figures
-come from its development run of release 1.2 (Runs, Six-carrier derivative).
+and parasitics come from the derived Liberty and extraction rules.
+
+From release 1.4 its function changes: it reads the output level from bits 15:8
+of carrier settings word 1 on carriers 0 to 5, as ``vanderhoof_txm_eco2`` does
+(interface note, Output level). The abstract is that of release 1.2: outline,
+pins, pin order, macro placement and the grid are unchanged, and the LEF differs
+from the 1.2 one in antenna figures only. The cells, wires, netlist, parasitics
+and timing views are new and must replace those of 1.2. Its parasitics are
+OpenRCX's, as sign-off extracts them, where the eight-carrier layouts hand over
+the router's own. Its figures come from its development run of release 1.4
+(Runs, Derivative with the output level).
 
 The die is 5,310 x 1,061 um, with the core at 5,299.66 x 1,049.92 um. The eight
 SRAMs stand in the two rows as follows, and the pins on the three edges as the
@@ -577,31 +587,30 @@ of 180 um from y = 90 um as above. Fed at those crossings, the static IR drop is
      - ``coder_clk`` mean
      - ``coder_clk`` max
    * - ss_100C_1v60
-     - 3.903
-     - 4.086
-     - 4.272
-     - 1.300
-     - 1.311
-     - 1.319
+     - 3.990
+     - 4.222
+     - 4.461
+     - 1.301
+     - 1.309
+     - 1.316
    * - tt_025C_1v80
-     - 2.133
-     - 2.220
-     - 2.314
-     - 0.737
+     - 2.135
+     - 2.336
+     - 2.485
      - 0.745
-     - 0.750
+     - 0.749
+     - 0.754
    * - ff_n40C_1v95
-     - 1.390
-     - 1.447
-     - 1.511
-     - 0.501
-     - 0.506
-     - 0.510
+     - 1.387
+     - 1.517
+     - 1.610
+     - 0.507
+     - 0.511
+     - 0.514
 
-The sign-off command's own mean for ``core_clk`` at ss is 4.034 ns, over 6,219
-clock pins of ``core_clk`` and 279 of ``coder_clk``. Port-register skew is
-0.164 ns. Scan chain 0 holds the 279 ``coder_clk`` flops and chains 1 to 7 hold
-886 or 887 ``core_clk`` flops each.
+The sign-off command's own mean for ``core_clk`` at ss is 4.021 ns, over 6,664
+clock pins. Port-register skew is 0.180 ns. Scan chain 0 holds the 279
+``coder_clk`` flops and chains 1 to 7 hold 909 or 910 ``core_clk`` flops each.
 
 The derivative's views come from ``make handoff DESIGN=vanderhoof_txm6`` into
 ``build/vanderhoof_txm6/handoff``, with the same files and rules as above under

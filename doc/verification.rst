@@ -144,6 +144,10 @@ the next part's reset.
        is timed to the strobe so that the first core edge after it comes 1 to
        6 edges before the release at ``E + 23,424``
 
+From release 1.4 six of these runs end with a level part (see Derivative with
+the output level). Their released parts keep bits 15:8 of word 1 at 0 and give
+the bursts that they gave in release 1.2.
+
 We saw the six-carrier cases fail on the eight-carrier block (``six_strobe``,
 ``six_workload`` and ``six_unserved`` each stop at their first difference), and
 ``six_underrun`` failed on the derivative until the model made a replaced grid
@@ -618,11 +622,87 @@ The other survivors are those of the eight-carrier release's draw. The ECO's fin
 cases four-state (``make eco2-netlist-bench``), and sign-off's gate-level runs
 pass on it and on the patched synthesis.
 
+Derivative with the output level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 ``vanderhoof_txm6`` is verified on the level patch's copy of
+the RTL, and the model runs its six carriers with levels. The sign-off bench
+takes no thirteenth run, so each level scenario is a further part of a released
+run, started after both resets on a multiple of 10,000 edges like the other
+joined parts. Every run of the design file stays, and the twelve took 23.9 s
+together under the sign-off bench, against its 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level part
+     - edges
+   * - ``six_unserved``
+     - ``L`` = 0, 1, 128, 255, 7 and 200 on carriers 0 to 5 at mixed widths,
+       bits 30:16 of word 1 set at random, levels for carriers 6 and 7 that
+       change nothing, four symbols
+     - 120,000 to 244,184
+   * - ``six_settings``
+     - changes by tag over six symbols (0 to 255 and back, 128 to 1 to 200), a
+       replacement under one tag, a packet during the carrier's own slot, a
+       dropped packet of modulation code 3, compared with the model across each
+       change
+     - 120,000 to 310,184
+   * - ``six_enable``
+     - disables by packets at levels 0, 255, 0 and 254, enables during the tails
+       and after an idle slot
+     - 170,000 to 360,184
+   * - ``six_release``
+     - underrun bursts at a level, two of them at the load where the level
+       changes
+     - 270,000 to 361,184
+   * - ``six_reset_phase``
+     - core resets that cut bursts after 61 and 143 samples with levels set, and
+       a pending level that the reset must clear
+     - 90,000 to 285,654
+   * - ``six_limits``
+     - the peak grids and hot taps at ``L`` = 1 and 255, swapped at symbol 3,
+       where the filter still saturates at ``L`` = 1
+     - 120,000 to 310,184
+
+The released part of each changed case was compared with the case file of
+release 1.2: every stimulus line before the old end record, every expected
+burst and every gate window up to the old last edge are the same, and the nine
+cases without a level part regenerate byte for byte. With the model's level
+option off, each host's first differing burst lies in its level part, so every
+part fails on the released derivative. ``tests/model/test_model.py`` checks six
+carriers with levels against the filter and the scaling computed directly, and
+every six-carrier case file against the model; a copy that sends 129 for 128
+and case files with one level bit flipped were each refused.
+
+The level ECO's survivor, its level register's load enable stuck at 1, rests on
+the rule that a carrier's active bank never changes between the level's load and
+the end of that carrier's filter pass. ``tb/txm_level_bank_check.sv`` binds a
+check into the configuration and the filter of both level designs, which fails
+the run when the bank is copied in that window or the carrier's level differs
+from the one loaded. It runs on every case of both designs on RTL, in both
+simulator scripts, which fail a run whose log does not show the check, and in
+the extra benches of both sign-off configurations. It is left out of the main
+sign-off benches, which may not reach inside the block, and of netlist runs,
+which lack the two modules. Sign-off's mutant runs simulate a flat netlist in
+which the bind finds nothing, so there the check does not run.
+``tests/level/run_bad_bank.sh`` copies the patched configuration so that a
+settings write also copies the pending bank, and the check stops
+``six_settings`` at carrier 2's bank copy in its own pass 13.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The derivative's mutant counts are one above each bar, so a new draw or an
-  RTL change may still take either below it.
+* The derivative's mutant counts on the patched RTL are 27 of 30 and 14 of 20
+  by its own bench (development run of release 1.4), one above the first bar
+  and on the second, so a new draw may take the second below it. None of the
+  survivors lies in the level logic: they are the coefficient and working-bank
+  read flags stuck at 1, a filter rotation clear, the scheduler's period test,
+  the transform's write valid without its reset, the pass carrier's load
+  condition, the parser's grid route and the transform's pass start.
+* ``six_release`` and ``six_enable`` end 39,000 and 40,000 edges short of the
+  bench's last edge of 400,000, so a longer level part does not fit them.
 * ``six_release`` catches the stale header distance only through the front
   end's latency, which the interface leaves open: the slot grid sees a header
   at the third core edge after the first core edge after its transfer, in the

@@ -181,6 +181,30 @@ that rest on the macros' typical-only views are estimates.
      - 0, 0, not read, 0
      - 0
      - released layouts identical; the level ECO's routed DEF identical to its development run's
+   * - derivative with the output level, first layout (flow of release 1.3, patched RTL)
+     - to GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed), mutants
+     - +0.942
+     - 0
+     - +0.045 at ff
+     - 0 (96 edges over the adjusted capacity, all with free tracks)
+     - 0 (64 ring joins in the router's report)
+     - 37,793 placed cells, 44.76% of the core; own clock arrival 0.502 ns at ss on OpenRCX's extraction, over 0.5
+   * - flow timing against sign-off, release 1.3 layouts
+     - timing only, flow's and sign-off's parasitics in one session each
+     - -0.143, -0.374, -0.390, -0.083 (flow minus sign-off)
+     - 0
+     - +0.035, +0.058, +0.046, +0.004 at ss (flow minus sign-off)
+     - not read
+     - not run
+     - cause: the router's extraction against OpenRCX; the level ECO spreads 0.546 ns at ss on sign-off's parasitics
+   * - derivative with the output level (flow of 47cc6bc)
+     - to GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed), own checks
+     - +0.971
+     - 0
+     - +0.068 at ff
+     - 0 (113 edges over the adjusted capacity, all with free tracks)
+     - 0 (64 ring joins in the router's report)
+     - 37,784 placed cells, 0.4373 mm2, 44.75% of the core; own clock arrival 0.471 ns at ss; flow within 2 ps of sign-off
 
 Records
 -------
@@ -199,3 +223,5 @@ Records
 * Release 1.2.1 (with the report's verdict lines and the density deck's lines beside it)
 * Level ECO (release 1.3: patch, placement, scan, clock, repair, timing before and after, picture)
 * Release 1.3 (with the report's verdict lines and the density deck's lines beside it)
+* Flow timing against sign-off (release 1.4: cause, stage table, fix, correlation table)
+* Derivative with the output level (release 1.4: what the level added, abstract held, level stage at placement, congestion by the filter, timing against release 1.2, picture)

@@ -14,19 +14,19 @@ vanderhoof_txm,synth_cells,30314
 vanderhoof_txm,timed_endpoints,31136
 vanderhoof_txm,wire_length_um,2.79401e+06
 vanderhoof_txm6,bench_carrier_symbol_cycles,3888
-vanderhoof_txm6,cell_area_um2,417913
+vanderhoof_txm6,cell_area_um2,437292
 vanderhoof_txm6,core_area_um2,5.56422e+06
 vanderhoof_txm6,die_area_um2,5.63391e+06
-vanderhoof_txm6,excepted_endpoints,3464
+vanderhoof_txm6,excepted_endpoints,3664
 vanderhoof_txm6,exceptions,10
-vanderhoof_txm6,hold_slack_ns,0.081125
+vanderhoof_txm6,hold_slack_ns,0.068413
 vanderhoof_txm6,max_delays_ns,30
 vanderhoof_txm6,period_ns,12.626
-vanderhoof_txm6,power_mw,50.6763
-vanderhoof_txm6,setup_slack_ns,0.604931
-vanderhoof_txm6,synth_cells,30339
-vanderhoof_txm6,timed_endpoints,29907
-vanderhoof_txm6,wire_length_um,2.74664e+06
+vanderhoof_txm6,power_mw,51.3062
+vanderhoof_txm6,setup_slack_ns,0.971359
+vanderhoof_txm6,synth_cells,31662
+vanderhoof_txm6,timed_endpoints,30767
+vanderhoof_txm6,wire_length_um,2.80375e+06
 vanderhoof_txm_eco,bench_carrier_symbol_cycles,3888
 vanderhoof_txm_eco,cell_area_um2,421208
 vanderhoof_txm_eco,core_area_um2,6.12441e+06
