@@ -65,8 +65,7 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 0%
 
 The figures are the deck's own (one minus the figure that its log prints for
-each layer), from the release 1.3 run (Runs, Release 1.3) for the eight-carrier
-layouts and from the derivative's development run of release 1.4. The highest
+each layer), from the release 1.4 run (Runs, Release 1.4). The highest
 layer is li1, 4.0 points under its bound on the derivative, and all of it lies in the cells and the SRAMs, since the
 router uses met1 to met4 only. The deck checks no lower bound
 and no density in windows, so a chip rule of either kind is not covered here.

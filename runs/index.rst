@@ -205,6 +205,14 @@ that rest on the macros' typical-only views are estimates.
      - 0 (113 edges over the adjusted capacity, all with free tracks)
      - 0 (64 ring joins in the router's report)
      - 37,784 placed cells, 0.4373 mm2, 44.75% of the core; own clock arrival 0.471 ns at ss; flow within 2 ps of sign-off
+   * - release 1.4, all four designs (commit d3ddcc6)
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS four times), own checks
+     - +0.587, +0.508, +0.507, +0.971
+     - 0
+     - +0.102, +0.101, +0.063, +0.068 at ff
+     - 0, 0, not read, 0
+     - 0
+     - released layouts identical; the derivative's abstract equal to 1.2's and its routed DEF its development run's
 
 Records
 -------
@@ -225,3 +233,4 @@ Records
 * Release 1.3 (with the report's verdict lines and the density deck's lines beside it)
 * Flow timing against sign-off (release 1.4: cause, stage table, fix, correlation table)
 * Derivative with the output level (release 1.4: what the level added, abstract held, level stage at placement, congestion by the filter, timing against release 1.2, picture)
+* Release 1.4 (with the report's verdict lines and the density deck's lines beside it)
