@@ -364,3 +364,62 @@ built.
      - minor
      - ``make released-eco2`` compares the level ECO's routed DEF with the build of the 1.3 commit, and refuses a copy with one cell moved.
      - That compare in the release run.
+
+Hand-off on the sign-off extraction review
+------------------------------------------
+
+The plan's section Hand-off on the sign-off extraction was read against the
+requirements, the whole plan and the project as built: the finish, extraction,
+kit ECO and level ECO stages, the released-layout scripts, the own checks, the
+Makefile and the records of the flow's timing against sign-off. Nothing was run
+for the reading. It gave H1 to H8, before the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - H1
+     - A first draft compared the level ECO with the 1.3 layout's abstract and the kit ECO's new views with its 1.1 views, both built by ``scripts/build_released.sh``. That script runs make in its clone with the design, the thread count and the files named, and an ECO's hand-off files are targets only with the hand-off variables set, so ``build/vanderhoof_txm_eco2/handoff/vanderhoof_txm.lef`` has no rule there. The compare would fail and stop the level ECO's sign-off and the release.
+     - serious
+     - The level ECO's abstract is held by its frozen table against the kit ECO's DEF, the ECO check and its LEF against the kit ECO's built in the same checkout. The changes of the views against 1.4 are measured once against a build of the 1.4 commit's hand-off, outside the release run, and recorded with the command that made them.
+     - The level ECO's sign-off frozen check, the ECO check and the LEF compare in the release run, and the table of view changes in the integration notes.
+   * - H2
+     - The 6% bound was counted three ways. The ECO check counted added, removed, resized and moved cells (2,064 of 35,214, 5.86%), while the flow's count step and the sign-off goal counted added and removed only (5.79%). The trim and a hold repair on a new extraction add cells, and with 1,930 added, 170 removed and 24 resized the count step and the goal would pass (5.96%) and the ECO check fail (6.03%), but only inside the level ECO's sign-off, after the whole rebuild.
+     - serious
+     - One count of added, removed and resized cells, at most 6%, in the flow's count step, the ECO check and the sign-off goal. The count step runs after the trim and the routed repair, before the finish, and stops the build over the bound. The routed hold margin, set to cover the router extraction's optimism for hold, is set again for the extraction that sign-off reads.
+     - The count step in the level ECO's build, the ECO check and the sign-off goal in the release run, and the record's counts of trim and repair cells.
+   * - H3
+     - A trim by delay cells alone cannot bring the late register in. The new leaves are driven by clkbuf_16, the largest clock buffer, and no kept clock cell may change, so delay cells can only make a leaf later. ``u_filter.pass_gain[5]``, 0.049 ns after the latest kept register, stays outside the kept range that way, and with the early leaves trimmed the spread is about 0.405 ns.
+     - minor
+     - An early new leaf takes delay cells at its own driver, and a late new register joins an earlier leaf of its own branch with room, by the clock step's rule. The target is the clock arrival check's 0.5 ns at every corner on sign-off's parasitics.
+     - The clock arrival check on the level ECO's OpenRCX parasitics at every corner.
+   * - H4
+     - The plan said that the level ECO's LEF is the kit ECO's. The antenna figures of ``scan_en`` and ``scan_in[2]`` to ``scan_in[6]`` differ between the two, since the ECO changed the first flops of the chains.
+     - minor
+     - The plan says that the level ECO's LEF differs from the kit ECO's only in antenna figures.
+     - The LEF compare in the release run.
+   * - H5
+     - The plan listed the scan shift check among the checks that read the new extraction, but it simulates the netlist with the cell models only.
+     - minor
+     - The plan names the clock arrival check and the timing view check as the own checks that read the extraction.
+     - None needed.
+   * - H6
+     - The kit ECO's report step extracted inside the router's session, so its record would print setup at ss of +0.134 ns for a layout whose hand-off and sign-off read +0.508 ns.
+     - minor
+     - The finish and report steps of every block extract with OpenRCX.
+     - The flow-against-sign-off table, strict on all four blocks.
+   * - H7
+     - The ECOs' make environment does not set the rules folder, and for the eight-carrier design make exports the installed kit's, so reusing the finish's OpenRCX step as it stood would extract both ECOs without the 10% of wire capacitance.
+     - minor
+     - Each block's extraction takes its kit's rules explicitly.
+     - The flow-against-sign-off table, strict at 50 ps on all four blocks, which already refuses a layout with another corner's parasitics.
+   * - H8
+     - Review row G4 added a byte compare of the level ECO's routed DEF with the 1.3 build. The new layout cannot match it, and nothing would take its place after this release.
+     - minor
+     - From the release after 1.5, make compares the level ECO's routed DEF with the 1.5 build.
+     - That compare in the next release run.

@@ -1439,3 +1439,67 @@ Layout, scan and clock
 
 The derivative of release 1.2 ignores bits 15:8. From release 1.4 it takes the
 level from the same patch, as a layout of its own (see Derivative: output level).
+
+Hand-off on the sign-off extraction
+-----------------------------------
+
+Sign-off extracts every layout with OpenRCX from its routed DEF. Up to release
+1.4 the finish of the frozen block, the kit ECO and the level ECO wrote their
+parasitics with the router's own extraction, which reads short nets up to a
+third heavier and long clock wires lighter from the same rules. Their hand-off
+SPEF and timing views read setup at ss 0.14 to 0.39 ns below sign-off and hold
+up to 61 ps above it, and the level ECO's clock arrival check passed at
+0.463 ns on them while sign-off's parasitics give 0.546 ns at ss, over the
+check's 0.5 ns. From release 1.5 every block hands over what sign-off reads.
+
+* Extraction. The finish and report steps of every block extract the routed DEF
+  with OpenRCX in a session of their own, with the block's rules passed
+  explicitly: the installed kit's for the frozen block, the derived rules
+  (met1 to met4 capacitance +10%) for both ECOs and the derivative. Final
+  timing, hand-off SPEF, timing views, the clock arrival check and the timing
+  view check read that extraction. The scan shift check simulates the netlist
+  and reads no parasitics. The flow's final timing stays within 50 ps of
+  sign-off's at every corner in both modes on all four blocks, which also
+  refuses a block extracted with another kit's rules.
+* Frozen block and kit ECO. The layouts do not change: the synthesized netlist
+  and routed DEF stay byte for byte those of the 1.1 build. A stage before the
+  finish moves to OpenRCX only where that compare stays identical. Their SPEF
+  and timing views are new and replace those of 1.1, which 1.4 still shipped.
+  The integration notes give the largest change of a port's arrival, setup and
+  hold for each block and corner, measured once against a build of the 1.4
+  commit's hand-off.
+* Level ECO. It is built again from the kit ECO's routed database by its
+  scripted stages, from the same patch and reuse list. Every stage that reads
+  extracted wires reads OpenRCX: the repair before routing takes the kit ECO's
+  OpenRCX parasitics on unchanged nets, and the repair after routing and the
+  finish read the routed layout's own. The routed hold margin of 0.10 ns at ff
+  was set to cover the router extraction's optimism for hold and is set again
+  for this extraction.
+* Clock trim. The spread comes from the new leaves: ``u_filter.scaled_sample[6]``
+  sits 0.115 ns before the earliest kept register at ss and
+  ``u_filter.pass_gain[5]`` 0.049 ns after the latest. A scripted trim after
+  detailed routing reads the new registers' arrivals on OpenRCX at every
+  corner. An early new leaf takes delay cells of the updated kit at its own
+  driver. A late new register joins an earlier leaf of its own branch with
+  room, by the clock step's rule, since the new leaves' clkbuf_16 cannot be
+  made faster and no kept clock cell may change. The changed nets are routed
+  again and kept cells stay in place. core_clk's arrivals over all registers
+  then stay within 0.5 ns at every corner on sign-off's parasitics (about
+  0.41 ns at ss once the early leaves alone are trimmed).
+* Cell bound. The level ECO counts cells added, removed and resized against the
+  kit ECO's, at most 6%, in the flow's count step, in the ECO check and in the
+  sign-off goal alike. The released layout used 5.86% on that count, so the
+  count step runs after the trim and the routed repair and before the finish,
+  and stops the build over the bound. The trim and each repair report what they
+  added.
+* Derivative. Its layout does not change: its routed DEF stays byte for byte
+  that of the 1.4 build, which showed its abstract equal to that of 1.2.
+* Abstract. No block's macros, pins, pin order, outline or power grid change.
+  Each hand-off LEF differs from its release's only in antenna figures, and the
+  level ECO's differs from the kit ECO's only in antenna figures.
+* Released-layout compares. make compares the frozen netlist and routed DEF and
+  the kit ECO's routed DEF with the 1.1 build, and the derivative's routed DEF
+  with the 1.4 build, and refuses a copy with one cell moved. The level ECO's
+  new layout is held by its frozen table against the kit ECO's DEF, the ECO
+  check and its LEF against the kit ECO's built in the same checkout. From the
+  release after 1.5, its routed DEF is compared with the 1.5 build.
