@@ -182,14 +182,13 @@ proc fill_rows {} {
     global_connect
 }
 
-proc write_spefs {name corners} {
-    global block_dir extraction_corners kit_dir
-    foreach {corner rc} $extraction_corners {
-        if {$corner ni $corners} continue
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
-        write_spef $block_dir/${name}_$corner.spef
-    }
+
+# OpenRCX on a DEF of the design as it stands, with the derived rules, as sign-off extracts.
+proc write_openrcx_spefs {name corners} {
+    global block_dir kit_dir
+    write_def $block_dir/${name}_extracted.def
+    extract_with_openrcx $block_dir/${name}_extracted.def $kit_dir $block_dir/$name $corners
+    file delete $block_dir/${name}_extracted.def
 }
 
 # SWAP
@@ -252,7 +251,7 @@ if {$step eq "swap"} {
     check_supplies
     save_stage 1_swap
     fill_rows
-    write_spefs 1_swap $timing_corners
+    write_openrcx_spefs 1_swap $timing_corners
 }
 
 # REPAIR
@@ -308,7 +307,7 @@ if {$step eq "finish"} {
     write_db $block_dir/final.odb
     write_def $block_dir/final.def
     write_verilog -remove_cells $fill_cells $block_dir/final.v
-    write_spefs final [dict keys $extraction_corners]
+    extract_with_openrcx $block_dir/final.def $kit_dir $block_dir/final [dict keys $extraction_corners]
     foreach corner $timing_corners {
         read_spef -corner $corner $block_dir/final_$corner.spef
     }
@@ -331,11 +330,8 @@ if {$step eq "report"} {
     if {$filled == 0} {
         fill_rows
     }
-    foreach {corner rc} $extraction_corners {
-        if {$corner ni $timing_corners} continue
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
-        write_spef $block_dir/${stage}_${mode}_$corner.spef
+    write_openrcx_spefs ${stage}_$mode $timing_corners
+    foreach corner $timing_corners {
         read_spef -corner $corner $block_dir/${stage}_${mode}_$corner.spef
         file delete $block_dir/${stage}_${mode}_$corner.spef
     }

@@ -21,17 +21,10 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # PARASITICS
-# One extraction for each corner, with the block's kit rules for that corner. A block whose
-# settings ask for OpenRCX takes it from the routed DEF instead of the router's own.
-if {[info exists final_extraction] && $final_extraction eq "openrcx"} {
-    extract_with_openrcx $block_dir/final.def $::env(RULES_DIR) $block_dir/final [dict keys $extraction_corners]
-} else {
-    foreach {corner rc} $extraction_corners {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $::env(RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
-        write_spef $block_dir/final_$corner.spef
-    }
-}
+# OpenRCX on the routed DEF, in a session of its own, with the block's kit rules for each
+# corner, as sign-off extracts. The router's own extraction of the same rules reads short
+# nets up to a third heavier and long clock wires lighter.
+extract_with_openrcx $block_dir/final.def $::env(RULES_DIR) $block_dir/final [dict keys $extraction_corners]
 foreach corner $timing_corners {
     read_spef -corner $corner $block_dir/final_$corner.spef
 }

@@ -95,12 +95,6 @@ set scan_core_chains 7          ;# chains 1 to 7, core_clk; chain 0 holds coder_
 set timing_corners {ss_100C_1v60 ff_n40C_1v95}
 set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
-# The final extraction is OpenRCX's, as in sign-off. The router's own extraction reads
-# short nets up to a third heavier and long clock wires up to a tenth lighter from the same
-# rules, which put the flow's setup at ss 0.08 to 0.39 ns below sign-off on the released
-# layouts.
-set final_extraction openrcx
-
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.10         ;# ns, at the slow corner
