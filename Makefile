@@ -235,15 +235,27 @@ check-timing-views:
 test-check-timing-views:
 	tests/views/run_bad_view.sh $(VIEW_CHECK_BUILD) $(VIEW_CHECK_TOP) $(VIEW_CHECK_LIB_DIR) $(VIEW_CHECK_DIR)_bad
 
+# The largest change of arrival, setup and hold at each corner between a previous release's
+# timing views, in VIEW_CHANGES_OLD, and these, as a table for the integration notes. An arc
+# in one view only or a table on other index points fails.
+VIEW_CHANGES_NEW ?= $(HANDOFF_DIR)
+
+.PHONY: view-changes test-view-changes
+view-changes:
+	@test -n "$(VIEW_CHANGES_OLD)" || { echo "VIEW_CHANGES_OLD must name the previous release's hand-off folder"; exit 1; }
+	python3 scripts/compare_views.py $(VIEW_CHANGES_OLD) $(VIEW_CHANGES_NEW) $(DESIGN) $(HANDOFF_CORNERS)
+
+test-view-changes:
+	tests/views/run_view_changes_bad.sh $(HANDOFF_BUILD) $(DESIGN) $(BUILD)/checks/$(notdir $(HANDOFF_BUILD))/view_changes_bad
+
 # TIMING AGAINST SIGN-OFF
 # The flow's timing of a finished layout on its own extraction, at every corner in func and
 # shift, beside sign-off's figures, without rebuilding the layout. CORRELATION_BUILD names
-# the layout and CORRELATION_LIB_DIR the cell Liberty of its kit. The released layouts keep
-# the router's extraction and are reported. The derivative's flow extracts as sign-off does,
-# so there a difference of more than 50 ps fails.
+# the layout and CORRELATION_LIB_DIR the cell Liberty of its kit. Every block extracts as
+# sign-off does, so a difference of more than 50 ps fails.
 CORRELATION_BUILD ?= $(BLOCK_DIR)
 CORRELATION_LIB_DIR ?= $(KIT_LIB_DIR)
-CORRELATION_STRICT ?= $(if $(filter vanderhoof_txm6,$(DESIGN)),1,0)
+CORRELATION_STRICT ?= 1
 CORRELATION = BLOCK_DIR=$(1) KIT_LIB_DIR=$(2) CORRELATION_STRICT=$(3) sta -no_splash -exit scripts/timing_correlation.tcl
 
 .PHONY: timing-correlation timing-correlation-released test-timing-correlation
@@ -251,9 +263,9 @@ timing-correlation:
 	$(call CORRELATION,$(CORRELATION_BUILD),$(CORRELATION_LIB_DIR),$(CORRELATION_STRICT))
 
 timing-correlation-released:
-	$(call CORRELATION,$(BLOCK_DIR),$(KIT_LIB_DIR),0)
-	$(call CORRELATION,$(ECO_DIR),$(KIT_DIR),0)
-	$(call CORRELATION,$(ECO2_DIR),$(KIT_DIR),0)
+	$(call CORRELATION,$(BLOCK_DIR),$(KIT_LIB_DIR),1)
+	$(call CORRELATION,$(ECO_DIR),$(KIT_DIR),1)
+	$(call CORRELATION,$(ECO2_DIR),$(KIT_DIR),1)
 
 # The table must fail where sign-off's report is missing, and the strict compare must fail
 # a layout whose ss parasitics are those of the ff corner.
@@ -308,6 +320,26 @@ level-paths: $(BLOCK_DIR)/4_detail_place.odb scripts/level_paths.tcl
 	    $(call RUN_LAYOUT,scripts/level_paths.tcl,$(BLOCK_DIR)/level_paths.log) > /dev/null \
 	    || (tail -20 $(BLOCK_DIR)/level_paths.log; exit 1)
 	@head -8 $(BLOCK_DIR)/reports/4_level_paths.rpt
+
+# CONGESTION BY STRETCH
+# Global route congestion markers counted by stretch of the south row.
+CONGESTION_ARGS = --setup flow/$(DESIGN)/setup.tcl $(MACRO_LEFS:%=--lef %)
+
+.PHONY: congestion-by-stretch test-congestion-by-stretch
+congestion-by-stretch: $(BLOCK_DIR)/reports/6_congestion.rpt $(BLOCK_DIR)/final.def scripts/congestion_by_stretch.py
+	python3 scripts/congestion_by_stretch.py $(CONGESTION_ARGS) \
+	    --layout $(DESIGN) $(BLOCK_DIR)/reports/6_congestion.rpt $(BLOCK_DIR)/final.def
+
+test-congestion-by-stretch: $(BLOCK_DIR)/final.def scripts/congestion_by_stretch.py
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/congestion_by_stretch.py $(CONGESTION_ARGS) --layout bad tests/cases/bad_congestion.rpt \
+	    $(BLOCK_DIR)/final.def > $(BUILD)/checks/bad_congestion.log 2>&1; then \
+	    echo "congestion_by_stretch passed a garbled report"; exit 1; \
+	elif grep "FAIL tests/cases/bad_congestion.rpt:" $(BUILD)/checks/bad_congestion.log; then \
+	    echo "congestion_by_stretch refused the garbled report"; \
+	else \
+	    echo "congestion_by_stretch failed for another reason:"; cat $(BUILD)/checks/bad_congestion.log; exit 1; \
+	fi
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan enable held low.
@@ -442,16 +474,14 @@ derivative-gds: kit
 # against the kit ECO's, the ECO check against the kit ECO's layout, the banned-cell check
 # on its netlists, equivalence with the patched RTL, every case on its final netlist and the
 # own checks.
-signoff-eco2: eco2 eco2-unit released-eco2 | signoff-eco
+signoff-eco2: eco2 eco2-unit | signoff-eco
 	$(call SIGNOFF_RUN,$(ECO2))
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO2_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
-	@if cmp -s $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef; then \
-	    echo "abstract: identical to the kit ECO's"; \
-	else \
-	    diff $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef > $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff || true; \
-	    echo "abstract: differs from the kit ECO's in $$(grep -c '^[<>]' $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff) lines, listed in $(ECO2_DIR)/handoff/abstract_against_kit_eco.diff"; \
-	fi
-	$(MAKE) check-eco FROZEN_DEF=$(ECO_DIR)/final.def ECO_DEF=$(ECO2_DIR)/final.def CHECK_ECO_LIMIT=6
+	python3 scripts/compare_abstract.py $(ECO_DIR)/handoff/$(DESIGN).lef $(ECO2_DIR)/handoff/$(DESIGN).lef
+	tests/released/run_bad_abstract.sh $(ECO_DIR)/final.def $(ECO_DIR)/handoff/$(DESIGN).lef \
+	    $(ECO2_DIR)/final.def $(ECO2_DIR)/handoff/$(DESIGN).lef $(BANNED_CELL_TABLE) $(BUILD)/checks/$(ECO2)/moved_abstract
+	python3 scripts/check_eco.py $(ECO_DIR)/final.def $(ECO2_DIR)/final.def --banned $(BANNED_CELLS) --limit-percent 6 --held-places
+	tests/eco2/run_moved_kept_cell.sh $(ECO_DIR)/final.def $(ECO2_DIR)/final.def $(BANNED_CELLS) $(BUILD)/checks/$(ECO2)/moved_kept_cell
 	python3 scripts/check_banned_cells.py --banned $(BANNED_CELL_TABLE) $(ECO2_NETLIST) $(ECO2_DIR)/final.v
 	$(MAKE) test-check-banned-cells
 	$(MAKE) eco2-equivalence test-eco2-patch
@@ -506,15 +536,15 @@ release:
 # RELEASED LAYOUTS
 # Each layout against the one that its release commit builds in a clone of its own, and a
 # copy with one cell moved, which must be refused. The eight-carrier netlist and routed DEF
-# and the ECO's routed DEF are those of release 1.1, the level ECO's routed DEF that of
-# release 1.3.
+# and the ECO's routed DEF are those of release 1.1, the derivative's netlist and routed DEF
+# those of release 1.4, whose abstract equals that of release 1.2.
 RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
-LEVEL_RELEASED_COMMIT := 3b80d2fbb018d3789cfc3a89d91e52dc9590c501
-DERIVATIVE_RELEASED_COMMIT := 059f8bb99c2c6680d248cf4db37bfef60bd98fc5
+DERIVATIVE_RELEASED_COMMIT := 05a4419f3218e4102a46423a0227d8caa44d71cb
 RELEASED_DIR := $(BUILD)/released
+DERIVATIVE_DIR := $(BUILD)/vanderhoof_txm6
 
-.PHONY: released released-frozen released-eco released-eco2 released-derivative
-released: released-frozen released-eco released-eco2 released-derivative
+.PHONY: released released-frozen released-eco released-derivative
+released: released-frozen released-eco released-derivative
 
 released-frozen: $(NETLIST) $(BLOCK_DIR)/final.def
 	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(THREADS)
@@ -527,31 +557,11 @@ released-eco: $(ECO_DIR)/final.def | released-frozen
 	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) \
 	    $(RELEASED_DIR)/moved_cell_eco $(DESIGN) $(DESIGN)_eco
 
-released-eco2: $(ECO2_DIR)/final.def | released-eco
-	scripts/compare_released.sh $(LEVEL_RELEASED_COMMIT) $(RELEASED_DIR)/v1.3 $(ECO2_DIR) $(THREADS) \
-	    $(DESIGN) $(ECO2)
-	tests/released/run_bad_compare.sh $(LEVEL_RELEASED_COMMIT) $(RELEASED_DIR)/v1.3 $(ECO2_DIR) \
-	    $(RELEASED_DIR)/moved_cell_eco2 $(DESIGN) $(ECO2)
-
-# DERIVATIVE ABSTRACT
-# The derivative's layout is new, inside the abstract of release 1.2. The 1.2 commit's routed
-# DEF and abstract are built in a clone of their own. Macros, pins, pin order, outline and
-# grid are compared with that DEF as the ECO check compares them, without its bound on
-# changed cells, and the abstract may differ from that of 1.2 in antenna figures alone.
-# Sign-off's frozen check holds ports, pins, pin order and outline to the same DEF.
-DERIVATIVE_DIR := $(BUILD)/vanderhoof_txm6
-DERIVATIVE_RELEASED := $(RELEASED_DIR)/v1.2/build/vanderhoof_txm6
-DERIVATIVE_LEF := handoff/vanderhoof_txm6.lef
-
 released-derivative: derivative-gds
-	scripts/build_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.2 $(THREADS) vanderhoof_txm6 \
-	    build/vanderhoof_txm6/final.def build/vanderhoof_txm6/$(DERIVATIVE_LEF)
-	$(MAKE) DESIGN=vanderhoof_txm6 $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF)
-	python3 scripts/check_eco.py $(DERIVATIVE_RELEASED)/final.def $(DERIVATIVE_DIR)/final.def \
-	    --banned $(BANNED_CELL_TABLE) --no-cell-bound
-	python3 scripts/compare_abstract.py $(DERIVATIVE_RELEASED)/$(DERIVATIVE_LEF) $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF)
-	tests/released/run_bad_abstract.sh $(DERIVATIVE_RELEASED)/final.def $(DERIVATIVE_RELEASED)/$(DERIVATIVE_LEF) \
-	    $(DERIVATIVE_DIR)/final.def $(DERIVATIVE_DIR)/$(DERIVATIVE_LEF) $(BANNED_CELL_TABLE) $(RELEASED_DIR)/moved_abstract
+	scripts/compare_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.4 $(DERIVATIVE_DIR) $(THREADS) \
+	    vanderhoof_txm6
+	tests/released/run_bad_compare.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.4 $(DERIVATIVE_DIR) \
+	    $(RELEASED_DIR)/moved_cell_derivative vanderhoof_txm6
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def

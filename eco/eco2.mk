@@ -91,10 +91,11 @@ $(ECO2_BASE_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(MACRO_LEFS) $(M
 # ECO STAGE
 # Each step saves its database, and the next one starts from it. The patch copies the
 # changed registers' cones into the kit ECO's database; scan, clock and a repair on global
-# routes follow, then the detailed route, a repair on the extracted wires, and the finish.
+# routes follow, then the detailed route, the clock trim, a repair on the extracted wires, the
+# count and the finish.
 ECO2_ENV = BLOCK_DIR=$(ECO2_DIR) KIT_DIR=$(KIT_DIR) KIT_LIB_DIR=$(KIT_DIR) ECO2_BASE_SPEF_DIR=$(ECO_DIR) \
 	LIB_SLOW=$(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl scripts/filter_spef.py
+ECO2_SCRIPTS := flow/eco2.tcl flow/$(DESIGN)/eco2.tcl flow/lib/scan.tcl flow/clock_arrivals.tcl scripts/filter_spef.py
 ECO2_PATCH_SCRIPTS := flow/eco2_patch.tcl scripts/eco_cones.py flow/$(DESIGN)/eco2.tcl
 # Nets of the patched netlist that the kit ECO's database already computes.
 ECO2_REUSE := eco/level_reuse.txt
@@ -144,11 +145,17 @@ $(ECO2_DIR)/4_shift.odb: $(ECO2_DIR)/4_repair.odb $(ECO2_SCRIPTS)
 $(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/4_shift.odb $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,route,5_route)
 
-$(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/5_route.odb $(ECO2_SCRIPTS)
-	$(call ECO2_STAGE,eco,6_eco)
-	@grep -E "^cells changed" $(ECO2_DIR)/6_eco.log
+$(ECO2_DIR)/6_trim.odb: $(ECO2_DIR)/5_route.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,trim,6_trim)
+	@grep -E "^(clock trim|6_trim)" $(ECO2_DIR)/6_trim.log
 
-$(ECO2_DIR)/final.def: $(ECO2_DIR)/6_eco.odb $(ECO2_SCRIPTS)
+$(ECO2_DIR)/7_eco.odb: $(ECO2_DIR)/6_trim.odb $(ECO2_SCRIPTS)
+	$(call ECO2_STAGE,eco,7_eco)
+	@grep -E "^cells changed" $(ECO2_DIR)/7_eco.log
+
+# The count runs on the repaired database, before the finish, and stops the build over the
+# bound.
+$(ECO2_DIR)/final.def: $(ECO2_DIR)/7_eco.odb $(ECO2_DIR)/reports/7_eco_count_changes.txt $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,finish,8_finish)
 	@cat $(ECO2_DIR)/reports/8_final_summary.txt
 
@@ -159,7 +166,8 @@ $(ECO2_DIR)/reports/eco2_changes.txt: $(ECO2_DIR)/final.def $(ECO2_SCRIPTS)
 	    || (tail -20 $(ECO2_DIR)/count.log; exit 1)
 	@cat $@
 
-# The same count on a database before the finish, such as 4_shift, while the patch is judged.
+# The same count on a database before the finish: 7_eco in the build, 4_shift while the patch
+# is judged.
 $(ECO2_DIR)/reports/%_count_changes.txt: $(ECO2_DIR)/%.odb $(ECO2_SCRIPTS)
 	$(ECO2_ENV) ECO2_STEP=count ECO2_DB=$< ECO2_COUNT_LABEL=$*_count $(call RUN_LAYOUT,flow/eco2.tcl,$(ECO2_DIR)/count_$*.log) > /dev/null \
 	    || (tail -20 $(ECO2_DIR)/count_$*.log; exit 1)

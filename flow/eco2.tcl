@@ -256,14 +256,12 @@ proc remove_fill {} {
     return $removed
 }
 
-proc write_spefs {name corners} {
-    global block_dir extraction_corners kit_dir
-    foreach {corner rc} $extraction_corners {
-        if {$corner ni $corners} continue
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
-        write_spef $block_dir/${name}_$corner.spef
-    }
+# OpenRCX on a DEF of the design as it stands, with the derived rules, as sign-off extracts.
+proc write_openrcx_spefs {name corners} {
+    global block_dir kit_dir
+    write_def $block_dir/${name}_extracted.def
+    extract_with_openrcx $block_dir/${name}_extracted.def $kit_dir $block_dir/$name $corners
+    file delete $block_dir/${name}_extracted.def
 }
 
 # SCAN SOURCES
@@ -905,18 +903,232 @@ if {$step eq "route"} {
     check_no_banned 5_route
     save_stage 5_route
     fill_rows
-    write_spefs 5_route $timing_corners
+    write_openrcx_spefs 5_route $timing_corners
+}
+
+# CLOCK TRIM
+# The new leaves on the routed layout, against the range of the kept registers' core_clk
+# arrivals on OpenRCX at every corner. A new leaf whose registers come early takes a delay
+# cell at its own input, beside its buffer. A new register that comes late joins an earlier
+# leaf of its own branch with room, by the clock step's rule, since the new leaves are already
+# clkbuf_16 and no kept clock cell may change. Only the changed nets are routed again.
+set arrival_script [file normalize [file dirname [info script]]/clock_arrivals.tcl]
+proc measure_arrivals {name} {
+    global block_dir fill_cells extraction_corners kit_dir
+    fill_rows
+    write_openrcx_spefs $name [dict keys $extraction_corners]
+    remove_fill
+    write_verilog -remove_cells $fill_cells $block_dir/${name}_arrivals.v
+    set arrivals [dict create]
+    foreach corner [dict keys $extraction_corners] {
+        set ::env(ARRIVAL_LIB) $::env(KIT_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+        set ::env(ARRIVAL_NETLIST) $block_dir/${name}_arrivals.v
+        set ::env(ARRIVAL_SPEF) $block_dir/${name}_$corner.spef
+        set ::env(ARRIVAL_TABLE) $block_dir/${name}_arrivals_$corner.tsv
+        exec sta -no_splash -exit $::arrival_script 2>@1
+        set table [dict create]
+        set channel [open $::env(ARRIVAL_TABLE) r]
+        while {[gets $channel line] >= 0} {
+            lassign [split $line \t] pin arrival
+            dict set table [string range [string map {\\ {}} $pin] 0 end-4] $arrival
+        }
+        close $channel
+        if {[dict size $table] == 0} {
+            error "$name: no core_clk register arrival at $corner"
+        }
+        dict set arrivals $corner $table
+    }
+    file delete $block_dir/${name}_arrivals.v
+    return $arrivals
+}
+
+# Earliest and latest arrival of the kept registers, and of all, at one corner.
+proc arrival_ranges {table base} {
+    set kept {}
+    set all {}
+    dict for {name arrival} $table {
+        lappend all $arrival
+        if {[dict exists $base $name]} {
+            lappend kept $arrival
+        }
+    }
+    set kept [lsort -real $kept]
+    set all [lsort -real $all]
+    list [lindex $kept 0] [lindex $kept end] [lindex $all 0] [lindex $all end]
+}
+
+proc report_arrivals {label arrivals base} {
+    global report_dir
+    set channel [open $report_dir/${label}_arrivals.txt w]
+    dict for {corner table} $arrivals {
+        lassign [arrival_ranges $table $base] kept_low kept_high low high
+        set line [format "%s %s: kept registers %.3f to %.3f ns, all %.3f to %.3f ns, spread %.3f ns" \
+            $label $corner $kept_low $kept_high $low $high [expr {$high - $low}]]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+
+# The registers on a clock net, by name as the timer writes it, without escapes.
+proc clock_net_registers {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend names [string map {\\ {}} [[$iterm getInst] getName]]
+        }
+    }
+    return $names
+}
+
+if {$step eq "trim"} {
+    load_eco2 $block_dir/5_route.odb
+    set base [dict create]
+    dict for {name state} [read_states $block_dir/base_cells.tsv] {
+        dict set base [string map {\\ {}} $name] $state
+    }
+    set largest [lindex [exec cat $block_dir/base_clock.txt] 1]
+    set block [block]
+    set before_arrivals [measure_arrivals 6_trim_before]
+    report_arrivals 6_trim_before $before_arrivals $base
+    set before [cell_states]
+    set pins_before [net_pins]
+    global_route -start_incremental
+
+    # EARLY LEAVES
+    set delayed 0
+    set added {}
+    foreach buffer [$block getInsts] {
+        if {![string match eco2_clock_leaf_* [$buffer getName]]} continue
+        set leaf [[output_pin $buffer] getNet]
+        set registers [clock_net_registers $leaf]
+        set early 0.0
+        dict for {corner table} $before_arrivals {
+            set kept_low [lindex [arrival_ranges $table $base] 0]
+            foreach name $registers {
+                if {[dict exists $table $name]} {
+                    set early [expr {max($early, $kept_low - [dict get $table $name])}]
+                }
+            }
+        }
+        if {$early <= $eco2_trim_tolerance} continue
+        set input [$buffer findITerm A]
+        set parent [$input getNet]
+        set index [llength $added]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $eco2_trim_delay_cell] eco2_clock_trim_$index]
+        set delay_net [odb::dbNet_create $block eco2_clock_trim_${index}_net]
+        $delay_net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $parent
+        [output_pin $delay] connect $delay_net
+        $input connect $delay_net
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend added [$delay getName]
+        incr delayed
+        puts [format "clock trim: %s takes %s, %d registers up to %.3f ns before the kept registers" \
+            [$buffer getName] [$delay getName] [llength $registers] $early]
+    }
+
+    # LATE REGISTERS
+    # A late register leaves its new leaf for the sibling leaf, on the same branch net, whose
+    # registers come inside the kept range at every corner, nearest first, within the clock
+    # step's reach and room. A leaf left with no register goes.
+    set joined 0
+    set emptied 0
+    foreach buffer [$block getInsts] {
+        if {![string match eco2_clock_leaf_* [$buffer getName]]} continue
+        set leaf [[output_pin $buffer] getNet]
+        foreach pin [$leaf getITerms] {
+            if {[[$pin getMTerm] getName] ne "CLK"} continue
+            set register [$pin getInst]
+            set name [string map {\\ {}} [$register getName]]
+            set late 0.0
+            dict for {corner table} $before_arrivals {
+                set kept_high [lindex [arrival_ranges $table $base] 1]
+                if {[dict exists $table $name]} {
+                    set late [expr {max($late, [dict get $table $name] - $kept_high)}]
+                }
+            }
+            if {$late <= $eco2_trim_tolerance} continue
+            lassign [$register getLocation] x y
+            set parent [[$buffer findITerm A] getNet]
+            set best ""
+            set best_distance 0
+            foreach iterm [$parent getITerms] {
+                if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]] || [$iterm getInst] eq $buffer} continue
+                set sibling [[output_pin [$iterm getInst]] getNet]
+                set sibling_registers [clock_net_registers $sibling]
+                if {[llength $sibling_registers] == 0} continue
+                if {[clock_pin_count $sibling] >= $largest + $eco2_clock_leaf_extra} continue
+                set inside 1
+                dict for {corner table} $before_arrivals {
+                    lassign [arrival_ranges $table $base] kept_low kept_high
+                    foreach other $sibling_registers {
+                        if {![dict exists $table $other]} continue
+                        set arrival [dict get $table $other]
+                        if {$arrival < $kept_low || $arrival > $kept_high} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {!$inside} continue
+                lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+                set d [distance $x $y $leaf_x $leaf_y]
+                if {$d > [microns_to_dbu $eco2_clock_leaf_reach]} continue
+                if {$best eq "" || $d < $best_distance} {
+                    set best $sibling
+                    set best_distance $d
+                }
+            }
+            if {$best eq ""} {
+                puts [format "clock trim: %s, %.3f ns after the kept registers, finds no earlier leaf" $name $late]
+                continue
+            }
+            $pin disconnect
+            $pin connect $best
+            incr joined
+            puts [format "clock trim: %s, %.3f ns after the kept registers, joins %s" $name $late [$best getName]]
+        }
+        if {[llength [clock_net_registers $leaf]] == 0} {
+            odb::dbNet_destroy $leaf
+            odb::dbInst_destroy $buffer
+            incr emptied
+        }
+    }
+    puts "clock trim: $delayed leaves delayed, $joined registers joined earlier leaves, $emptied leaves removed"
+
+    global_connect
+    if {[llength $added] > 0} {
+        legalize_cells $added
+    }
+    take_up_wires [changed_cells $before] $pins_before 6_trim
+    global_route -end_incremental
+    route_and_cure 6_trim
+    check_no_banned 6_trim
+    save_stage 6_trim
+
+    set after_arrivals [measure_arrivals 6_trim]
+    report_arrivals 6_trim $after_arrivals $base
+    dict for {corner table} $after_arrivals {
+        lassign [arrival_ranges $table $base] kept_low kept_high low high
+        if {$high - $low > $eco2_trim_spread_limit} {
+            error [format "clock trim: core_clk arrivals spread over %.3f ns at %s, over %.3f ns" \
+                [expr {$high - $low}] $corner $eco2_trim_spread_limit]
+        }
+    }
 }
 
 # REPAIR ON THE ROUTED DATABASE
 # The last violations, on extracted wires, as the kit ECO's repair does.
 if {$step eq "eco"} {
-    load_eco2 $block_dir/5_route.odb
+    load_eco2 $block_dir/6_trim.odb
     estimate_parasitics -global_routing
     foreach corner $timing_corners {
-        read_spef -corner $corner $block_dir/5_route_$corner.spef
+        read_spef -corner $corner $block_dir/6_trim_$corner.spef
     }
-    report_corners 6_eco_before
+    report_corners 7_eco_before
     set before [cell_states]
     set pins_before [net_pins]
     global_route -start_incremental
@@ -931,21 +1143,21 @@ if {$step eq "eco"} {
     puts "cells changed by the routed repair: [llength $changed]"
     if {[llength $changed] > 0} {
         legalize_cells $changed
-        take_up_wires [changed_cells $before] $pins_before 6_eco
+        take_up_wires [changed_cells $before] $pins_before 7_eco
         global_route -end_incremental
-        route_and_cure 6_eco
+        route_and_cure 7_eco
     } else {
         global_route -end_incremental
     }
-    check_no_banned 6_eco
+    check_no_banned 7_eco
     check_macros
     check_supplies
-    save_stage 6_eco
+    save_stage 7_eco
 }
 
 # FINISH
 if {$step eq "finish"} {
-    load_eco2 $block_dir/6_eco.odb
+    load_eco2 $block_dir/7_eco.odb
     fill_rows
     check_placement -verbose
     check_antennas -report_file $report_dir/8_antenna.rpt
@@ -957,7 +1169,7 @@ if {$step eq "finish"} {
     write_db $block_dir/final.odb
     write_def $block_dir/final.def
     write_verilog -remove_cells $fill_cells $block_dir/final.v
-    write_spefs final [dict keys $extraction_corners]
+    extract_with_openrcx $block_dir/final.def $kit_dir $block_dir/final [dict keys $extraction_corners]
     foreach corner $timing_corners {
         read_spef -corner $corner $block_dir/final_$corner.spef
     }
@@ -980,11 +1192,8 @@ if {$step eq "report"} {
     if {$filled == 0} {
         fill_rows
     }
-    foreach {corner rc} $extraction_corners {
-        if {$corner ni $timing_corners} continue
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $kit_dir/rules.openrcx.sky130A.$rc.calibre
-        write_spef $block_dir/${stage}_${mode}_$corner.spef
+    write_openrcx_spefs ${stage}_$mode $timing_corners
+    foreach corner $timing_corners {
         read_spef -corner $corner $block_dir/${stage}_${mode}_$corner.spef
         file delete $block_dir/${stage}_${mode}_$corner.spef
     }
@@ -998,8 +1207,9 @@ if {$step eq "report"} {
 }
 
 # CHANGES AGAINST THE KIT ECO
-# Every added, removed, resized and moved cell, by the kit ECO's cell list. A cell that keeps
-# its name and master must keep its place.
+# Every added, removed, resized and moved cell, by the kit ECO's cell list. Added, removed and
+# resized cells count against the bound, and a cell that keeps its name and master must keep
+# its place.
 if {$step eq "count"} {
     load_eco2 $::env(ECO2_DB)
     check_no_banned count
@@ -1041,14 +1251,14 @@ if {$step eq "count"} {
         }
     }
     set base_count [expr {[dict size $base] - [llength [macro_insts]]}]
-    set share [expr {double($added + $removed) / $base_count}]
+    set share [expr {double($added + $removed + $resized) / $base_count}]
     set label [expr {[info exists ::env(ECO2_COUNT_LABEL)] ? $::env(ECO2_COUNT_LABEL) : "eco2"}]
     set channel [open $report_dir/${label}_changes.txt w]
     puts $channel "base_cells $base_count"
     foreach kind {added removed resized resized_moved moved} {
         puts $channel "$kind [set $kind]"
     }
-    puts $channel "added_removed_share_pct [format %.2f [expr {100 * $share}]]"
+    puts $channel "changed_share_pct [format %.2f [expr {100 * $share}]]"
     foreach master [lsort [dict keys $added_masters]] {
         puts $channel "added_master $master [dict get $added_masters $master]"
     }
@@ -1058,6 +1268,6 @@ if {$step eq "count"} {
         error "$moved unchanged cells moved: [join [lrange $moved_names 0 9] {, }]"
     }
     if {$share > $eco2_change_limit} {
-        error "added and removed cells are [format %.2f [expr {100 * $share}]]% of the kit ECO's, over [expr {100 * $eco2_change_limit}]%"
+        error "added, removed and resized cells are [format %.2f [expr {100 * $share}]]% of the kit ECO's, over [expr {100 * $eco2_change_limit}]%"
     }
 }

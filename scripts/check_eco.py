@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--supply", action="append", default=None)
     parser.add_argument("--no-cell-bound", action="store_true",
                         help="a new layout inside the frozen abstract: cells are counted but not bounded")
+    parser.add_argument("--held-places", action="store_true",
+                        help="a cell that keeps its master must keep its place, and moves are not counted")
     arguments = parser.parse_args()
     supplies = arguments.supply or ["vccd1", "vssd1"]
     faults = []
@@ -255,8 +257,10 @@ def main():
                 resized.append(f"{name} ({was_master} to {master})")
         elif was_place != place:
             moved.append(name)
-    changed = len(added) + len(removed) + len(resized) + len(moved)
+    changed = len(added) + len(removed) + len(resized) + (0 if arguments.held_places else len(moved))
     percent = 100.0 * changed / len(base)
+    if arguments.held_places and moved:
+        fail(f"instances: {len(moved)} cells that keep their master moved ({show(moved, 5)})")
     if percent > arguments.limit_percent and not arguments.no_cell_bound:
         fail(f"instances: {changed} of {len(base)} changed besides swaps ({percent:.2f}%, limit {arguments.limit_percent:g}%)")
         for label, items in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):

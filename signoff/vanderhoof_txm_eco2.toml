@@ -54,13 +54,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "The level is taken by a functional ECO on the layout that chip integration already has. The logic changes and new cells are placed, but the ports, pins, pin order and outline stay as they were given."
 
 # ECO BOUNDS
-# Added and removed cells stay within 6% of the kit ECO's placed cells, which are the ECO's
-# placed cells less those added plus those removed. A cell that keeps its name and master
-# keeps its place: the ECO count step fails on any such move, and the bound below holds the
-# moved cells to those that were resized.
+# Added, removed and resized cells stay within 6% of the kit ECO's placed cells, which are the
+# ECO's placed cells less those added plus those removed, as the flow's count step and the ECO
+# check count them. A cell that keeps its name and master keeps its place: the count step and
+# the ECO check fail on any such move, and the bound below holds the moved cells to those that
+# were resized.
 [[goal]]
-figure = "eco2_added_removed_pct"
-value = "100 * (cells_added + cells_removed) / (placed_cells - cells_added + cells_removed)"
+figure = "eco2_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 6
 
 [[goal]]

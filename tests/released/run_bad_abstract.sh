@@ -47,11 +47,11 @@ expect_refused() {
     fi
     echo "refused $name: $(grep -m1 "$expected" "$case_dir/$name.log" | cut -c1-200)"
 }
-expect_refused macro_moved.def "^FAIL macro: u_core.u_filter_ram0.u_macro" \
+expect_refused macro_moved.def "^FAIL macro: [a-z_.]*u_filter_ram0.u_macro" \
     python3 "$root/scripts/check_eco.py" "$released_def" "$case_dir/macro_moved.def" --banned "$banned" --no-cell-bound
 expect_refused pin_moved.def "^FAIL pin: cin_valid" \
     python3 "$root/scripts/check_eco.py" "$released_def" "$case_dir/pin_moved.def" --banned "$banned" --no-cell-bound
-expect_refused pin_moved.lef "^FAIL vanderhoof_txm6 cin_valid" \
+expect_refused pin_moved.lef "^FAIL [a-z0-9_]* cin_valid" \
     python3 "$root/scripts/compare_abstract.py" "$released_lef" "$case_dir/pin_moved.lef"
 
 # PASSED
