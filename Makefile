@@ -236,14 +236,16 @@ test-check-timing-views:
 	tests/views/run_bad_view.sh $(VIEW_CHECK_BUILD) $(VIEW_CHECK_TOP) $(VIEW_CHECK_LIB_DIR) $(VIEW_CHECK_DIR)_bad
 
 # The largest change of arrival, setup and hold at each corner between a previous release's
-# timing views, in VIEW_CHANGES_OLD, and these, as a table for the integration notes. An arc
-# in one view only or a table on other index points fails.
+# timing views, in VIEW_CHANGES_OLD, and these, as a table for the integration notes. Tables
+# whose index points moved are read at the old points. An arc in one view only fails.
+# VIEW_CHANGES_SKIP leaves out pins by pattern, such as scan_*.
 VIEW_CHANGES_NEW ?= $(HANDOFF_DIR)
 
 .PHONY: view-changes test-view-changes
 view-changes:
 	@test -n "$(VIEW_CHANGES_OLD)" || { echo "VIEW_CHANGES_OLD must name the previous release's hand-off folder"; exit 1; }
-	python3 scripts/compare_views.py $(VIEW_CHANGES_OLD) $(VIEW_CHANGES_NEW) $(DESIGN) $(HANDOFF_CORNERS)
+	python3 scripts/compare_views.py $(VIEW_CHANGES_OLD) $(VIEW_CHANGES_NEW) $(DESIGN) $(HANDOFF_CORNERS) \
+	    $(foreach pattern,$(VIEW_CHANGES_SKIP),--skip '$(pattern)')
 
 test-view-changes:
 	tests/views/run_view_changes_bad.sh $(HANDOFF_BUILD) $(DESIGN) $(BUILD)/checks/$(notdir $(HANDOFF_BUILD))/view_changes_bad

@@ -481,6 +481,99 @@ synchronizers. Under the 20 ns bound the view reads the reset slack in
 layouts), so the chip should not time the reset pins in ``shift`` from the
 view. The block holds them to that bound in its own sign-off.
 
+From release 1.5 every block's parasitics and timing views come from OpenRCX
+on the routed DEF, with the block's own rules at each corner, as sign-off
+extracts. The frozen block's and the kit ECO's layouts are unchanged, and their
+new SPEF and timing views replace those of release 1.1, which release 1.4
+still shipped. Up to 1.4 those came from the router's own extraction, which
+read setup at ss 0.14 to 0.39 ns below sign-off and hold up to 61 ps above it.
+The flow's timing on the new parasitics reads within 1 ps of sign-off's at
+every corner in both modes on both layouts (``make timing-correlation``).
+
+The views moved as follows against those of release 1.4, measured once by
+``make view-changes VIEW_CHANGES_OLD=DIR/build/vanderhoof_txm/handoff`` (and with
+``HANDOFF_BUILD=build/vanderhoof_txm_eco`` for the kit ECO), where ``DIR`` is a
+clone of the v1.4 commit (05a4419) built with ``make handoff`` and
+``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit``.
+The index points of each table follow the port's own load and limits and moved
+with the extraction on 560 of the 564 arcs, so the new tables are read at the
+old points, linear between and beyond them. Each entry is the largest change
+over every point of every arc, in ns, with its port. At each table's first
+point (least transition and load) the figures are within 2 ps of these. The
+second table leaves out the scan ports and ``test_mode``
+(``VIEW_CHANGES_SKIP="scan_* test_mode"``).
+
+.. list-table:: Largest change of the timing views against release 1.4, in ns
+   :header-rows: 1
+
+   * - block and corner
+     - output arrival
+     - setup
+     - hold
+   * - ``vanderhoof_txm``, ss_100C_1v60
+     - +0.171 (``scan_out[2]``)
+     - -0.324 (``scan_in[5]``)
+     - +0.314 (``scan_in[5]``)
+   * - ``vanderhoof_txm``, tt_025C_1v80
+     - +0.165 (``scan_out[2]``)
+     - -0.158 (``scan_in[1]``)
+     - +0.164 (``scan_in[1]``)
+   * - ``vanderhoof_txm``, ff_n40C_1v95
+     - +0.111 (``scan_out[6]``)
+     - -0.089 (``scan_in[1]``)
+     - +0.093 (``scan_in[1]``)
+   * - kit ECO, ss_100C_1v60
+     - +0.184 (``smp_i[1]``, early arc)
+     - -0.350 (``scan_in[5]``)
+     - +0.339 (``scan_in[5]``)
+   * - kit ECO, tt_025C_1v80
+     - +0.182 (``scan_out[2]``)
+     - -0.165 (``scan_in[1]``)
+     - +0.172 (``scan_in[1]``)
+   * - kit ECO, ff_n40C_1v95
+     - +0.120 (``scan_out[6]``)
+     - -0.093 (``scan_in[1]``)
+     - +0.098 (``scan_in[1]``)
+
+.. list-table:: Largest change of the functional ports' timing views against release 1.4, in ns
+   :header-rows: 1
+
+   * - block and corner
+     - output arrival
+     - setup
+     - hold
+   * - ``vanderhoof_txm``, ss_100C_1v60
+     - +0.162 (``smp_q[11]``, early arc)
+     - -0.230 (``sym_strobe``)
+     - +0.217 (``sym_strobe``)
+   * - ``vanderhoof_txm``, tt_025C_1v80
+     - +0.136 (``smp_q[11]``, early arc)
+     - -0.129 (``coder_rst_n``)
+     - +0.137 (``sym_strobe``)
+   * - ``vanderhoof_txm``, ff_n40C_1v95
+     - +0.086 (``smp_q[11]``, early arc)
+     - -0.074 (``coder_rst_n``)
+     - +0.079 (``sym_strobe``)
+   * - kit ECO, ss_100C_1v60
+     - +0.184 (``smp_i[1]``, early arc)
+     - -0.246 (``sym_strobe``)
+     - +0.235 (``sym_strobe``)
+   * - kit ECO, tt_025C_1v80
+     - +0.156 (``smp_i[1]``, early arc)
+     - -0.141 (``coder_rst_n``)
+     - +0.147 (``sym_strobe``)
+   * - kit ECO, ff_n40C_1v95
+     - +0.096 (``smp_i[1]``)
+     - -0.082 (``coder_rst_n``)
+     - +0.085 (``sym_strobe``)
+
+The largest changes are on the scan ports, whose first flops sit far from their
+pins. OpenRCX reads the long met3 and met4 clock wires heavier than the router's
+extraction did (runs, Flow timing against sign-off), which fits what the
+tables show: setup requirements ease and hold requirements grow by about as
+much, and clock-to-output arcs grow. We did not trace each port's change. A
+chip that timed the block from the 1.4 views must time it again from these.
+
 Level ECO
 ---------
 
@@ -506,9 +599,17 @@ within 20 ps at every corner in both modes (``make check-timing-views``). The
 scan chains keep their ports: chain 0 is unchanged, and chains 1 to 7 keep the
 released order with the new flops beside their nearest neighbours, cut again
 into seven chains of equal length, so a test program must take the new chain
-contents from this netlist. The ECO record
-(runs, Level ECO) gives the figures, which come from the development run that
-recorded them:
+contents from this netlist.
+
+Release 1.5 builds the level ECO again on sign-off's extraction, with a clock
+trim after detailed routing, so its layout, netlist, SPEF and timing views are
+new and replace those of release 1.3, which 1.4 still shipped. The abstract
+stays the kit ECO's: macros, pins, pin order, outline and grid are unchanged,
+and the LEF differs from the kit ECO's only in the antenna figures of
+``scan_en`` and ``scan_in[2]`` to ``scan_in[6]``. The chain contents are those
+of this netlist (944 or 945 flops on chains 1 to 7). The record (runs, Level ECO
+on sign-off's extraction) gives the figures, which come from the development
+run that recorded them:
 
 .. list-table::
    :header-rows: 1
@@ -518,27 +619,30 @@ recorded them:
      - level ECO
    * - setup at ss, hold at ff
      - +0.508 ns, +0.101 ns
-     - +0.507 ns, +0.063 ns
+     - +0.514 ns, +0.051 ns
    * - ``core_clk`` mean insertion at ss (sign-off)
      - 4.13 ns
-     - 4.21 ns
+     - 4.24 ns
    * - ``core_clk`` insertion at ss, earliest to latest register (own check)
-     - 4.03 to 4.36 ns
-     - 4.00 to 4.46 ns
+     - 4.09 to 4.46 ns
+     - 4.21 to 4.66 ns
+   * - clock skew (sign-off)
+     - 0.349 ns
+     - 0.427 ns
    * - port-register skew, clock-pin slew at tt
      - 0.120 ns, 125.2 ps
-     - 0.201 ns, 130.8 ps
+     - 0.207 ns, 130.6 ps
    * - power at the workload, of it clock
      - 60.45 mW, 6.64 mW
-     - 60.86 mW, 6.71 mW
+     - 60.87 mW, 6.72 mW
    * - static IR drop
      - 0.39%
      - 0.39%
 
-The earliest registers are new flops of the filter's scaling, and the latest are
-limiter registers; the spread over all registers, 0.463 ns, stays within the
-clock arrival check's 0.5 ns at ss. The port budgets count from the mean arrival,
-and the port registers' own skew is 0.201 ns.
+The spread over all registers, 0.448 ns at ss, stays within the clock arrival
+check's 0.5 ns at every corner on the parasitics that sign-off reads. The port
+budgets count from the mean arrival, and the port registers' own skew is
+0.207 ns.
 
 Six-carrier derivative
 ----------------------
@@ -557,8 +661,8 @@ of carrier settings word 1 on carriers 0 to 5, as ``vanderhoof_txm_eco2`` does
 pins, pin order, macro placement and the grid are unchanged, and the LEF differs
 from the 1.2 one in antenna figures only. The cells, wires, netlist, parasitics
 and timing views are new and must replace those of 1.2. Its parasitics are
-OpenRCX's, as sign-off extracts them, where the eight-carrier layouts hand over
-the router's own. Its figures come from its development run of release 1.4
+OpenRCX's, as sign-off extracts them. Its layout and views are unchanged in
+release 1.5, and its figures come from its development run of release 1.4
 (Runs, Derivative with the output level).
 
 The die is 5,310 x 1,061 um, with the core at 5,299.66 x 1,049.92 um. The eight

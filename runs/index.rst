@@ -213,6 +213,14 @@ that rest on the macros' typical-only views are estimates.
      - 0, 0, not read, 0
      - 0
      - released layouts identical; the derivative's abstract equal to 1.2's and its routed DEF its development run's
+   * - level ECO on OpenRCX with the clock trim (flow of 9c8fc27)
+     - to GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed), own checks
+     - +0.514
+     - 0
+     - +0.051 at ff
+     - not read
+     - 72 ring joins
+     - 1,862 cells added, 169 removed and 32 resized (5.86%); own clock arrival 0.448 ns at ss on OpenRCX; flow within 1 ps of sign-off
 
 Records
 -------
@@ -234,3 +242,4 @@ Records
 * Flow timing against sign-off (release 1.4: cause, stage table, fix, correlation table)
 * Derivative with the output level (release 1.4: what the level added, abstract held, level stage at placement, congestion by the filter, timing against release 1.2, picture)
 * Release 1.4 (with the report's verdict lines and the density deck's lines beside it)
+* Level ECO on sign-off's extraction (release 1.5: cause of the spread, clock trim, repairs and cells, timing against release 1.3, picture)

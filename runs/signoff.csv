@@ -43,18 +43,18 @@ vanderhoof_txm_eco,synth_cells,30314
 vanderhoof_txm_eco,timed_endpoints,31136
 vanderhoof_txm_eco,wire_length_um,2.79482e+06
 vanderhoof_txm_eco2,bench_carrier_symbol_cycles,3888
-vanderhoof_txm_eco2,cell_area_um2,440589
+vanderhoof_txm_eco2,cell_area_um2,440636
 vanderhoof_txm_eco2,core_area_um2,6.12441e+06
 vanderhoof_txm_eco2,die_area_um2,6.20498e+06
-vanderhoof_txm_eco2,eco2_added_removed_pct,5.79463
-vanderhoof_txm_eco2,eco2_moved_beyond_resized,-16
+vanderhoof_txm_eco2,eco2_changed_pct,5.85996
+vanderhoof_txm_eco2,eco2_moved_beyond_resized,-20
 vanderhoof_txm_eco2,excepted_endpoints,3986
 vanderhoof_txm_eco2,exceptions,10
-vanderhoof_txm_eco2,hold_slack_ns,0.062592
+vanderhoof_txm_eco2,hold_slack_ns,0.051049
 vanderhoof_txm_eco2,max_delays_ns,30
 vanderhoof_txm_eco2,period_ns,12.626
-vanderhoof_txm_eco2,power_mw,60.8638
-vanderhoof_txm_eco2,setup_slack_ns,0.507036
+vanderhoof_txm_eco2,power_mw,60.866
+vanderhoof_txm_eco2,setup_slack_ns,0.51371
 vanderhoof_txm_eco2,synth_cells,32622
 vanderhoof_txm_eco2,timed_endpoints,32186
-vanderhoof_txm_eco2,wire_length_um,2.93066e+06
+vanderhoof_txm_eco2,wire_length_um,2.93094e+06

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -268,7 +269,7 @@ def group_of(key):
 
 
 # ONE CORNER
-def compare_corner(old_path, new_path, design):
+def compare_corner(old_path, new_path, design, skipped):
     old_units, old_arcs = read_view(old_path, design)
     new_units, new_arcs = read_view(new_path, design)
     if old_units != new_units:
@@ -286,6 +287,8 @@ def compare_corner(old_path, new_path, design):
     compared = 0
     resampled = 0
     for key in sorted(old_arcs.keys() & new_arcs.keys()):
+        if any(fnmatch.fnmatchcase(key[0], pattern) for pattern in skipped):
+            continue
         old_indices, old_values = old_arcs[key]
         new_indices, new_values = new_arcs[key]
         present.add(group_of(key))
@@ -327,6 +330,7 @@ def main():
     parser.add_argument("new_dir")
     parser.add_argument("design")
     parser.add_argument("corners", nargs="+")
+    parser.add_argument("--skip", action="append", default=[], help="pins left out, as a pattern such as 'scan_*'")
     arguments = parser.parse_args()
 
     rows = []
@@ -334,7 +338,8 @@ def main():
     for corner in arguments.corners:
         name = f"{arguments.design}_{corner}.lib"
         compared, resampled, largest, first, corner_faults = compare_corner(
-            os.path.join(arguments.old_dir, name), os.path.join(arguments.new_dir, name), arguments.design)
+            os.path.join(arguments.old_dir, name), os.path.join(arguments.new_dir, name), arguments.design,
+            arguments.skip)
         rows.append((corner, f"{compared} ({resampled} at the old index points)", largest, first))
         faults += [f"{corner}: {fault}" for fault in corner_faults]
 
