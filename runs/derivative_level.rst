@@ -101,10 +101,18 @@ The global route leaves every gcell edge with free tracks on both layouts
     1.2: [INFO GRT-9010] 73 gcell edges exceed the adjusted capacity by 77 tracks; all have free tracks.
     1.4: [INFO GRT-9010] 113 gcell edges exceed the adjusted capacity by 120 tracks; all have free tracks.
 
-By stretch of the strip, from ``reports/6_congestion.rpt`` (all in the centre
-band, y = 438 to 618 um; counted by a scratch script, not kept):
+By stretch of the strip, from ``reports/6_congestion.rpt``, all in the centre
+band (marker centres at y = 438 to 618 um). Each marker is one gcell edge with
+its layers summed, so the 63 and 93 markers carry the log's 73 and 113 edges.
+The stretches run from the west edge of each south-row SRAM, the coefficient
+macro's stretch ending at the output gap. The counts were first made by a
+scratch script and are now made by ``scripts/congestion_by_stretch.py``
+(``make DESIGN=vanderhoof_txm6 congestion-by-stretch``), run in release 1.5 on
+the development layout's report (its DEF byte for byte that of the flow of
+47cc6bc) and on the report of the 1.2 commit's build in the development folder;
+both columns came out as the scratch script had them.
 
-.. list-table:: gcell edges over the adjusted capacity, and tracks over
+.. list-table:: congestion markers over the adjusted capacity, and tracks over
    :header-rows: 1
 
    * - stretch (x, um)
@@ -232,6 +240,5 @@ Not done
 
 * The gain register was not moved nearer the lanes. Its path keeps 2.5 ns at
   placement.
-* The congestion counts by stretch come from a scratch script.
 * The control mutants stand on their bar, so a different draw at the release
   may fall under it.
