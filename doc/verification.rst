@@ -731,9 +731,11 @@ Known weaknesses
 * The two survivors of release 1.1 are unreachable by proof only for clip
   thresholds of 15,684 or more. For lower thresholds the bound does not close
   and ``make survivor-bounds`` fails.
-* The level ECO's mutants are one and three above their bars (27 of 30 and 17
-  of 20 by its own bench), so a new draw or an RTL change may take the first
-  below it.
+* The level ECO's mutants stand near their bars. Release 1.3's development run
+  caught 27 of 30 and 17 of 20 by its own bench, and the release 1.5
+  development run, on the new layout, 27 and 17 in all but 26 and 15 by the
+  design's own bench alone (bars 26 and 14), so a new draw or an RTL change may
+  take the first below it.
 * No model run measures EVM or noise against the level. The plan states the
   steps in dB, and the usable depth is left to the coder.
 * Packets for carriers 6 and 7 show only through the stream's timing and
