@@ -539,9 +539,12 @@ release:
 # Each layout against the one that its release commit builds in a clone of its own, and a
 # copy with one cell moved, which must be refused. The eight-carrier netlist and routed DEF
 # and the ECO's routed DEF are those of release 1.1, the derivative's netlist and routed DEF
-# those of release 1.4, whose abstract equals that of release 1.2.
+# those of release 1.4, whose abstract equals that of release 1.2. Sign-off's frozen check
+# refuses a start that is the final layout itself, so the derivative's frozen table reads
+# the routed DEF of the 1.2 commit, which is built as well.
 RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
 DERIVATIVE_RELEASED_COMMIT := 05a4419f3218e4102a46423a0227d8caa44d71cb
+DERIVATIVE_ABSTRACT_COMMIT := 059f8bb99c2c6680d248cf4db37bfef60bd98fc5
 RELEASED_DIR := $(BUILD)/released
 DERIVATIVE_DIR := $(BUILD)/vanderhoof_txm6
 
@@ -564,6 +567,8 @@ released-derivative: derivative-gds
 	    vanderhoof_txm6
 	tests/released/run_bad_compare.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.4 $(DERIVATIVE_DIR) \
 	    $(RELEASED_DIR)/moved_cell_derivative vanderhoof_txm6
+	scripts/build_released.sh $(DERIVATIVE_ABSTRACT_COMMIT) $(RELEASED_DIR)/v1.2 $(THREADS) vanderhoof_txm6 \
+	    build/vanderhoof_txm6/final.def
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def
