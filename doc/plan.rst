@@ -1494,6 +1494,9 @@ check's 0.5 ns. From release 1.5 every block hands over what sign-off reads.
   added.
 * Derivative. Its layout does not change: its routed DEF stays byte for byte
   that of the 1.4 build, which showed its abstract equal to that of 1.2.
+  Sign-off's frozen check cannot start from a DEF that is the final layout
+  itself, so its frozen table keeps the 1.2 commit's routed DEF, which the
+  release builds for that table alone.
 * Abstract. No block's macros, pins, pin order, outline or power grid change.
   Each hand-off LEF differs from its release's only in antenna figures, and the
   level ECO's differs from the kit ECO's only in antenna figures.

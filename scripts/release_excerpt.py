@@ -37,7 +37,7 @@ def main():
         "",
     ]
     for design in DESIGNS:
-        lines = re.findall(r"^SIGNOFF \S+ %s: .*$" % re.escape(design), log, re.M)
+        lines = re.findall(r"^SIGNOFF \S+ %s(?::| \().*$" % re.escape(design), log, re.M)
         if lines:
             out.append(lines[-1])
         else:
