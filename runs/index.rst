@@ -221,6 +221,14 @@ that rest on the macros' typical-only views are estimates.
      - not read
      - 72 ring joins
      - 1,862 cells added, 169 removed and 32 resized (5.86%); own clock arrival 0.448 ns at ss on OpenRCX; flow within 1 ps of sign-off
+   * - release 1.5, first run (commit 93c9518)
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS three times, FAIL once), own checks of three designs
+     - +0.587, +0.508, +0.514, +0.971
+     - 0
+     - +0.102, +0.101, +0.051, +0.068 at ff
+     - 0, 0, not read, 0
+     - 0
+     - exit 2: the derivative's frozen table started from its own layout; its part run again after the fix (217e7ee) passed
 
 Records
 -------
@@ -243,3 +251,4 @@ Records
 * Derivative with the output level (release 1.4: what the level added, abstract held, level stage at placement, congestion by the filter, timing against release 1.2, picture)
 * Release 1.4 (with the report's verdict lines and the density deck's lines beside it)
 * Level ECO on sign-off's extraction (release 1.5: cause of the spread, clock trim, repairs and cells, timing against release 1.3, picture)
+* Release 1.5, first run (with the report's verdict lines and the density deck's lines beside it, and the derivative's part run again)
