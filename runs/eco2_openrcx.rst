@@ -63,8 +63,11 @@ room. The three late gain registers found none: their branch buffer
 which is late too, and the two kept leaves on the branch above
 (``clkbuf_leaf_6__00577__copy3_1`` and ``_7_``) stand 223 and 226 um away. So
 they stay, and the spread is met by the early leaves alone, as review row H3
-expected. The changed nets (8 cells, 10 nets) were routed again and no kept cell
-moved.
+expected. The changed nets (8 cells, 10 nets; 8 of them new, so the wires of
+only the 2 branch nets were taken up) were routed again and no kept cell moved.
+The detailed router, clearing the violations around the new cells, also rewired
+364 other nets: their wires differ between the route step's DEF and the trim's
+(both in the development build, compared net by net).
 
 .. list-table:: core_clk arrivals on OpenRCX, in ns
    :header-rows: 1
@@ -175,9 +178,49 @@ Setup at ss is +0.514 ns against the released +0.507 ns, on the same limiter
 path (``g_lane[1].limited_error[16]`` to ``limited_data1[31]``), which the ECO
 does not touch. Hold at ff is +0.051 ns in both modes against +0.063 ns, which is
 what the routed hold margin of 0.05 ns leaves. Setup at tt and ff is 19 and
-21 ps lower and hold at ss and tt 11 ps lower than on the released layout; we
-did not trace those paths. The closest hold at ss is the released one
-(``coef_port0_read_data[14]`` to ``u_filter.coefficient[0][14]``).
+21 ps lower and hold at ss and tt 11 ps lower than on the released layout; the
+next section traces those paths.
+
+Paths that moved against release 1.3
+------------------------------------
+
+The 1.3 layout was judged again by sign-off's timing group alone (``signoff run
+signoff/vanderhoof_txm_eco2.toml --only timing -j 4`` in a clone of the v1.3
+commit with its own build, which read +0.507 ns setup and +0.063 ns hold as
+its record). The worst endpoints of each corner came from the two runs'
+endpoint tables, and ``scripts/endpoint_paths.tcl`` printed the paths to them
+on each layout's netlist and sign-off's parasitics; its slacks equal
+sign-off's to the picosecond.
+
+* Setup at tt and ff. The worst path on both layouts is the read of
+  ``u_filter_ram0`` (``dout1[20]`` to ``dout1[22]``) into
+  ``state_port1_read_data[116]`` to ``[118]``, through ``max_cap387``,
+  ``rebuffer3255`` and ``rebuffer3256``. The net between the two rebuffers
+  (``net3247``) was routed again by the level ECO's route step in both
+  releases, though its pins did not change; in 1.5 it came out 57 um longer
+  (1,434 um against 1,377 um, more of it on met2 and met4) and reads 0.323 pF
+  at tt against 0.299 pF (0.320 pF before the trim, 0.321 pF after it).
+  ``rebuffer3256`` then takes 0.044 ns more at tt, while the launch and
+  capture clocks, 9 and 13 ps later, nearly cancel: bit 116 reads +3.480 ns against
+  +3.524 ns at tt, and +4.186 ns against +4.209 ns at ff. The worst figure
+  falls 19 and 21 ps, since in 1.3 the worst bit was 118 (+3.499 ns), which in
+  1.5 reads +3.608 ns.
+* Hold at ff (both modes) and at tt. In 1.3 the routed repair at a margin of
+  0.10 ns had put a hold buffer on two scan hops, ``hold7799`` from
+  ``u_filter.scale_sum[1][3]`` to ``u_limiter.g_lane[0].base[11]`` and
+  ``hold7788`` from ``u_config.bank_active_level[57]`` to
+  ``u_slot_grid.burst_type[7][5]``. At 0.05 ns neither needed one, and they are
+  now the closest paths: +0.051 and +0.054 ns at ff (1.3: +0.115 and
+  +0.123 ns), +0.132 and +0.122 ns at tt. The closest pair of 1.3
+  (``bank_active_level[0]`` to ``coef_write_last``) reads +0.066 ns at ff
+  against +0.063 ns.
+* Hold at ss. The closest path is the released one
+  (``coef_port0_read_data[14]`` to ``u_filter.coefficient[0][14]``), +0.356 ns
+  against +0.367 ns. Its capture clock comes 38 ps later than on 1.3 and its
+  launch clock 25 ps later, since the trunk above both reads more load. Of the
+  13 ps between them, 10 ps are at ``clock_delay7312`` and ``clock_delay6411`` on
+  the capture branch, whose net to ``clock_delay6411`` and the level ECO's
+  ``eco2_clock_delay_51`` reads 7.3 fF against 6.0 fF.
 
 The flow's own timing on its final SPEF against sign-off's, by
 ``make timing-correlation CORRELATION_BUILD=build/vanderhoof_txm_eco2
