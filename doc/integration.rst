@@ -571,8 +571,27 @@ The largest changes are on the scan ports, whose first flops sit far from their
 pins. OpenRCX reads the long met3 and met4 clock wires heavier than the router's
 extraction did (runs, Flow timing against sign-off), which fits what the
 tables show: setup requirements ease and hold requirements grow by about as
-much, and clock-to-output arcs grow. We did not trace each port's change. A
-chip that timed the block from the 1.4 views must time it again from these.
+much, and clock-to-output arcs grow. A chip that timed the block from the 1.4
+views must time it again from these.
+
+Two ports were traced on the frozen block at ss, in flat timing on the same
+netlist with the 1.4 build's parasitics and then with these
+(``scripts/endpoint_paths.tcl``, the worst path from the port):
+
+* ``scan_in[5]`` in shift mode, into
+  ``u_limiter.g_lane[1].u_lane.sideband_stage[6][15]``. From the port to the
+  flop the path is 0.218 ns faster (2.192 against 2.410 ns): its four inverters
+  drive long wires that OpenRCX reads 5 to 16% lighter (0.047 against
+  0.056 pF at the first, 0.236 against 0.262 pF at the third). The flop's clock
+  comes 0.099 ns later (3.834 against 3.735 ns), since the clock trunk reads
+  heavier (``clock_run_driver_0`` drives 0.514 against 0.491 pF). Less setup
+  time at the flop adds 4 ps. Together, 0.321 ns, which is the view's change.
+* ``sym_strobe`` in func mode, into the scheduler's clock gate. The port's
+  path is 0.114 ns faster, the gate's clock 0.072 ns later and its setup time
+  0.019 ns less, 0.205 ns on this path against the view's 0.230 ns; the rest
+  lies in arcs that were not traced.
+
+The other ports' changes were not traced one by one.
 
 Level ECO
 ---------
