@@ -585,7 +585,8 @@ netlist with the 1.4 build's parasitics and then with these
   0.056 pF at the first, 0.236 against 0.262 pF at the third). The flop's clock
   comes 0.099 ns later (3.834 against 3.735 ns), since the clock trunk reads
   heavier (``clock_run_driver_0`` drives 0.514 against 0.491 pF). Less setup
-  time at the flop adds 4 ps. Together, 0.321 ns, which is the view's change.
+  time at the flop adds 4 ps. Together, 0.321 ns on this path, against the
+  view's largest change of 0.324 ns over all its points.
 * ``sym_strobe`` in func mode, into the scheduler's clock gate. The port's
   path is 0.114 ns faster, the gate's clock 0.072 ns later and its setup time
   0.019 ns less, 0.205 ns on this path against the view's 0.230 ns; the rest
