@@ -481,9 +481,10 @@ synchronizers. Under the 20 ns bound the view reads the reset slack in
 layouts), so the chip should not time the reset pins in ``shift`` from the
 view. The block holds them to that bound in its own sign-off.
 
-From release 1.5 every block's parasitics and timing views come from OpenRCX
-on the routed DEF, with the block's own rules at each corner, as sign-off
-extracts. The frozen block's and the kit ECO's layouts are unchanged, and their
+From release 1.5 (tag v1.5, runs, Release 1.5) every block's parasitics and
+timing views come from OpenRCX on the routed DEF, with the block's own rules at
+each corner, as sign-off extracts. The derivative's have come from OpenRCX
+since release 1.4 and are unchanged, since its layout is. The frozen block's and the kit ECO's layouts are unchanged, and their
 new SPEF and timing views replace those of release 1.1, which release 1.4
 still shipped. Up to 1.4 those came from the router's own extraction, which
 read setup at ss 0.14 to 0.39 ns below sign-off and hold up to 61 ps above it.

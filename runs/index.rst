@@ -229,6 +229,14 @@ that rest on the macros' typical-only views are estimates.
      - 0, 0, not read, 0
      - 0
      - exit 2: the derivative's frozen table started from its own layout; its part run again after the fix (217e7ee) passed
+   * - release 1.5, all four designs (commit b936441)
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS four times), own checks
+     - +0.587, +0.508, +0.514, +0.971
+     - 0
+     - +0.102, +0.101, +0.051, +0.068 at ff
+     - 0, 0, not read, 0
+     - 0
+     - released layouts identical; the level ECO's routed DEF its development run's; own clock arrival 0.320, 0.367, 0.448 and 0.471 ns at ss
 
 Records
 -------
@@ -252,3 +260,4 @@ Records
 * Release 1.4 (with the report's verdict lines and the density deck's lines beside it)
 * Level ECO on sign-off's extraction (release 1.5: cause of the spread, clock trim, repairs and cells, timing against release 1.3, picture)
 * Release 1.5, first run (with the report's verdict lines and the density deck's lines beside it, and the derivative's part run again)
+* Release 1.5 (with the report's verdict lines and the density deck's lines beside it)
