@@ -18,7 +18,8 @@ the derivative's frozen table (runs, Release 1.5, first run); commit 217e7ee
 fixed that table, commit 188ea7f the excerpt script and a note in the plan,
 and commit b936441 only the records.
 
-The run took 127 minutes (19:44 to 21:51) and ended with exit 0. The
+The run took 127 minutes (19:44 to 21:51) and ended with exit 0. Tag v1.5 is
+set on the commit that recorded it (3164a52). The
 verdict lines, the status of every check and the density deck's lines are in
 ``release_1_5_report.txt``, which ``scripts/release_excerpt.py`` wrote from the
 run's log and reports:
