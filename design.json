@@ -7,6 +7,7 @@
     "rtl/txm_clipper.sv",
     "rtl/txm_clock_gate.sv",
     "rtl/txm_config.sv",
+    "rtl/txm_flush_sync.sv",
     "rtl/txm_input_parser.sv",
     "rtl/txm_limiter.sv",
     "rtl/txm_limiter_lane.sv",

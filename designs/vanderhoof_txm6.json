@@ -7,6 +7,7 @@
     "build/vanderhoof_txm_eco2/src/rtl/txm_clipper.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_clock_gate.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_config.sv",
+    "build/vanderhoof_txm_eco2/src/rtl/txm_flush_sync.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_input_parser.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_level_add.sv",
     "build/vanderhoof_txm_eco2/src/rtl/txm_level_reduce.sv",

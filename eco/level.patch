@@ -1,6 +1,5 @@
-diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
---- a/rtl/txm_config.sv	2026-12-25 22:35:57.942775776 +0000
-+++ b/rtl/txm_config.sv	2026-12-25 23:56:45.832297789 +0000
+--- a/rtl/txm_config.sv
++++ b/rtl/txm_config.sv
 @@ -32,6 +32,8 @@
    output logic [2:0]                   active_reserved,
    output logic [15:0]                  active_clip_threshold,
@@ -18,7 +17,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
  
    // PACKET HEADER
    logic [1:0] packet_type;
-@@ -115,6 +118,7 @@
+@@ -117,6 +120,7 @@
    logic [7:0][1:0]   bank_active_modulation;
    logic [7:0][2:0]   bank_active_reserved;
    logic [7:0][15:0]  bank_active_threshold;
@@ -26,7 +25,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
    logic [7:0]        bank_takes_pending;
  
    assign commit_settings = config_word_valid
-@@ -134,11 +138,13 @@
+@@ -136,11 +140,13 @@
        logic [1:0]  pending_modulation;
        logic [2:0]  pending_reserved;
        logic [15:0] pending_threshold;
@@ -40,7 +39,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        logic [5:0]  tag_distance;
        logic        take_pending;
  
-@@ -169,11 +175,13 @@
+@@ -171,11 +177,13 @@
            pending_modulation <= '0;
            pending_reserved <= '0;
            pending_threshold <= '0;
@@ -54,7 +53,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
          end else begin
            if (take_pending) begin
              active_enable_bank <= pending_enable;
-@@ -181,6 +189,7 @@
+@@ -183,6 +191,7 @@
              active_modulation_bank <= pending_modulation;
              active_reserved_bank <= pending_reserved;
              active_threshold <= pending_threshold;
@@ -62,7 +61,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
              pending_valid_bank <= 1'b0;
            end
            if (write) begin
-@@ -191,6 +200,7 @@
+@@ -193,6 +202,7 @@
              pending_modulation <= config_word_data[MODULATION_LSB +: 2];
              pending_reserved <= config_word_data[RESERVED_LSB +: 3];
              pending_threshold <= staged[0];
@@ -70,7 +69,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
            end
          end
        end
-@@ -207,6 +217,7 @@
+@@ -209,6 +219,7 @@
        assign bank_active_modulation[carrier] = active_modulation_bank;
        assign bank_active_reserved[carrier] = active_reserved_bank;
        assign bank_active_threshold[carrier] = active_threshold;
@@ -78,7 +77,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        assign bank_takes_pending[carrier] = take_pending;
      end else begin : g_absent
        assign bank_pending_valid[carrier] = 1'b0;
-@@ -221,6 +232,7 @@
+@@ -223,6 +234,7 @@
        assign bank_active_modulation[carrier] = '0;
        assign bank_active_reserved[carrier] = '0;
        assign bank_active_threshold[carrier] = '0;
@@ -86,7 +85,7 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
        assign bank_takes_pending[carrier] = 1'b0;
      end
    end
-@@ -228,6 +240,11 @@
+@@ -230,6 +242,11 @@
    assign pending_valid = bank_pending_valid[NUM_CARRIERS-1:0];
    assign pending_tag = bank_pending_tag[NUM_CARRIERS-1:0];
  
@@ -98,9 +97,8 @@ diff -ruN a/rtl/txm_config.sv b/rtl/txm_config.sv
    // ACTIVATION ANSWER
    logic        answer_from_pending;
    logic [1:0]  answer_modulation;
-diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
---- a/rtl/txm_level_add.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/txm_level_add.sv	2026-12-25 23:54:27.165345958 +0000
+--- a/rtl/txm_level_add.sv
++++ b/rtl/txm_level_add.sv
 @@ -0,0 +1,39 @@
 +// Final add of a scaled sample's carry-save pair, keeping bits 23 to 8.
 +module txm_level_add (
@@ -141,9 +139,8 @@ diff -ruN a/rtl/txm_level_add.sv b/rtl/txm_level_add.sv
 +  assign scaled = total[23:8];
 +
 +endmodule
-diff -ruN a/rtl/txm_level_reduce.sv b/rtl/txm_level_reduce.sv
---- a/rtl/txm_level_reduce.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/txm_level_reduce.sv	2026-12-25 23:24:20.745328868 +0000
+--- a/rtl/txm_level_reduce.sv
++++ b/rtl/txm_level_reduce.sv
 @@ -0,0 +1,64 @@
 +// Rows of a sample scaled by its carrier's gain, reduced to a carry-save pair.
 +module txm_level_reduce (
@@ -209,9 +206,8 @@ diff -ruN a/rtl/txm_level_reduce.sv b/rtl/txm_level_reduce.sv
 +  end
 +
 +endmodule
-diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
---- a/rtl/txm_polyphase_filter.sv	2026-12-25 22:35:57.943039659 +0000
-+++ b/rtl/txm_polyphase_filter.sv	2026-12-26 01:06:57.666907289 +0000
+--- a/rtl/txm_polyphase_filter.sv
++++ b/rtl/txm_polyphase_filter.sv
 @@ -14,6 +14,10 @@
    input  logic        block_clear,
    input  logic [2:0]  block_clear_carrier,
@@ -410,10 +406,9 @@ diff -ruN a/rtl/txm_polyphase_filter.sv b/rtl/txm_polyphase_filter.sv
    // Addresses of the current macro written in this pass, for the write-after-last-read check.
    logic [127:0] written;
  
-diff -ruN a/rtl/vanderhoof_txm.sv b/rtl/vanderhoof_txm.sv
---- a/rtl/vanderhoof_txm.sv	2026-12-25 22:35:57.943692532 +0000
-+++ b/rtl/vanderhoof_txm.sv	2026-12-25 23:56:45.832923760 +0000
-@@ -113,6 +113,8 @@
+--- a/rtl/vanderhoof_txm.sv
++++ b/rtl/vanderhoof_txm.sv
+@@ -111,6 +111,8 @@
    logic [15:0] active_clip_threshold;
    logic [15:0] active_radius;
    logic [9:0]  offset;
@@ -422,7 +417,7 @@ diff -ruN a/rtl/vanderhoof_txm.sv b/rtl/vanderhoof_txm.sv
    logic        coef_valid;
    logic        status_present;
    logic [1:0]  status_burst_type;
-@@ -391,6 +393,8 @@
+@@ -389,6 +391,8 @@
      .active_reserved      (active_reserved),
      .active_clip_threshold(active_clip_threshold),
      .active_radius        (active_radius),
@@ -431,7 +426,7 @@ diff -ruN a/rtl/vanderhoof_txm.sv b/rtl/vanderhoof_txm.sv
      .offset               (offset),
      .coef_valid           (coef_valid),
      .coef_write_enable    (coef_write_enable),
-@@ -711,6 +715,8 @@
+@@ -709,6 +713,8 @@
      .filter_underrun        (filter_underrun),
      .block_clear            (block_clear),
      .block_clear_carrier    (block_clear_carrier),
@@ -440,9 +435,8 @@ diff -ruN a/rtl/vanderhoof_txm.sv b/rtl/vanderhoof_txm.sv
      .stream_valid           (stream_valid),
      .stream_index           (stream_index),
      .stream_data            (stream_data),
-diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
---- a/tests/unit/filter_tb.sv	2026-12-25 22:42:32.150682639 +0000
-+++ b/tests/unit/filter_tb.sv	2026-12-25 23:57:12.705608858 +0000
+--- a/tests/unit/filter_tb.sv
++++ b/tests/unit/filter_tb.sv
 @@ -42,6 +42,8 @@
    logic        stream_valid = 1'b0;
    logic [7:0]  stream_index = 8'd0;
@@ -560,9 +554,8 @@ diff -ruN a/tests/unit/filter_tb.sv b/tests/unit/filter_tb.sv
        $display("stimulus missed a case");
        mismatches++;
      end
-diff -ruN a/tests/unit/level_scale_tb.sv b/tests/unit/level_scale_tb.sv
---- a/tests/unit/level_scale_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/level_scale_tb.sv	2026-12-25 23:24:20.864957552 +0000
+--- a/tests/unit/level_scale_tb.sv
++++ b/tests/unit/level_scale_tb.sv
 @@ -0,0 +1,52 @@
 +// Exhaustive check of the level scaling's two stages, every sample at every gain.
 +module level_scale_tb;

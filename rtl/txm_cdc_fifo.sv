@@ -3,7 +3,7 @@ module txm_cdc_fifo (
   // CODER SIDE
   input  logic        write_clk,
   input  logic        write_rst_n,
-  input  logic        write_flush,            // core reset seen in the coder domain
+  input  logic        write_flush,            // core reset seen in the coder domain, asynchronous
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic        write_ready,
@@ -11,7 +11,7 @@ module txm_cdc_fifo (
   // CORE SIDE
   input  logic        read_clk,
   input  logic        read_rst_n,
-  input  logic        read_flush,             // coder reset seen in the core domain
+  input  logic        read_flush,             // coder reset seen in the core domain, at a clock edge
   output logic        read_valid,
   output logic [31:0] read_data,
   input  logic        read_ready
@@ -47,7 +47,7 @@ module txm_cdc_fifo (
   logic        push;
   logic [3:0]  write_pointer_next;
   logic        full_next;
-  logic        ready_clear_n;
+  logic        write_clear_n;
 
   txm_sync #(.WIDTH(4)) u_read_gray_sync (
     .clk(write_clk),
@@ -69,11 +69,14 @@ module txm_cdc_fifo (
   assign full_next = (write_pointer_next[3] != read_pointer_seen[3])
                    && (write_pointer_next[2:0] == read_pointer_seen[2:0]);
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_pointer <= '0;
-      write_gray <= '0;
-    end else if (write_flush) begin
+  // The coder side takes the flush through clear pins alone, as it takes its reset.
+  // Ready drops as soon as either is asserted, so no word is taken while the logic
+  // behind the port is in reset. It rises only once the core side is out of reset and
+  // flush as well.
+  assign write_clear_n = write_rst_n & ~write_flush;
+
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
@@ -82,19 +85,16 @@ module txm_cdc_fifo (
     end
   end
 
-  // Ready drops as soon as either reset or the flush is asserted, so no word is taken
-  // while the logic behind the port is in reset. It rises only once the core side is
-  // out of reset and flush as well.
-  assign ready_clear_n = write_rst_n & ~write_flush;
-
-  always_ff @(posedge write_clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_ready <= 1'b0;
     end else begin
       write_ready <= read_running_synced & ~full_next;
     end
   end
 
+  // A write cut by either reset can leave a torn entry, which is written again before
+  // it is read.
   always_ff @(posedge write_clk) begin
     if (push) begin
       storage[write_pointer[2:0]] <= write_data;
@@ -120,9 +120,10 @@ module txm_cdc_fifo (
   assign load = ~empty & (~read_valid | read_ready);
   assign read_pointer_next = read_pointer + 4'd1;
 
-  // A coder reset clears the write pointer at once, but the core side sees that only
-  // two edges later. The flush is asserted with the reset and blocks every read until
-  // then, so no stale entry is read.
+  // A coder reset clears the write pointer at once. This side acts on the flush at the
+  // second or third edge after the reset falls and on the cleared pointer at the third
+  // or fourth, and the parser drops the word on offer at the edge where it takes the
+  // flush, so no stale entry reaches the parser.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= '0;

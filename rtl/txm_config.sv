@@ -57,6 +57,8 @@ module txm_config
   logic [2:0] packet_carrier;
   logic [5:0] packet_tag;
   logic       coefficients_accepted;
+  logic       coefficients_allowed;
+  logic       coefficient_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +70,7 @@ module txm_config
       packet_type <= config_header_type;
       packet_carrier <= config_header_carrier;
       packet_tag <= config_header_tag;
-      coefficients_accepted <= config_header_type == PACKET_COEFFICIENTS && carriers_idle;
+      coefficients_accepted <= coefficient_header && coefficients_allowed;
     end
   end
 
@@ -276,6 +278,32 @@ module txm_config
     end
   end
 
+  // COEFFICIENT ACCEPTANCE
+  // A coefficient header is judged on the state that a load decision in flight leaves.
+  // The decided carrier's enable counts from the decision until the scheduler's idle flag
+  // shows the answer, two edges after it. A carrier that keeps a tail was enabled before,
+  // so the idle flag is already low for it.
+  logic answer_enable;
+  logic answer_enable_last;
+  logic load_enables;
+
+  assign answer_enable = answer_from_pending ? bank_pending_enable[decision_carrier]
+                                             : bank_active_enable[decision_carrier];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_enable_last <= 1'b0;
+    end else begin
+      answer_enable_last <= active_valid && active_enable;
+    end
+  end
+
+  assign load_enables = (decision_valid && answer_enable)
+                      || (active_valid && active_enable)
+                      || answer_enable_last;
+  assign coefficient_header = config_header_type == PACKET_COEFFICIENTS;
+  assign coefficients_allowed = carriers_idle && !load_enables;
+
   // COEFFICIENT WRITES
   // Tap j goes to word j (low half) for j < 144, word j - 144 (high half) for
   // j < 288, and word 144 + (j - 288) / 2, by its parity, above that.
@@ -325,7 +353,7 @@ module txm_config
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
-    end else if (config_header_valid && config_header_type == PACKET_COEFFICIENTS && carriers_idle) begin
+    end else if (config_header_valid && coefficient_header && coefficients_allowed) begin
       coef_valid <= 1'b0;
     end else if (coef_write_last) begin
       coef_valid <= 1'b1;

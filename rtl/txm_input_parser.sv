@@ -6,7 +6,7 @@ module txm_input_parser
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         flush,                  // coder reset seen in the core domain
+  input  logic                         flush,                  // coder reset seen in the core domain, at a clock edge
 
   // FIFO
   input  logic                         fifo_valid,
@@ -55,19 +55,6 @@ module txm_input_parser
     ROUTE_GRID,
     ROUTE_CONFIG
   } route_t;
-
-  // FLUSH
-  // The flush is asserted asynchronously, so it is registered once and every flop
-  // of the parser acts on the same cycle.
-  logic flush_registered;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flush_registered <= 1'b0;
-    end else begin
-      flush_registered <= flush;
-    end
-  end
 
   // HEADER CHECK
   logic [1:0]  word_type;
@@ -184,7 +171,7 @@ module txm_input_parser
       packet_burst_type <= '0;
       word_index <= '0;
       last_index <= '0;
-    end else if (flush_registered) begin
+    end else if (flush) begin
       state <= STATE_HEADER;
       route <= ROUTE_DISCARD;
       fifo_ready <= 1'b0;
@@ -270,7 +257,7 @@ module txm_input_parser
       config_word_last <= 1'b0;
       payload_index <= '0;
       payload_data <= '0;
-    end else if (flush_registered) begin
+    end else if (flush) begin
       grid_word_valid <= 1'b0;
       grid_done <= 1'b0;
       config_word_valid <= 1'b0;
@@ -309,9 +296,9 @@ module txm_input_parser
       grid_withdrawn <= 1'b0;
     end else begin
       grid_abort <= (grid_withdrawn && grid_header_decision == DECISION_ACCEPT)
-                 || (flush_registered && grid_open)
-                 || (!flush_registered && take && fifo_data[31] && state == STATE_PAYLOAD && route == ROUTE_GRID);
-      grid_withdrawn <= flush_registered
+                 || (flush && grid_open)
+                 || (!flush && take && fifo_data[31] && state == STATE_PAYLOAD && route == ROUTE_GRID);
+      grid_withdrawn <= flush
                      && state == STATE_GRID_WAIT
                      && grid_header_decision == DECISION_NONE;
     end

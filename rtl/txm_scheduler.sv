@@ -374,20 +374,13 @@ module txm_scheduler
   end
 
   // IDLE CARRIERS
-  // Held low from a decision until its answer is in, because the configuration may take
-  // an enable into its active bank in between.
-  logic decision_open;
-
-  assign decision_open = running
-                         && period < 4'(NUM_CARRIERS)
-                         && slot_cycle >= 12'(DECISION_CYCLE)
-                         && slot_cycle <= 12'(ANSWER_CYCLE);
-
+  // A decision in flight shows here two edges after its answer. The configuration
+  // counts its enable until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carriers_idle <= 1'b1;
     end else begin
-      carriers_idle <= !decision_open && enabled == '0 && tail_left == '0 && !next_processed && !slot_processed;
+      carriers_idle <= enabled == '0 && tail_left == '0 && !next_processed && !slot_processed;
     end
   end
 

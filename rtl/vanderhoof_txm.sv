@@ -34,9 +34,8 @@ module vanderhoof_txm
   // RESETS
   logic core_reset_n;                       // core reset, core domain
   logic coder_reset_n;                      // coder reset, coder domain
-  logic core_flush_n;                       // coder reset, core domain
+  logic core_flush;                         // coder reset, core domain
   logic coder_flush_n;                      // core reset, coder domain
-  logic core_flush;
   logic coder_flush;
 
   txm_reset_sync u_core_reset_sync (
@@ -53,11 +52,11 @@ module vanderhoof_txm
     .rst_n_out(coder_reset_n)
   );
 
-  txm_reset_sync u_core_flush_sync (
-    .clk      (core_clk),
-    .rst_n_in (coder_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_flush_n)
+  txm_flush_sync u_core_flush_sync (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .other_rst_n(coder_rst_n),
+    .flush      (core_flush)
   );
 
   txm_reset_sync u_coder_flush_sync (
@@ -67,7 +66,6 @@ module vanderhoof_txm
     .rst_n_out(coder_flush_n)
   );
 
-  assign core_flush = ~core_flush_n;
   assign coder_flush = ~coder_flush_n;
 
   // INTERCONNECT
