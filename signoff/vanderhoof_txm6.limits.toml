@@ -3,7 +3,7 @@ kit = "sky130hd"
 cells = 68000
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 0.4
 
 [[corner]]
 name = "ss_100C_1v60"
