@@ -162,7 +162,9 @@ Clocks
 ------
 
 ``core_clk`` (79.2 MHz, 12.626 ns) and ``coder_clk`` (50 MHz, 20 ns) are
-asynchronous, and both run at 25 MHz (40 ns) in scan shift. Each has its own
+asynchronous, and both run at 25 MHz (40 ns) in scan shift. ``coder_clk`` runs at
+50 MHz or slower and may stop between transfers, but both clocks run while either
+reset is low, and each reset lasts at least three cycles of the slower clock. Each has its own
 tree inside the block. The port budgets count from the mean clock arrival at
 the block's registers, so the chip should balance its own tree against the mean
 insertion delay below.
@@ -305,7 +307,8 @@ so the chip may drive it from any clock. Each reset must be held low for at
 least 60 ns in ``func`` and 120 ns in ``shift``, which is three cycles of the
 slower clock of the mode (Vanderhoof-TXM plan and specification, section
 Minimum reset length). ``cin_ready`` is 0 while either reset is active, and a
-strobe is taken from the third ``core_clk`` edge after ``core_rst_n`` rises.
+strobe is taken from the third ``core_clk`` edge after ``core_rst_n`` rises, and
+``sym_strobe`` must not be 1 at both the second and the third edge.
 
 With ``test_mode`` at 1 the reset pins drive the clear inputs of the flops
 directly, past the synchronizers. The block holds those paths to 20 ns, half the

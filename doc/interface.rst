@@ -131,7 +131,7 @@ Stream handshake
 
 A word is transferred at a rising edge of ``coder_clk`` where ``cin_valid`` and
 ``cin_ready`` are both 1. The coder keeps ``cin_valid`` and ``cin_data`` until
-the word is taken. ``cin_ready`` is 0 while either reset or either flush is
+the word is taken, except during a core reset, when it may withdraw the word. ``cin_ready`` is 0 while either reset or either flush is
 active, while the FIFO is full, and so for as long as the stream waits at a
 header (a grid for a full ring, or carrier settings whose pending bank holds
 another tag). Once the block is out of reset and nothing waits, the FIFO empties
@@ -154,8 +154,8 @@ falls near that edge:
    * - ``core_rst_n`` falls
      - word on offer at edge ``k``
    * - before edge ``k``
-     - not taken. It stays on offer and is the first word taken after the
-       release.
+     - not taken. If the coder keeps it on offer, it is the first word taken
+       after the release.
    * - after edge ``k``
      - taken at ``k``, and lost when the reset empties the FIFO, with the rest
        of the packet that the reset cuts
@@ -171,7 +171,13 @@ After ``core_rst_n`` rises, ``cin_ready`` stays 0 until the core side has left
 reset and the FIFO's running flag has crossed back to the coder domain. It rises
 at the fourth or fifth ``coder_clk`` edge after the rise, or one edge later
 where a synchronizer resolves late, so a word held on offer through the release
-is taken at the fifth, sixth or seventh edge.
+is taken at the fifth, sixth or seventh edge. After ``coder_rst_n`` rises,
+``cin_ready`` rises at the fifth ``coder_clk`` edge, or one edge later where a
+synchronizer resolves late.
+
+A coder reset may lose every packet that had a word among the last nine taken on
+``cin`` (the FIFO's eight entries and its output register), and the coder sends
+those again.
 
 Registers reached through the stream
 ------------------------------------
@@ -255,7 +261,10 @@ the 143 further samples at the following edges. Bursts of consecutive carriers
 are 3,888 cycles apart. A grid or settings packet counts for the load of carrier
 ``c`` if its last word is taken on ``cin`` at least 100 ``core_clk`` cycles
 before the load's decision at edge ``E + 96 + O + 3888c``, and does not count if
-it is taken after that edge. Between the two either outcome is allowed.
+it is taken after that edge. Between the two either outcome is allowed. The same
+window holds for the header and the last word of every packet against each
+schedule event that decides its outcome: load decisions, releases, accepted
+strobes and the ends of filter passes.
 
 A core reset clears every ``smp_*`` output as soon as ``core_rst_n`` falls,
 without a ``core_clk`` edge. A burst that the reset cuts keeps the samples given

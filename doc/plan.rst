@@ -117,7 +117,8 @@ and the fields that its type does not use are zero. Words that are not a valid
 header are dropped one by one until a valid header arrives. A payload word with
 bit 31 set ends the packet early. The packet is then dropped whole and that word
 is examined as a header. Because payload words never carry bit 31, no payload
-word can be taken for a header, whatever packet it came from.
+word can be taken for a header, whatever packet it came from. Payload bits
+outside their packet's fields are ignored.
 
 A packet takes effect only when its last payload word has been accepted. A
 packet that is cut short, by a header or by a reset, has no effect, with the one
@@ -222,7 +223,8 @@ Coefficients
 A coefficient packet is accepted only while every carrier is idle: disabled in
 its active bank, with no tail slot left (see Enable and disable), and with no
 processed slot whose filter pass has not ended. Otherwise the
-whole packet is read and dropped. Once accepted, the set is marked not valid at
+whole packet is read and dropped. A header read while a load is being decided is
+judged on the state that the load leaves. Once accepted, the set is marked not valid at
 the header, each tap is written as it arrives, and the set is valid again after
 the last tap. A set cut by a reset or a header stays not valid. No carrier-symbol
 is processed while the set is not valid, so every burst uses one complete set.
@@ -427,7 +429,7 @@ Every bin of the spectrum ``X`` becomes, by its class:
 
 * data: ``sat16(X0 + limit(sat16(X - X0), r))``, part by part around the
   original point, with ``r`` the EVM radius of the carrier's modulation,
-* pilot or sync: ``X0``,
+* pilot or sync: ``X0``, which zeroes their clipping error,
 * reserved: ``X``, unchanged,
 * unused: 0.
 
@@ -467,6 +469,8 @@ in index order. Counted in edges of ``core_clk`` after ``E``:
      - ``E + 256 + O + 3888c``
    * - first sample of carrier ``c``'s burst (``smp_first`` = 1)
      - ``E + 4000 + O + 3888c``
+   * - filter pass of carrier ``c`` ends, as the next slot starts
+     - ``E + 4144 + O + 3888c``
    * - release of symbol ``S`` (``S`` steps)
      - ``E + 31200 + O``
    * - end of schedule
@@ -531,6 +535,7 @@ tail slots: that slot and the next are processed with ``X0`` = 0, so the tails
 of its last two blocks go out, and its slots are idle after that. Tail bursts
 are not marked underrun. A carrier enabled again during its tail slots keeps its
 past blocks. A carrier enabled after an idle slot starts with zero past blocks.
+A tail slot counts even while the coefficient set is not valid, and is then idle.
 
 Output
 ~~~~~~
@@ -545,9 +550,14 @@ Resets
 
 ``core_rst_n`` and ``coder_rst_n`` are active low, asserted asynchronously and
 released through two-flop synchronizers in their own domains. Each also reaches
-the other domain through a synchronizer of the same kind, where it holds that
-side of the input FIFO (and, in the core domain, the parser) in a synchronous
-flush. ``cin_ready`` is 0 while either reset or either flush is active.
+the other domain as a flush. The core reset's flush synchronizer in the coder
+domain is of the same kind, and the write side of the input FIFO takes its output
+through clear pins, as it takes its own reset. The coder reset's flush
+synchronizer in the core domain clears its first stage at once and sets its
+output register at the next ``core_clk`` edge. That register alone holds the read
+side of the FIFO and the parser in a synchronous flush, so every flip-flop that
+it drives takes the flush at the same edge. ``cin_ready`` is 0 while either reset
+or either flush is active.
 
 .. list-table::
    :header-rows: 1
@@ -569,22 +579,28 @@ flush. ``cin_ready`` is 0 while either reset or either flush is active.
      -
 
 A packet cut by either reset is lost whole, because the parser drops words up
-to the next valid header. A stale FIFO entry is never read after a coder reset:
-the core-side flush is asserted asynchronously with the reset, so reads stop at
-once, while the cleared write pointer needs two core edges to cross.
+to the next valid header. No stale FIFO entry reaches the parser after a coder
+reset. The read side and the parser act on the flush at the second or third
+``core_clk`` edge after ``coder_rst_n`` falls, and on the cleared write pointer
+at the third or fourth, and the parser drops the word on offer at the edge where
+it takes the flush.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Every flip-flop that holds state clears asynchronously with its reset or flush,
-so a reset acts as soon as it is asserted. The length is set by the slowest
+Every flip-flop that holds state clears asynchronously with the reset of its own
+domain, and the write side of the FIFO also with the core reset's flush, so a
+reset acts there as soon as it is asserted. The coder reset acts on the read side
+of the FIFO and the parser through the synchronous flush, within three
+``core_clk`` edges. The length is set by the slowest
 clock that must see it: each synchronizer must take at least one edge with the
 reset low so that its chain is full when the reset is released, and the handshake
 on ``cin`` must be seen stalled by the coder. We therefore specify each reset at
 three cycles of the slower clock in the mode: 60 ns in ``func`` (``coder_clk``,
 20 ns) and 120 ns in ``shift``. The first transfer after a reset can be made at the
 first ``coder_clk`` edge at which ``cin_ready`` is 1, and a strobe is accepted from
-the third ``core_clk`` edge after ``core_rst_n`` rises.
+the third ``core_clk`` edge after ``core_rst_n`` rises, and ``sym_strobe`` must not
+be 1 at both the second and the third edge.
 
 Clocks and modes
 ----------------
@@ -610,8 +626,12 @@ its words (read under a synchronized pointer) and the resets. There are two
 modes, ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1). Full
 scan has eight chains: chain 0 holds the ``coder_clk`` flip-flops and chains 1
 to 7 the ``core_clk`` flip-flops, balanced to within one. ``test_mode`` bypasses
-the reset synchronizers, and ``scan_en`` drives the test enable of every clock
-gate. There is no multicycle or false path inside a clock.
+the reset synchronizers that drive clear pins, and ``scan_en`` drives the test
+enable of every clock gate. There is no multicycle or false path inside a clock.
+
+``coder_clk`` runs at 50 MHz or slower and may stop between transfers, but both
+clocks run while either reset is low, and each reset lasts at least three cycles
+of the slower clock.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -808,7 +828,7 @@ Units
      - ``txm_polyphase_filter``, ``txm_sample_output``
      - three taps per branch, filter-state memory, output registers
    * - wrappers
-     - ``txm_sram_512x32``, ``txm_sram_256x32``, ``txm_clock_gate``, ``txm_sync``, ``txm_reset_sync``
+     - ``txm_sram_512x32``, ``txm_sram_256x32``, ``txm_clock_gate``, ``txm_sync``, ``txm_reset_sync``, ``txm_flush_sync``
      - macros with their pin buffers and read registers, clock gates, synchronizers
 
 Memories
