@@ -67,7 +67,7 @@
       "+test=settings",
       "+test=underrun",
       "+test=enable",
-      "+test=coefficients",
+      "+test=coefficient_window",
       "+test=reset_core",
       "+test=reset_coder",
       "+test=reset_both",

@@ -77,7 +77,7 @@
       "+test=six_settings",
       "+test=six_release",
       "+test=six_enable",
-      "+test=six_coefficients",
+      "+test=six_coefficient_window",
       "+test=six_reset_cut",
       "+test=six_reset_coder",
       "+test=six_reset_phase",

@@ -73,7 +73,7 @@
       "+test=level_limits",
       "+test=settings",
       "+test=enable",
-      "+test=coefficients",
+      "+test=coefficient_window",
       "+test=reset_core",
       "+test=reset_both",
       "+test=limits"

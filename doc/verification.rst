@@ -19,12 +19,13 @@ bank gates. The eight-carrier runs are unchanged.
 Runs
 ----
 
-The eight-carrier testbench has thirteen runs, selected by ``+test=NAME``. Each ends in
+The eight-carrier testbench has fourteen runs, selected by ``+test=NAME``. Each ends in
 ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog. The sign-off bench takes
 at most twelve runs and may not reach inside the design, so it runs all but
-``reset_phase``, and a second bench of the sign-off configuration runs
-``reset_phase``, ``workload`` and ``enable`` with the clock-gate check (see
-Checks).
+``reset_phase`` and ``coefficients``, which is the first part of the joined run
+``coefficient_window`` (see Six-carrier runs for joined runs). A second bench of
+the sign-off configuration runs ``reset_phase``, ``workload`` and ``enable`` with
+the clock-gate check (see Checks).
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,8 @@ Checks).
      - carriers disabled and enabled in traffic, tails, enabling during tails, enabling after idle slots
    * - ``coefficients``
      - a coefficient packet during traffic (dropped), a load while all carriers are idle, a load cut by a header
+   * - ``coefficient_window``
+     - ``coefficients``, then 34 steps with every carrier idle, each after a core reset at the minimum length. A coefficient header is taken on ``cin`` in each core cycle from 10 before the first load decision of a schedule to 6 after it, first with no set valid and then behind a random set. Carrier 1 is enabled behind the header, and its burst must use the new taps
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-packet, in mid-traffic and after a filter pass has started, at the minimum length, a transfer in the first cycle after it ends
    * - ``reset_coder``
@@ -61,15 +64,16 @@ Checks).
 Six-carrier runs
 ~~~~~~~~~~~~~~~~
 
-The derivative has fifteen cases, named ``six_*``, and both simulator scripts
+The derivative has sixteen cases, named ``six_*``, and both simulator scripts
 run every one. Most follow an eight-carrier run with the roles of carriers 6
 and 7 moved to carriers 4 and 5, and each also drives some event into the idle
 part of the symbol time, after the sixth slot.
 
 The sign-off bench takes at most twelve runs, so the design file lists twelve,
-and two of them are joined runs. ``six_reset_cut`` holds ``six_reset_core`` and
-``six_reset_both`` as its first two parts, and ``six_release`` holds
-``six_underrun`` as its first. The generator starts each later part on a
+and three of them are joined runs. ``six_reset_cut`` holds ``six_reset_core`` and
+``six_reset_both`` as its first two parts, ``six_release`` holds
+``six_underrun`` as its first, and ``six_coefficient_window`` holds
+``six_coefficients``. The generator starts each later part on a
 multiple of 10,000 core edges, where a core edge and a coder edge fall
 together, with both resets asserted 5 ns before that edge and released 1 ns
 after its eighth edge, as at the start of a run. Each part therefore sees the
@@ -110,6 +114,8 @@ the next part's reset.
    * - ``six_coefficients``
      - as ``coefficients``, with carriers 6 and 7 enabled by settings packets,
        which must not hold off a coefficient load
+   * - ``six_coefficient_window``
+     - ``six_coefficients``, then the steps of ``coefficient_window``
    * - ``six_reset_core``
      - as ``reset_core``, and a core reset at the minimum length in the idle
        part of the symbol time
@@ -319,7 +325,87 @@ a stale word read after a reset, a word lost with no reset since it was
 written, a word repeated or out of order, and a write to a full FIFO (the
 FIFO's own assertion). A stand-in that holds bits back by a whole edge without
 that bound fails the last check, because it can show a later step of the read
-pointer before an earlier one, which the bound rules out.
+pointer before an earlier one, which the bound rules out. Both runs take the
+coder reset's flush through ``txm_flush_sync``, as the top does, and do not count
+the word handed over at the edge where the flush is high, since the parser drops
+it there.
+
+Coder reset across the stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay simulation shows every flop taking an asynchronous signal at the
+same edge, so a third check (``tests/unit/txm_stream_flush_check.sv``) replaces
+the synchronizer wrappers with stand-ins in which each flop whose input changed
+within 10 ns before an edge takes the change at that edge or the next, drawn per
+bit. The FIFO, the parser and the configuration are wired as in the top, with
+the front-end clock gates. The check makes 600 coder resets, each within 160 ns
+of the offer of the second-to-last word of a carrier settings, global settings
+or coefficient packet, and fails on:
+
+* a stale, repeated or unknown word at the parser, or more than nine words lost
+  to one reset,
+* a bank, radius, offset or tap committed with a wrong word, a cut packet
+  committed, or a packet committed twice or never sent,
+* configuration that changes without a commit,
+* a whole packet lost although none of its words was among the last nine taken
+  before the reset,
+* the flush taken at a core edge other than the second or third after the reset.
+
+On the RTL before the flush was registered, with the parser's flush register and
+the FIFO's data enables taking the flush one edge before the valid and pointer
+flops, it found stale and repeated payload words and wrong taps, settings and
+global settings. With two further flush registers in the stand-in it fails on a
+repeated word and a cut packet committed. With one further register it still
+passes, because the parser drops the stale entry that the read side loads at the
+third edge.
+
+The synthesized netlist of each design is also held to the rule by
+``scripts/check_reset_crossings.py`` (``make check-reset-crossings``, in CI). It
+traces every flop cleared from an input port through the logic and fails where
+such a signal reaches a flop's data, enable or clock pin other than the next
+stage of its own synchronizer or the core domain's flush register. The netlist
+of release 1.1 fails it on 55 pins. All 17 clock-gate enables take the core reset
+through the gates' open-during-reset term, which the script reports and does not
+judge, since the core reset clears every flop behind those gates that holds state, and the rest hold nothing that is read before it is written again.
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+A unit check of the configuration and the scheduler together
+(``tests/unit/txm_coefficient_window_check.sv``) drives the configuration by its
+parser-side inputs and the scheduler by its strobe, through clock gates on the
+enables of the top. Each step starts from a core reset and gives one coefficient
+header, at an edge from 6 before to 8 after the edge that first samples
+``decision_valid``, for the decision of each carrier in turn. The scheduler takes
+``active_valid`` one edge after that edge. A header counts as accepted when
+``coef_valid`` is 0 from the header to the last tap, every tap is written and
+``coef_valid`` is 1 after it, and as dropped when nothing is written and
+``coef_valid`` keeps its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state at the decision
+     - header accepted
+   * - every carrier idle after a core reset, no set valid
+     - at every edge
+   * - every carrier idle, a set in place
+     - at every edge
+   * - every carrier idle after the decided carrier's two tail slots
+     - at every edge
+   * - decided carrier disabled, with pending settings that enable it and a due tag
+     - before the decision only
+   * - decided carrier enabled and then disabled, so the decision leaves a tail
+     - at no edge
+
+Before the configuration judged a header on the state that the load leaves, the
+RTL dropped a header sampled at the decision edge and at the two after it in each
+idle case, and the check failed at 3 of 15 edges in each. The same RTL failed
+``coefficient_window`` and ``six_coefficient_window`` at their first step whose
+header was taken four cycles before the decision. The model test
+``CoefficientWindowTest`` holds the model to the same rule at each edge from 4
+before to 6 after the decision, and fails on a copy of the model that keeps
+every carrier busy from a decision to its answer.
 
 Mutants that survive
 --------------------
@@ -589,10 +675,10 @@ carrier's level, scaling the burst instead of the block, and others) were each
 seen by all five cases. That search was a scratch script and is not kept.
 
 The sign-off bench of the level ECO runs ``workload``, the five level cases and
-``settings``, ``enable``, ``coefficients``, ``reset_core``, ``reset_both`` and
+``settings``, ``enable``, ``coefficient_window``, ``reset_core``, ``reset_both`` and
 ``limits``. A second bench runs ``reset_phase``, ``workload``, ``enable`` and
 ``level_carriers`` with the clock-gate check, and a third runs the other
-released cases. ``make eco2-bench`` runs all eighteen on the patched RTL in CI,
+released cases. ``make eco2-bench`` runs all nineteen on the patched RTL in CI,
 and ``make eco2-netlist-bench`` runs them four-state on the ECO's final netlist
 in the team's simulator. The filter's unit check takes a random level on every
 pass, changes the other carriers' levels at random times, and checks both

@@ -30,6 +30,11 @@ PART_RESET_LEAD_PS = 5000        # the reset between parts falls this long befor
 CUTS = [(5, 1), (2, 61), (4, 143)]   # carrier and samples left by a core reset inside its burst
 CUT_PHASE_PS = 5000
 RELEASE_LEADS = [1, 2, 3, 4, 5, 6]   # core edges from a grid header's first core edge to the release
+WINDOW_OFFSETS = range(-10, 7)       # core edges from a load decision to the first after a header's transfer
+WINDOW_LEAD = 20                     # core edges from a release to the first strobe tried
+WINDOW_OLD_SET_EDGES = 720           # room for a whole coefficient packet before the header
+WINDOW_RESET_DELAY = 30              # core edges from the end of the checked burst to the next reset
+WINDOW_RESET_PHASE_PS = 5000
 
 # Variants of the stream timing that the interface leaves open. Every run must give the same bursts
 # under each of them, so that no case depends on the design's exact FIFO and parser latency.
@@ -612,6 +617,64 @@ def phase_steps(scenario):
     return scenario
 
 
+def coefficient_window():
+    # The bench takes twelve runs, so the window steps follow the coefficient run in one.
+    scenario = coefficients()
+    scenario.name = "coefficient_window"
+    return window_steps(scenario, 14)
+
+
+def window_taps(index):
+    scale = 0.6 + 0.02 * index
+    return [int(round(scale * tap)) - index for tap in prototype_taps()]
+
+
+def window_strobe(start, offset, carriers):
+    """The first strobe from start that puts a coder edge in the core cycle ending `offset`
+    edges after the load decision of carrier 0, clear of both core edges around it."""
+    while True:
+        target = Schedule(start, 0, carriers).decision(0) + offset
+        take = first_coder_edge_after(core_time(target - 1))
+        phase_ps = coder_time(take) - core_time(target - 1)
+        if model.MARGIN_PS <= phase_ps <= CORE_PERIOD_PS - model.MARGIN_PS:
+            return start, take
+        start += 1
+
+
+def window_steps(scenario, seed):
+    """Coefficient headers taken in each core cycle around the first load decision of a schedule,
+    with every carrier idle. Each step starts from a core reset, first with no set valid and
+    then behind a random set, and enables carrier 1 behind the header, so that its burst shows
+    which set is in use."""
+    scenario.next_part()
+    scenario.random = random.Random(seed)
+    rng = scenario.random
+    edge = first_core_edge_after(model.INITIAL_RESET_RELEASE_PS) + 2
+    steps = [(False, offset) for offset in WINDOW_OFFSETS] + [(True, offset) for offset in WINDOW_OFFSETS]
+    for index, (old_set, offset) in enumerate(steps):
+        start = edge + WINDOW_LEAD
+        old_last = None
+        if old_set:
+            taps = [rng.randrange(-12000, 12000) for _ in range(dsp.TAPS)]
+            old_last = scenario.send(start, coefficient_packet(taps)) + dsp.TAPS
+            start += WINDOW_OLD_SET_EDGES
+        start, take = window_strobe(start, offset, scenario.carriers)
+        if old_last is not None and old_last + 2 >= take:
+            raise ScenarioError("%s: the older set is not taken before the header of step %d" % (scenario.name, index))
+        schedule = scenario.strobe(start)
+
+        # header alone in its cycle, then the carrier that shows the set
+        words = coefficient_packet(window_taps(index)) + global_settings_packet(STANDARD_RADII, 0)
+        words += carrier_settings_packet(1, 0, 2100, 3, 1, 2, True) + grid_packet(1, 0, 0, random_points(rng))
+        scenario.send((coder_time(take) - 1) // CORE_PERIOD_PS, words)
+        if index == len(steps) - 1:
+            scenario.end(schedule.burst_end(1) + 100)
+            break
+        fall = core_time(schedule.burst_end(1) + WINDOW_RESET_DELAY) + WINDOW_RESET_PHASE_PS
+        edge = first_core_edge_after(scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)) + 2
+    return scenario
+
+
 # SIX-CARRIER DERIVATIVE
 
 SIX = 6
@@ -827,6 +890,12 @@ def six_coefficients():
     scenario.send(second.decision(0) + 200, coefficient_packet(hot_taps()))
     scenario.end(second.burst_end(3) + 100)
     return scenario
+
+
+def six_coefficient_window():
+    scenario = six_coefficients()
+    scenario.name = "six_coefficient_window"
+    return window_steps(scenario, 36)
 
 
 def six_reset_core(scenario=None):
@@ -1109,9 +1178,9 @@ def six_release():
     return level_underruns(release_headers(scenario))
 
 
-SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, six_coefficients, six_reset_core,
-            six_reset_coder, six_reset_both, six_strobe, six_malformed, six_limits, six_reset_phase, six_reset_cut,
-            six_release]
+SIX_RUNS = [six_workload, six_unserved, six_settings, six_underrun, six_enable, six_coefficients,
+            six_coefficient_window, six_reset_core, six_reset_coder, six_reset_both, six_strobe, six_malformed,
+            six_limits, six_reset_phase, six_reset_cut, six_release]
 
 
 # OUTPUT LEVEL
@@ -1491,7 +1560,7 @@ def level_peaks(scenario):
 
 
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
-        malformed, narrow, limits, reset_phase] + SIX_RUNS + LEVEL_RUNS
+        malformed, narrow, limits, reset_phase, coefficient_window] + SIX_RUNS + LEVEL_RUNS
 
 
 # CHECKS

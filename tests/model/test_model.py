@@ -235,6 +235,78 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(set(block.bursts[0].samples), {(0, 0)})
 
 
+class CoefficientWindowTest(unittest.TestCase):
+    """A coefficient header is judged on the state that a load decision leaves. The strobe
+    moves by single edges, so the header is parsed at each edge from before the decision of
+    carrier 0 to after its answer."""
+
+    OFFSETS = range(-4, 7)           # header edge less decision edge
+    OFFER = 1800
+    SYMBOL_CYCLES = 33000
+
+    def setUp(self):
+        rng = random.Random(19)
+        self.old_taps = [rng.randint(-12000, 12000) for _ in range(dsp.TAPS)]
+        self.new_taps = [rng.randint(-12000, 12000) for _ in range(dsp.TAPS)]
+        self.points = [rng.randrange(64) for _ in range(48)]
+
+    def run_block(self, early, offer, strobes):
+        # carrier 1 follows the header, so that its burst shows the set in use
+        tag = len(strobes) - 1
+        words = packets.coefficient_packet(self.new_taps)
+        words += packets.carrier_settings_packet(1, tag, 3000, 3, 1, 0, True)
+        words += packets.grid_packet(1, tag, 0, self.points)
+        records = [(model.WORD, 0, 20, word) for word in early]
+        records += [(model.WORD, 0, offer, word) for word in words]
+        records += [(model.STROBE, 0, edge, 0) for edge in strobes]
+        records += [(model.END, 0, strobes[-1] + model.FIRST_SAMPLE_DELAY + 2 * model.SLOT_CYCLES, 0)]
+        block = model.Block(records)
+        block.run()
+        return block
+
+    def probe(self, early, offset, schedules=1):
+        """The run whose last schedule decides carrier 0 `offset` edges before the header."""
+        offer = self.OFFER + self.SYMBOL_CYCLES * (schedules - 1)
+        header_edge = self.run_block([], offer, [offer + 5000]).packet_records[0].header_edge
+        strobe = header_edge - offset - model.LOAD_DECISION_DELAY
+        strobes = [strobe - self.SYMBOL_CYCLES * index for index in reversed(range(schedules))]
+        block = self.run_block(early, offer, strobes)
+        record = [record for record in block.packet_records
+                  if record.type == packets.COEFFICIENTS and record.header_edge == header_edge][0]
+        decision = [d for d in block.decisions if d.carrier == 0 and d.symbol == schedules - 1][0]
+        self.assertEqual(header_edge - decision.edge, offset)
+        return block, record, decision
+
+    def carrier_bursts(self, block, carrier):
+        return [burst.samples for burst in block.bursts if burst.carrier == carrier]
+
+    def test_idle_decision(self):
+        reference = self.carrier_bursts(self.run_block([], self.OFFER, [self.OFFER + 5000]), 1)
+        self.assertEqual(len(reference), 1)
+        for early in ([], packets.coefficient_packet(self.old_taps)):
+            for offset in self.OFFSETS:
+                block, record, _ = self.probe(early, offset)
+                self.assertEqual(record.outcome, "loaded", "offset %d" % offset)
+                self.assertEqual(self.carrier_bursts(block, 1), reference, "offset %d" % offset)
+
+    def test_enabling_decision(self):
+        early = packets.carrier_settings_packet(0, 0, 3000, 3, 2, 0, True)
+        for offset in self.OFFSETS:
+            _, record, decision = self.probe(early, offset)
+            self.assertTrue(decision.enabled)
+            self.assertEqual(record.outcome, "busy" if offset >= 0 else "loaded", "offset %d" % offset)
+
+    def test_tail_decision(self):
+        # carrier 0 runs symbol 0 and is disabled from symbol 1, whose decision leaves a tail
+        early = packets.coefficient_packet(self.old_taps)
+        early += packets.carrier_settings_packet(0, 0, 3000, 3, 2, 0, True)
+        early += packets.carrier_settings_packet(0, 1, 3000, 3, 2, 0, False)
+        for offset in self.OFFSETS:
+            _, record, decision = self.probe(early, offset, schedules=2)
+            self.assertTrue(decision.tail and decision.processed)
+            self.assertEqual(record.outcome, "busy", "offset %d" % offset)
+
+
 class SixCarrierTest(unittest.TestCase):
     def run_block(self, words, strobes, end):
         records = [(model.WORD, 0, 20, word) for word in words]
@@ -382,7 +454,7 @@ class CaseLevelTest(unittest.TestCase):
     functional ECO must give their released bursts. A level case must not."""
 
     RELEASED = ["workload", "settings", "underrun", "enable", "coefficients", "reset_core", "reset_coder",
-                "reset_both", "strobe", "malformed", "narrow", "limits", "reset_phase"]
+                "reset_both", "strobe", "malformed", "narrow", "limits", "reset_phase", "coefficient_window"]
     CASES = os.path.join(HERE, "..", "cases")
 
     def read(self, name, suffix):
@@ -428,8 +500,8 @@ class SixCaseLevelTest(CaseLevelTest):
     must not give their bursts without them, and the other runs set no level."""
 
     LEVEL_HOSTS = ["six_unserved", "six_settings", "six_enable", "six_release", "six_reset_phase", "six_limits"]
-    RELEASED = ["six_workload", "six_underrun", "six_coefficients", "six_reset_core", "six_reset_coder",
-                "six_reset_both", "six_strobe", "six_malformed", "six_reset_cut"]
+    RELEASED = ["six_workload", "six_underrun", "six_coefficients", "six_coefficient_window", "six_reset_core",
+                "six_reset_coder", "six_reset_both", "six_strobe", "six_malformed", "six_reset_cut"]
 
     def run_case(self, records, levels):
         block = model.Block(records, carriers=6, levels=levels)

@@ -36,12 +36,25 @@ run_check() {
   fi
 }
 
-run_check txm_cdc_fifo_check txm_cdc_fifo_check "" rtl/txm_sync.sv rtl/txm_reset_sync.sv rtl/txm_cdc_fifo.sv
+run_check txm_cdc_fifo_check txm_cdc_fifo_check "" rtl/txm_sync.sv rtl/txm_reset_sync.sv rtl/txm_flush_sync.sv \
+  rtl/txm_cdc_fifo.sv
 
 # The stand-in synchronizer skews the bits of each Gray pointer by up to one edge.
 run_check txm_cdc_fifo_skew txm_cdc_fifo_check "+coder_resets" \
-  tests/unit/txm_sync_random_delay.sv rtl/txm_reset_sync.sv rtl/txm_cdc_fifo.sv
-run_check txm_input_parser_check txm_input_parser_check "" rtl/txm_clock_gate.sv rtl/txm_input_parser.sv rtl/txm_config.sv
+  tests/unit/txm_sync_random_delay.sv rtl/txm_reset_sync.sv rtl/txm_flush_sync.sv rtl/txm_cdc_fifo.sv
+run_check txm_input_parser_check txm_input_parser_check "" rtl/txm_flush_sync.sv rtl/txm_clock_gate.sv \
+  rtl/txm_input_parser.sv rtl/txm_config.sv
 
-echo "front-end checks: $((3 - failures)) passed, $failures failed"
+# FIFO, parser and configuration as wired in the top, with every synchronizer flop that takes
+# an asynchronous input taking it at one of two edges.
+run_check txm_stream_flush_check txm_stream_flush_check "" \
+  tests/unit/txm_sync_random_edge.sv tests/unit/txm_reset_sync_random_edge.sv \
+  tests/unit/txm_flush_sync_random_edge.sv rtl/txm_clock_gate.sv rtl/txm_cdc_fifo.sv \
+  rtl/txm_input_parser.sv rtl/txm_config.sv
+
+# Coefficient headers around load decisions, with the configuration and the scheduler.
+run_check txm_coefficient_window_check txm_coefficient_window_check "" rtl/txm_clock_gate.sv rtl/txm_config.sv \
+  rtl/txm_scheduler.sv
+
+echo "front-end checks: $((5 - failures)) passed, $failures failed"
 [ $failures -eq 0 ]

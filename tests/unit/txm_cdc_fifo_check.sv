@@ -29,7 +29,7 @@ module txm_cdc_fifo_check;
   logic coder_side_rst_n;
   logic coder_side_flush_n;
   logic core_side_rst_n;
-  logic core_side_flush_n;
+  logic core_side_flush;
   logic break_flush;
 
   txm_reset_sync u_coder_reset (
@@ -53,11 +53,11 @@ module txm_cdc_fifo_check;
     .rst_n_out(core_side_rst_n)
   );
 
-  txm_reset_sync u_coder_reset_in_core (
+  txm_flush_sync u_coder_reset_in_core (
     .clk(core_clk),
-    .rst_n_in(coder_rst_n),
-    .test_mode(1'b0),
-    .rst_n_out(core_side_flush_n)
+    .rst_n(core_side_rst_n),
+    .other_rst_n(coder_rst_n),
+    .flush(core_side_flush)
   );
 
   // DESIGN
@@ -77,7 +77,7 @@ module txm_cdc_fifo_check;
     .write_ready(write_ready),
     .read_clk(core_clk),
     .read_rst_n(core_side_rst_n),
-    .read_flush(~core_side_flush_n & ~break_flush),
+    .read_flush(core_side_flush & ~break_flush),
     .read_valid(read_valid),
     .read_data(read_data),
     .read_ready(read_ready)
@@ -137,7 +137,7 @@ module txm_cdc_fifo_check;
   bit first_edge_done = 1'b0;
 
   always @(posedge coder_clk) begin
-    if (first_edge_done && (!coder_side_rst_n || !coder_side_flush_n || !core_side_rst_n || !core_side_flush_n)) begin
+    if (first_edge_done && (!coder_side_rst_n || !coder_side_flush_n || !core_side_rst_n || core_side_flush)) begin
       if (write_ready) begin
         fail("write_ready high during a reset or flush");
       end
@@ -149,9 +149,11 @@ module txm_cdc_fifo_check;
   end
 
   // CORE
+  // The reader drops the word on offer at the edge where it takes the flush, as the
+  // parser does, because the FIFO hands that word over while it clears.
   always @(posedge core_clk) begin
     if (running) begin
-      if (read_valid && read_ready) begin
+      if (read_valid && read_ready && !core_side_flush) begin
         int id;
         id = read_data;
         reads++;

@@ -15,10 +15,19 @@ module txm_input_parser_check;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic flush = 1'b0;
+  logic coder_rst_n = 1'b1;
+  logic flush;
   logic test_enable = 1'b0;
 
   always #6.313ns clk = ~clk;
+
+  // The coder reset reaches the parser through the flush synchronizer, as in the top.
+  txm_flush_sync u_flush_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .other_rst_n(coder_rst_n),
+    .flush(flush)
+  );
 
   // DESIGN
   logic                         fifo_valid = 1'b0;
@@ -580,10 +589,12 @@ module txm_input_parser_check;
     seen.delete();
     send_grid(0, 1, 0, 5);
     wait_stream();
-    flush = 1'b1;
-    repeat (4) @(posedge clk);
-    flush = 1'b0;
-    repeat (4) @(posedge clk);
+    #1ps;
+    coder_rst_n = 1'b0;
+    repeat (5) @(posedge clk);
+    #1ps;
+    coder_rst_n = 1'b1;
+    repeat (6) @(posedge clk);
     first = stream.size();
     send_grid(2, 3, 1, 12);
     wait_stream();
@@ -600,19 +611,23 @@ module txm_input_parser_check;
     wait_stream();
     expect_equal("grid_header_valid", grid_header_valid, 1);
     #1ps;
-    flush = 1'b1;
+    coder_rst_n = 1'b0;
     @(posedge clk);
     #1ps;
-    // The header falls at the next edge, where the slot grid registers its accept.
+    // The flush synchronizer takes the reset at this edge, so the header falls at the
+    // next one, where the slot grid registers its accept.
     expect_equal("grid_header_valid before the flush acts", grid_header_valid, 1);
     manual_accept = 1'b1;
     @(posedge clk);
     #1ps;
     repeat (3) @(posedge clk);
-    flush = 1'b0;
+    #1ps;
+    coder_rst_n = 1'b1;
     manual_decision = 1'b0;
     expect_equal("aborts after a withdrawn header", seen.size() == 2 && seen[1] == "grid abort", 1);
     repeat (4) @(posedge clk);
+    #1ps;
+    expect_equal("flush four edges after the coder reset rises", flush, 0);
 
     // Random packets, malformed words and cuts, with the scheduler running
     seen.delete();
