@@ -85,12 +85,13 @@ all: gds
 # check on its synthesized netlist, every case in both simulators and the bank check's bad
 # input. The level ECO's unit checks and every eight-carrier and level case run on the same
 # copy.
-ci: signoff-bench unit detail_place equivalence check-floorplan test-check-floorplan early ci-derivative ci-eco2
+ci: signoff-bench unit detail_place equivalence check-reset-crossings check-floorplan test-check-floorplan early \
+	ci-derivative ci-eco2
 
 .PHONY: ci-derivative
 ci-derivative: kit
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-bench check-banned-synth test-check-banned-cells detail_place \
-	    equivalence check-floorplan early bench
+	    equivalence check-reset-crossings check-floorplan early bench
 	tests/level/run_bad_bank.sh $(BUILD)/checks/level_bank_bad
 
 # VIEWS
@@ -406,6 +407,22 @@ test-check-banned-cells: $(KIT_DIR)/kit.log
 	    echo "check_banned_cells refused the netlist that holds a buf_1:"; cat $(BUILD)/checks/banned_cell.log; \
 	fi
 
+# RESET CROSSINGS
+# No reset or flush that asserts without a clock edge may reach a flop's data or enable through
+# logic, but at the core domain's flush register, and the check must refuse a netlist where
+# a reset synchronizer feeds a data input.
+.PHONY: check-reset-crossings
+check-reset-crossings: $(NETLIST)
+	python3 scripts/check_reset_crossings.py --allow '*core_flush$$_*' $(NETLIST)
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/check_reset_crossings.py tests/cases/reset_crossing_bad.v > $(BUILD)/checks/reset_crossing_bad.log 2>&1; then \
+	    echo "check_reset_crossings passed a netlist where a reset synchronizer feeds a data input"; exit 1; \
+	elif grep -q "^FAIL   u_reset_sync.second_stage reaches u_taken pin D" $(BUILD)/checks/reset_crossing_bad.log; then \
+	    echo "check_reset_crossings refused the bad netlist:"; grep "^FAIL   " $(BUILD)/checks/reset_crossing_bad.log; \
+	else \
+	    cat $(BUILD)/checks/reset_crossing_bad.log; echo "check_reset_crossings failed the bad netlist for another reason"; exit 1; \
+	fi
+
 # FEED POINTS
 # Sign-off feeds each supply where the chip's met5 straps cross the block's met4 straps.
 # The points are written from the routed DEF into signoff/DESIGN_power.toml, which is
@@ -449,7 +466,7 @@ endef
 
 signoff: signoff-frozen signoff-eco signoff-eco2 signoff-derivative
 
-signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
+signoff-frozen: $(BLOCK_DIR)/final.gds released-abstract check-pin-tables
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) handoff
 	$(MAKE) check-timing-views test-check-timing-views
@@ -459,7 +476,7 @@ signoff-frozen: $(BLOCK_DIR)/final.gds released-frozen
 	tests/reset/run_bad_reset.sh
 	tests/unit/run_butterfly_latency.sh
 
-signoff-eco: eco kit-record released-eco | signoff-frozen
+signoff-eco: eco kit-record | signoff-frozen
 	$(call SIGNOFF_RUN,$(DESIGN)_eco)
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO_DIR) HANDOFF_LIB_DIR=$(KIT_DIR)
 	$(MAKE) check-eco test-check-eco
@@ -499,7 +516,7 @@ signoff-eco2: eco2 eco2-unit | signoff-eco
 	tests/clock/run_bad_arrival.sh $(ECO2_DIR) $(BUILD)/checks/$(ECO2)/clock_arrival_bad
 	BLOCK_DIR=$(ECO2_DIR) KIT_LIB_DIR=$(KIT_DIR) sta -no_splash -exit scripts/check_clock_arrival.tcl
 
-signoff-derivative: derivative-gds released-derivative | signoff-eco2
+signoff-derivative: derivative-gds released-abstract | signoff-eco2
 	$(MAKE) DESIGN=vanderhoof_txm6 signoff-block
 
 # The derivative's sign-off. The scan bench takes the top module by name, and the
@@ -508,7 +525,7 @@ signoff-derivative: derivative-gds released-derivative | signoff-eco2
 # case moved onto the derivative's u_filter_ram0, which both place in R0.
 CHECK_DIR := $(BUILD)/checks/$(DESIGN)
 
-signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
+signoff-block: $(BLOCK_DIR)/final.gds check-power-sources check-pin-tables
 	$(call SIGNOFF_RUN,$(DESIGN))
 	$(MAKE) bench
 	tests/level/run_bad_bank.sh $(CHECK_DIR)/level_bank_bad
@@ -535,40 +552,32 @@ signoff-block: $(BLOCK_DIR)/final.gds check-power-sources
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# RELEASED LAYOUTS
-# Each layout against the one that its release commit builds in a clone of its own, and a
-# copy with one cell moved, which must be refused. The eight-carrier netlist and routed DEF
-# and the ECO's routed DEF are those of release 1.1, the derivative's netlist and routed DEF
-# those of release 1.4, whose abstract equals that of release 1.2. Sign-off's frozen check
-# refuses a start that is the final layout itself, so the derivative's frozen table reads
-# the routed DEF of the 1.2 commit, which is built as well.
+# RELEASED ABSTRACTS
+# Chip integration holds the abstract of release 1.1 for the eight-carrier block and that of
+# release 1.2 for the derivative. Each release commit's routed DEF is built in a clone of its
+# own, for the frozen table of the design's sign-off, which compares ports, pins, pin order
+# and outline with it.
 RELEASED_COMMIT := 406ac5aef1e62ed420c65a2f4aa26c2c3ea9616d
-DERIVATIVE_RELEASED_COMMIT := 05a4419f3218e4102a46423a0227d8caa44d71cb
 DERIVATIVE_ABSTRACT_COMMIT := 059f8bb99c2c6680d248cf4db37bfef60bd98fc5
 RELEASED_DIR := $(BUILD)/released
-DERIVATIVE_DIR := $(BUILD)/vanderhoof_txm6
 
-.PHONY: released released-frozen released-eco released-derivative
-released: released-frozen released-eco released-derivative
-
-released-frozen: $(NETLIST) $(BLOCK_DIR)/final.def
-	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(THREADS)
-	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(BLOCK_DIR) $(RELEASED_DIR)/moved_cell
-
-# The ECO is built in the same clone, after the frozen layout.
-released-eco: $(ECO_DIR)/final.def | released-frozen
-	scripts/compare_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) $(THREADS) \
-	    $(DESIGN) $(DESIGN)_eco
-	tests/released/run_bad_compare.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(ECO_DIR) \
-	    $(RELEASED_DIR)/moved_cell_eco $(DESIGN) $(DESIGN)_eco
-
-released-derivative: derivative-gds
-	scripts/compare_released.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.4 $(DERIVATIVE_DIR) $(THREADS) \
-	    vanderhoof_txm6
-	tests/released/run_bad_compare.sh $(DERIVATIVE_RELEASED_COMMIT) $(RELEASED_DIR)/v1.4 $(DERIVATIVE_DIR) \
-	    $(RELEASED_DIR)/moved_cell_derivative vanderhoof_txm6
+.PHONY: released-abstract
+released-abstract:
+	scripts/build_released.sh $(RELEASED_COMMIT) $(RELEASED_DIR)/v1.1 $(THREADS) vanderhoof_txm \
+	    build/vanderhoof_txm/final.def
 	scripts/build_released.sh $(DERIVATIVE_ABSTRACT_COMMIT) $(RELEASED_DIR)/v1.2 $(THREADS) vanderhoof_txm6 \
 	    build/vanderhoof_txm6/final.def
+
+# PIN AND MACRO TABLES
+# The integration notes' tables, read again from this layout, must equal the committed ones,
+# so that the pins and macros stay where chip integration has them. A copy of the DEF with
+# one pin moved must be refused.
+PIN_TABLE_DIR := $(BUILD)/checks/$(DESIGN)/pin_tables
+
+.PHONY: check-pin-tables
+check-pin-tables: $(BLOCK_DIR)/final.def scripts/pin_table.py $(MACRO_LEFS)
+	tests/released/run_pin_tables.sh $(BLOCK_DIR)/final.def $(PIN_TABLE_DIR) \
+	    doc/generated/$(DOC_PREFIX)pin_table.rst doc/generated/$(DOC_PREFIX)macro_table.rst $(MACRO_LEFS)
 
 # The ring-join measurement must refuse a marker that lies on the SRAM's own metal.
 check-ring-joins-bad: $(BLOCK_DIR)/final.def

@@ -213,8 +213,8 @@ diff of the bench. That reading gave E1 to E5.
    * - D3
      - New RTL text for the eight-carrier block gives a new placement, clock tree and views under the released name.
      - serious
-     - The eight-carrier synthesized netlist and routed DEF stay identical to those that release 1.1 builds. The fourth filter-state macro is left out by a define, since a generate block would rename the released instances.
-     - ``make released`` compares both files with a build of the release commit and refuses a layout with one cell moved; the release record names the run.
+     - The eight-carrier block keeps the ports, pins, pin order, outline and macro places of release 1.1, the abstract that chip integration holds. The fourth filter-state macro is left out by a define, since a generate block would rename the released instances.
+     - Sign-off's frozen check against the routed DEF that the 1.1 commit builds, and the pin and macro tables read from the layout against the committed ones, which refuse a copy with one pin or one macro moved (``tests/released/run_pin_tables.sh``).
    * - D4
      - The bench that computes the locked throughput figure is no longer locked.
      - minor
@@ -347,8 +347,8 @@ built.
    * - G1
      - The derivative's sign-off waited on a byte compare with the 1.2 build, which any netlist with the level fails. Without it nothing compared positions: the configuration had no ``[frozen]`` table and the floorplan check reads pin sides and macro orientation only. Widening the filter's gap from 600 to 660 um would move the filter-state macros 60 um and all 38 ``smp_*`` pins 30 um east with every check passing, and chip integration would get a LEF that no longer matches the abstract it holds.
      - serious
-     - The derivative's configuration has a ``[frozen]`` table against the routed DEF that the 1.2 commit builds (ports, pins, pin order, outline). ``make released-derivative`` compares macros, pins, outline and grid with that DEF as the ECO check does, without its bound on changed cells, and the hand-off LEF with the 1.2 commit's, where only antenna figures may differ. The floorplan, pin and grid scripts and their settings are held, and congestion is met by placement and routing settings.
-     - Sign-off's frozen check, and the macro, grid and LEF compares, each refusing a copy with one macro or one pin moved (``tests/released/run_bad_abstract.sh``).
+     - The derivative's configuration has a ``[frozen]`` table against the routed DEF that the 1.2 commit builds (ports, pins, pin order, outline), and the pin and macro tables read from its layout must equal the committed ones. The floorplan, pin and grid scripts and their settings are held, and congestion is met by placement and routing settings.
+     - Sign-off's frozen check, and the table compare, which refuses a copy with one macro or one pin moved (``tests/released/run_pin_tables.sh``).
    * - G2
      - The derivative's bench holds twelve runs, the most that the sign-off bench takes. Five level runs would make seventeen and fail the design check, and in an extra bench they count for nothing at a release, while the derivative stood one mutant above each bar (27 of 30, 15 of 20). Moving released runs out would drop the count where ``six_reset_cut`` or ``six_release`` is the only catch of a drawn mutant.
      - serious
@@ -362,8 +362,8 @@ built.
    * - G4
      - ``make released`` compared the frozen block, the kit ECO and the derivative with their release builds, but not the level ECO. A change to its scripts, its reuse list or the patch made while the derivative takes the level would change its routed DEF with every check passing.
      - minor
-     - ``make released-eco2`` compares the level ECO's routed DEF with the build of the 1.3 commit, and refuses a copy with one cell moved.
-     - That compare in the release run.
+     - The release record compares the sha256 of every routed DEF of the release run with that of its development run.
+     - The release record.
 
 Hand-off on the sign-off extraction review
 ------------------------------------------

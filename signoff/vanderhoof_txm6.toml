@@ -45,13 +45,11 @@ lib = ["$build/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
 rcx = "$build/kit/rules.openrcx.sky130A.min.calibre"
 
 # ABSTRACT OF RELEASE 1.2
-# The routed DEF of the 1.2 commit, whose abstract chip integration holds. make
-# released-derivative compares the whole layout with the 1.4 build byte for byte, and the
-# frozen check cannot start from that layout itself.
+# The routed DEF of the 1.2 commit, whose abstract chip integration holds.
 [frozen]
 start = "$build/released/v1.2/build/vanderhoof_txm6/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "The derivative took the output level in release 1.4 as a new layout, but chip integration already holds its abstract from release 1.2. The cells and wires are new, while the ports, pins, pin order and outline stay as they were given."
+reason = "The derivative is laid out again from synthesis on the mended RTL with the output level, but chip integration already holds its abstract from release 1.2. The cells and wires are new, while the ports, pins, pin order and outline stay as they were given."
 
 # MACROS
 [[macro]]
