@@ -110,8 +110,8 @@ Second review
    * - S4
      - After a coder-only reset the cleared write pointer can reach the core before the flush, so a stale FIFO entry completes a packet.
      - serious
-     - The core-side flush is asserted asynchronously with the reset, so reads stop at once, while the cleared pointer needs two core edges to cross.
-     - ``reset_coder`` with an empty FIFO in mid-packet, and the FIFO's unit check with a stand-in synchronizer that delays each bit by 0 to 10 ns: 600 coder resets alone at random phases, half with the FIFO drained and half with words in it, pass with no stale, lost or repeated word.
+     - The coder reset's flush is registered once in the core domain, and that register alone drives the FIFO's read side and the parser. They act on it at the second or third ``core_clk`` edge after the reset falls and on the cleared pointer at the third or fourth, and the parser drops the word on offer at the edge where it takes the flush. The coder side takes the core reset's flush through clear pins.
+     - ``reset_coder`` with an empty FIFO in mid-packet; the FIFO's unit check with a stand-in synchronizer that delays each bit by 0 to 10 ns (600 coder resets at random phases with no stale, lost or repeated word); the stream check with every synchronizer flop taking its input at one of two edges (600 coder resets around the last words of packets, no wrong or cut packet committed); ``make check-reset-crossings`` on each synthesized netlist.
    * - S5
      - After a core-only reset the parser can take a coefficient payload word for a header.
      - serious
