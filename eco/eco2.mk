@@ -122,7 +122,7 @@ $(ECO2_DIR)/1_patch.odb: $(ECO2_DIR)/0_base.odb $(ECO2_NETLIST) $(ECO2_BASE_NETL
 	$(ECO2_ENV) ECO2_DIR=$(ECO2_DIR) ECO2_START=$(ECO2_DIR)/0_base.odb ECO2_NETLIST=$(ECO2_NETLIST) \
 	    ECO2_BASE_NETLIST=$(ECO2_BASE_NETLIST) ECO2_CHANGED= ECO2_REUSE=$(ECO2_REUSE) \
 	    $(call RUN_LAYOUT,flow/eco2_patch.tcl,$(ECO2_DIR)/1_patch.log) > /dev/null || (tail -40 $(ECO2_DIR)/1_patch.log; exit 1)
-	@grep -E "^(changed registers|added|removed|swept)" $(ECO2_DIR)/1_patch.log || true
+	@grep -E "^(changed registers|added|removed|swept|new flops)" $(ECO2_DIR)/1_patch.log || true
 
 $(ECO2_DIR)/2_scan.odb: $(ECO2_DIR)/1_patch.odb $(ECO2_SCRIPTS)
 	$(call ECO2_STAGE,scan,2_scan)

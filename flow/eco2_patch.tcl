@@ -637,8 +637,54 @@ while {[llength $waiting] > 0} {
     }
     set waiting $still
 }
+# CLOCK REACH
+# A new flop whose query point lies beyond the clock step's reach of every flop that shares
+# its clock goes beside the nearest of them, and the averaging below leaves it there. Placed
+# by their data alone, the level registers of six carrier banks had landed 500 to 900 um from
+# their bank gates, and the long wire to their new leaves put them 0.18 ns after the kept
+# registers at ss, over the clock arrival check's 0.5 ns.
+proc clock_peers_of {inst} {
+    global controls
+    foreach item $controls {
+        lassign $item iterm pin peers
+        if {$pin eq "CLK" && [$iterm getInst] eq $inst} {
+            return $peers
+        }
+    }
+    return {}
+}
+
+proc nearest_placed {names x y} {
+    set block [block]
+    set best ""
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst isPlaced]} continue
+        lassign [inst_centre $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+        }
+    }
+    return $best
+}
+
+set pulled [dict create]
+foreach inst $new_cells {
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+    lassign [dict get $position $inst] x y
+    set nearest [nearest_placed [clock_peers_of $inst] $x $y]
+    if {$nearest eq ""} continue
+    lassign $nearest distance px py
+    if {$distance <= [microns_to_dbu $eco2_clock_leaf_reach]} continue
+    dict set position $inst [list $px $py]
+    dict set pulled $inst 1
+}
+puts "new flops moved beside their clock: [dict size $pulled]"
+
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $pulled $inst]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0
