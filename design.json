@@ -64,11 +64,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=settings",
+      "+test=settings_banks",
       "+test=underrun",
       "+test=enable",
       "+test=coefficient_window",
-      "+test=reset_core",
+      "+test=reset_core_fifo",
       "+test=reset_coder",
       "+test=reset_both",
       "+test=strobe",

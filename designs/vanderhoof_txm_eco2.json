@@ -71,10 +71,10 @@
       "+test=level_enable",
       "+test=level_reset",
       "+test=level_limits",
-      "+test=settings",
+      "+test=settings_banks",
       "+test=enable",
       "+test=coefficient_window",
-      "+test=reset_core",
+      "+test=reset_core_fifo",
       "+test=reset_both",
       "+test=limits"
     ]

@@ -19,11 +19,12 @@ bank gates. The eight-carrier runs are unchanged.
 Runs
 ----
 
-The eight-carrier testbench has fourteen runs, selected by ``+test=NAME``. Each ends in
+The eight-carrier testbench has sixteen runs, selected by ``+test=NAME``. Each ends in
 ``BENCH PASS`` or ``BENCH FAIL``, and has a watchdog. The sign-off bench takes
 at most twelve runs and may not reach inside the design, so it runs all but
-``reset_phase`` and ``coefficients``, which is the first part of the joined run
-``coefficient_window`` (see Six-carrier runs for joined runs). A second bench of
+``reset_phase``, ``coefficients``, ``settings`` and ``reset_core``. The last three
+are the first parts of the joined runs ``coefficient_window``, ``settings_banks``
+and ``reset_core_fifo`` (see Six-carrier runs for joined runs). A second bench of
 the sign-off configuration runs ``reset_phase``, ``workload`` and ``enable`` with
 the clock-gate check (see Checks).
 
@@ -36,6 +37,8 @@ the clock-gate check (see Checks).
      - eight carriers at 150 kHz in mixed modulations, six symbols of sustained traffic so both slot-grid macros are played, every sample compared, all three filter taps non-zero; prints ``FIGURE carrier_symbol_cycles N``
    * - ``settings``
      - settings changes of one carrier (width, modulation, clip threshold, EVM radii, reserved tones) with the ring full, at several points of its processing, tags in the past and the future, a second packet with the same tag, a packet waiting on another tag
+   * - ``settings_banks``
+     - ``settings``, then nine steps, each after a core reset at the minimum length. The load of carrier 0 takes disabled settings from its pending bank while carrier 1 holds enabled settings of a later tag, so the load leaves every carrier idle. A coefficient header is taken on ``cin`` in each core cycle from 6 before that load decision to 2 after it and must be accepted. Carrier 2 is enabled behind the header, and its burst must use the new taps
    * - ``underrun``
      - late grid words, a grid header that arrives alone ahead of its payload, words that arrive between the load and the constraint passes, a grid for a played symbol after its load, a full ring that makes the stream wait
    * - ``enable``
@@ -46,6 +49,8 @@ the clock-gate check (see Checks).
      - ``coefficients``, then 34 steps with every carrier idle, each after a core reset at the minimum length. A coefficient header is taken on ``cin`` in each core cycle from 10 before the first load decision of a schedule to 6 after it, first with no set valid and then behind a random set. Carrier 1 is enabled behind the header, and its burst must use the new taps
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-packet, in mid-traffic and after a filter pass has started, at the minimum length, a transfer in the first cycle after it ends
+   * - ``reset_core_fifo``
+     - ``reset_core``, then settings that enable carrier 2 and global settings, which fill the FIFO's eight entries after both resets. Once they are taken, a core reset at the minimum length, 100 quiet core edges and a setup that enables carrier 7 alone, with grids for both. Carrier 2 must send no burst, so any word of the old packets used after the reset shows
    * - ``reset_coder``
      - ``coder_rst_n`` alone in mid-packet, with the FIFO empty and full, at the minimum length, a reset in each cycle of a word's transfer between the clocks
    * - ``reset_both``
@@ -70,10 +75,11 @@ and 7 moved to carriers 4 and 5, and each also drives some event into the idle
 part of the symbol time, after the sixth slot.
 
 The sign-off bench takes at most twelve runs, so the design file lists twelve,
-and three of them are joined runs. ``six_reset_cut`` holds ``six_reset_core`` and
+and five of them are joined runs. ``six_reset_cut`` holds ``six_reset_core`` and
 ``six_reset_both`` as its first two parts, ``six_release`` holds
 ``six_underrun`` as its first, and ``six_coefficient_window`` holds
-``six_coefficients``. The generator starts each later part on a
+``six_coefficients``. ``six_reset_coder`` and ``six_strobe`` end with the parts
+of ``reset_core_fifo`` and ``settings_banks``. The generator starts each later part on a
 multiple of 10,000 core edges, where a core edge and a coder edge fall
 together, with both resets asserted 5 ns before that edge and released 1 ns
 after its eighth edge, as at the start of a run. Each part therefore sees the
@@ -121,13 +127,15 @@ the next part's reset.
        part of the symbol time
    * - ``six_reset_coder``
      - as ``reset_coder``, with the FIFO full behind a waiting grid for carrier
-       7, and a coder reset after the sixth slot with words offered during it
+       7, and a coder reset after the sixth slot with words offered during it,
+       then the FIFO part of ``reset_core_fifo`` with carrier 5 enabled after
+       the core reset
    * - ``six_reset_both``
      - as ``reset_both``
    * - ``six_strobe``
      - as ``strobe``: the strobe two edges after the end of the shorter
        schedule (``E + 23,586``) is accepted, where an eight-carrier schedule
-       would still run
+       would still run, then the bank steps of ``settings_banks``
    * - ``six_malformed``
      - as ``malformed``, with bad lengths on grids for carrier 6, settings for
        carrier 7 cut after their first word and a grid for carrier 7 cut by a
@@ -629,6 +637,83 @@ These mutants survive the design's own bench:
        of a slot, the 144-entry filter stream, has ended about ten cycles
        before, and no output depends on the kind of an idle transform
 
+After the coefficient window change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change that judges a coefficient header on the state that a load
+leaves, and registers the coder reset's flush, drew new mutants. We ran the
+mutant check of each configuration on that RTL before and after the runs
+``settings_banks`` and ``reset_core_fifo`` and the parts that ``six_strobe`` and
+``six_reset_coder`` gained. Counts are by the design's own bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - all modules, before
+     - all modules, after
+     - control, before
+     - control, after
+   * - ``vanderhoof_txm``
+     - 25 of 30
+     - 26 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``vanderhoof_txm6``
+     - 27 of 30
+     - 27 of 30
+     - 14 of 20
+     - 14 of 20
+   * - ``vanderhoof_txm_eco2``
+     - 25 of 30
+     - 26 of 30
+     - 15 of 20
+     - 16 of 20
+
+The bars are 26 and 14. The new mutant that the runs catch reads the decided
+carrier's pending enable from carrier ``c`` + 1 in the cycle of the load
+decision. It shows only where the two banks differ, so ``coefficient_window``,
+with no pending bank behind the header, passes on it. In ``settings_banks`` the
+load of carrier 0 takes disabled settings while carrier 1 holds enabled
+settings, the mutant drops the header taken three cycles before the decision,
+and the burst of carrier 2 is missing (core edge 168,463). That load leaves
+every carrier idle, so the outcome is fixed for any header timing. All nine
+steps pass on the RTL, as did single steps in each cycle from 10 before to 6
+after the decision in a scratch run. The RTL before the change fails at the same step, and ``six_strobe`` fails
+the same way on the derivative (core edge 148,463). The level ECO's sixteenth
+control mutant was proved equivalent in the later run and is not caught by the
+new runs.
+
+These survive on the eight-carrier block and the level ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the bench does not show it
+   * - the parser's abort of an accepted grid cut by a header taken away
+     - the cut leaves the payload state, and grid words reach the ring only
+       after the next accept, which sets a new target. An induction proof
+       (SymbiYosys, abc pdr) of scratch copies of the parser and the slot grid,
+       every input free, gave the same outputs with and without the term. The
+       same proof holds for the grid-wait decision term of the control draw and
+       the derivative's open-grid payload term. Only the front-end gate loses
+       one cycle of hold
+   * - reset lost on the second flop of the FIFO's write-pointer synchronizer
+     - as in release 1.1: the core clock copies the cleared first flop through
+       before the read side leaves reset. ``reset_core_fifo`` passes on it
+   * - bit 31 of the butterfly's imaginary carry row, bit 0 of the limiter's
+       low radius product, the filter's stage valid without its reset
+     - as in release 1.1 (above)
+
+``reset_core_fifo`` still holds the FIFO to the rule that no word taken before a
+core reset is used after it. With the FIFO's assertion taken out, as the mutant
+check does, a read side that keeps its pointers through a core reset and a
+write side that keeps them through the core reset's flush each send a burst of
+carrier 2 at core edge 103,593, where the eight-carrier and level runs expect
+none. ``reset_core``, ``reset_both``, ``reset_coder`` and ``reset_phase`` pass
+on both, and the RTL before the change passes ``reset_core_fifo``.
+
 Level ECO
 ~~~~~~~~~
 
@@ -675,10 +760,10 @@ carrier's level, scaling the burst instead of the block, and others) were each
 seen by all five cases. That search was a scratch script and is not kept.
 
 The sign-off bench of the level ECO runs ``workload``, the five level cases and
-``settings``, ``enable``, ``coefficient_window``, ``reset_core``, ``reset_both`` and
-``limits``. A second bench runs ``reset_phase``, ``workload``, ``enable`` and
+``settings_banks``, ``enable``, ``coefficient_window``, ``reset_core_fifo``,
+``reset_both`` and ``limits``. A second bench runs ``reset_phase``, ``workload``, ``enable`` and
 ``level_carriers`` with the clock-gate check, and a third runs the other
-released cases. ``make eco2-bench`` runs all nineteen on the patched RTL in CI,
+released cases. ``make eco2-bench`` runs all twenty-one on the patched RTL in CI,
 and ``make eco2-netlist-bench`` runs them four-state on the ECO's final netlist
 in the team's simulator. The filter's unit check takes a random level on every
 pass, changes the other carriers' levels at random times, and checks both

@@ -35,6 +35,10 @@ WINDOW_LEAD = 20                     # core edges from a release to the first st
 WINDOW_OLD_SET_EDGES = 720           # room for a whole coefficient packet before the header
 WINDOW_RESET_DELAY = 30              # core edges from the end of the checked burst to the next reset
 WINDOW_RESET_PHASE_PS = 5000
+BANK_OFFSETS = range(-6, 3)          # core edges from the load decision of carrier 0 to the first after a header's transfer
+BANK_SETTINGS_LEAD = 200             # core edges from a release to the first strobe tried, behind the settings
+FIFO_RESET_DELAY = 200               # core edges from the first word of the FIFO steps to their core reset
+FIFO_QUIET_EDGES = 100               # core edges from that reset's release to the next word offered
 
 # Variants of the stream timing that the interface leaves open. Every run must give the same bursts
 # under each of them, so that no case depends on the design's exact FIFO and parser latency.
@@ -405,6 +409,37 @@ def reset_core():
     return scenario
 
 
+def reset_core_fifo():
+    # The bench takes twelve runs, so the FIFO steps follow the core reset run in one.
+    scenario = reset_core()
+    scenario.name = "reset_core_fifo"
+    return fifo_steps(scenario, 15)
+
+
+def fifo_steps(scenario, seed):
+    """Words that stay in the FIFO's storage through a core reset. Settings that enable carrier 2
+    and the global settings fill its eight entries after a part reset and are taken whole. A
+    core reset follows, then a new setup that enables the last carrier alone, with grids for
+    both, so carrier 2 must stay disabled. The stream is quiet for a while after the release,
+    so that a read side which takes old entries again would take both packets whole."""
+    scenario.next_part()
+    scenario.random = random.Random(seed)
+    rng = scenario.random
+    stale = 2
+    served = scenario.carriers - 1
+    edge = first_core_edge_after(model.INITIAL_RESET_RELEASE_PS) + 2
+    scenario.send(edge, carrier_settings_packet(stale, 0, 2100, 3, 1, 2, True)
+                  + global_settings_packet(STANDARD_RADII, 0))
+    fall = core_time(edge + FIFO_RESET_DELAY) + WINDOW_RESET_PHASE_PS
+    release = scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)
+    edge = first_core_edge_after(release) + FIFO_QUIET_EDGES
+    scenario.setup(edge, prototype_taps(), STANDARD_RADII, 0, carrier_rows([served]),
+                   grid_rows(rng, [stale, served], [0]))
+    schedule = scenario.strobe(edge + 1500)
+    scenario.end(schedule.burst_end(served) + 100)
+    return scenario
+
+
 def reset_coder():
     scenario = Scenario("reset_coder", 7)
     rng = scenario.random
@@ -671,6 +706,40 @@ def window_steps(scenario, seed):
             scenario.end(schedule.burst_end(1) + 100)
             break
         fall = core_time(schedule.burst_end(1) + WINDOW_RESET_DELAY) + WINDOW_RESET_PHASE_PS
+        edge = first_core_edge_after(scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)) + 2
+    return scenario
+
+
+def settings_banks():
+    # The bench takes twelve runs, so the bank steps follow the settings run in one.
+    scenario = settings()
+    scenario.name = "settings_banks"
+    return bank_steps(scenario, 16)
+
+
+def bank_steps(scenario, seed):
+    """Coefficient headers taken in each core cycle around the load decision of carrier 0 while
+    two pending banks hold settings. The load of carrier 0 takes disabled settings, and carrier
+    1 holds enabled settings with a later tag, so the load leaves every carrier idle and each
+    header is accepted. Carrier 2, enabled behind the header, shows the set in use."""
+    scenario.next_part()
+    scenario.random = random.Random(seed)
+    rng = scenario.random
+    edge = first_core_edge_after(model.INITIAL_RESET_RELEASE_PS) + 2
+    for index, offset in enumerate(BANK_OFFSETS):
+        scenario.send(edge, carrier_settings_packet(0, 0, 2100, 3, 0, 2, False)
+                      + carrier_settings_packet(1, 1, 2100, 3, 1, 2, True))
+        start, take = window_strobe(edge + BANK_SETTINGS_LEAD, offset, scenario.carriers)
+        schedule = scenario.strobe(start)
+
+        # header alone in its cycle, then the carrier that shows the set
+        words = coefficient_packet(window_taps(index)) + global_settings_packet(STANDARD_RADII, 0)
+        words += carrier_settings_packet(2, 0, 2100, 3, 2, 2, True) + grid_packet(2, 0, 0, random_points(rng))
+        scenario.send((coder_time(take) - 1) // CORE_PERIOD_PS, words)
+        if index == len(BANK_OFFSETS) - 1:
+            scenario.end(schedule.burst_end(2) + 100)
+            break
+        fall = core_time(schedule.burst_end(2) + WINDOW_RESET_DELAY) + WINDOW_RESET_PHASE_PS
         edge = first_core_edge_after(scenario.reset(CORE_RESET, fall, MINIMUM_RESET_PS)) + 2
     return scenario
 
@@ -966,7 +1035,7 @@ def six_reset_coder():
     scenario.send(edge, grid_packet(4, 1, 2, random_points(rng)))
     scenario.send(edge, grid_packet(5, 1, 0, random_points(rng)))
     scenario.end(second.burst_end(SIX - 1) + 100)
-    return scenario
+    return fifo_steps(scenario, 37)
 
 
 def six_reset_both(scenario=None):
@@ -1028,7 +1097,7 @@ def six_strobe():
     scenario.send(second.release + 500, global_settings_packet([60, 40, 30], 1023))
     third = scenario.strobe(second.start + 40000, 1023)
     scenario.end(third.burst_end(1) + 100)
-    return scenario
+    return bank_steps(scenario, 38)
 
 
 def six_malformed():
@@ -1560,7 +1629,8 @@ def level_peaks(scenario):
 
 
 RUNS = [workload, settings, underrun, enable, coefficients, reset_core, reset_coder, reset_both, strobe,
-        malformed, narrow, limits, reset_phase, coefficient_window] + SIX_RUNS + LEVEL_RUNS
+        malformed, narrow, limits, reset_phase, coefficient_window, reset_core_fifo, settings_banks]
+RUNS += SIX_RUNS + LEVEL_RUNS
 
 
 # CHECKS

@@ -454,7 +454,8 @@ class CaseLevelTest(unittest.TestCase):
     functional ECO must give their released bursts. A level case must not."""
 
     RELEASED = ["workload", "settings", "underrun", "enable", "coefficients", "reset_core", "reset_coder",
-                "reset_both", "strobe", "malformed", "narrow", "limits", "reset_phase", "coefficient_window"]
+                "reset_both", "strobe", "malformed", "narrow", "limits", "reset_phase", "coefficient_window",
+                "reset_core_fifo", "settings_banks"]
     CASES = os.path.join(HERE, "..", "cases")
 
     def read(self, name, suffix):
