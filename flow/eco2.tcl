@@ -584,6 +584,31 @@ if {$step eq "scan"} {
     puts $channel "core_chain_lengths $lengths"
     puts $channel "links_changed $relinked"
     close $channel
+
+    # SCAN INPUTS
+    # A chain cut in mid-strip starts far from its pin on the west edge, and the pin then
+    # drives the whole wire. The shift view's setup and hold arcs, tabled by the pin's slew,
+    # missed that wire's delay by up to 31 ps against flat timing (scan_in[5] at ss), over the
+    # timing view check's 20 ps. A buffer beside each pin takes the wire, and the repair
+    # buffers it on from there.
+    set block [block]
+    set core [$block getCoreArea]
+    set added {}
+    for {set chain 1} {$chain <= $scan_core_chains} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "scan_in\[$chain\] has no net"
+        }
+        set box [$bterm getBBox]
+        set x [expr {max([$box xMin], [$core xMin]) + [microns_to_dbu 5.0]}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set buffer [insert_buffer -buffer_cell $eco2_scan_in_buffer -net [[$bterm getNet] getName] \
+            -location [list [dbu_to_microns $x] [dbu_to_microns $y]] \
+            -buffer_name eco2_scan_in_$chain -net_name eco2_scan_in_${chain}_net]
+        lappend added [get_full_name $buffer]
+    }
+    legalize_cells $added
+    puts "scan inputs: [llength $added] buffers beside their pins"
     take_up_wires [changed_cells $before] $pins_before 2_scan
     global_route -end_incremental
     check_no_banned 2_scan

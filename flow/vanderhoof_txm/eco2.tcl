@@ -16,6 +16,7 @@ set eco2_clock_leaf_growth 4        ;# new flops that one existing leaf may take
 set eco2_clock_new_leaf_pins 16     ;# clock pins of a new leaf at most
 set eco2_clock_branch_leaves 64      ;# new leaves on one new branch buffer at most
 set eco2_clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16   ;# a new leaf, as the tree's own leaves
+set eco2_scan_in_buffer sky130_fd_sc_hd__buf_4      ;# beside each scan input pin of chains 1 to 7
 
 # CLOCK TRIM
 # clkdlybuf4s18_2 is the kit's fastest delay cell. In front of a clkbuf_16 leaf it adds about
