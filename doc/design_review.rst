@@ -423,3 +423,48 @@ for the reading. It gave H1 to H8, before the layout work.
      - minor
      - From the release after 1.5, make compares the level ECO's routed DEF with the 1.5 build.
      - That compare in the next release run.
+
+Flush and coefficient window review
+-----------------------------------
+
+The changed sections of the plan (Resets, Minimum reset length, Clocks and
+modes, Coefficients) and of the interface note (Stream handshake, Resets at the
+stream, Output timing) were read with the RTL, the constraints and a routed
+layout of the frozen block by a reader who had no part in the change. The
+reader worked resets of either domain alone, together and nested at their
+minimum length across the phases of the other clock, a coder reset at each
+point of a packet's transfer, the first transfer after each release, coefficient
+headers around loads of every kind, scan and the constraints of the new
+register, and ran short simulations on scratch copies. No serious fault was
+found, and the rows below were fixed in the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - The plan said a header read while a load is decided is judged on the state that the load leaves. A load that ends a carrier's last tail slot while the set is not valid leaves every carrier idle, but a header read in the three cycles after the decision still sees the tail and is dropped.
+     - minor
+     - The plan gives the rule as built: such a header is accepted only if every carrier is idle both before the load and after it. The interface's window allows either outcome there.
+     - The coefficient window unit check (idle, enabling and tail decisions).
+   * - P2
+     - The window of either outcome counted from the word's take on ``cin``. A coefficient header taken behind a settings header that waits for its pending bank is parsed only after the load that ends the wait, thousands of cycles after its take.
+     - minor
+     - The window counts from the later of the take on ``cin`` and the end of any wait at a header ahead of the word.
+     - The interface note, Output timing.
+   * - P3
+     - The reset table said a coder reset keeps the coefficients, while a coder reset that cuts an accepted coefficient packet leaves the set not valid.
+     - minor
+     - The table names that case.
+     - ``reset_coder`` and the stream check's coefficient packets cut by coder resets.
+   * - P4
+     - The plan said every flip-flop that holds state clears with its own domain's reset. The first stage of the core domain's flush synchronizer is cleared only by the coder reset.
+     - minor
+     - The plan names the exception. The stage holds 1 from the first core edge of a core reset, so no state survives it.
+     - The four-state reset check.
+

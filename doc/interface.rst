@@ -264,7 +264,8 @@ before the load's decision at edge ``E + 96 + O + 3888c``, and does not count if
 it is taken after that edge. Between the two either outcome is allowed. The same
 window holds for the header and the last word of every packet against each
 schedule event that decides its outcome: load decisions, releases, accepted
-strobes and the ends of filter passes.
+strobes and the ends of filter passes. It counts from the later of the word's
+take on ``cin`` and the end of any wait at a header ahead of it.
 
 A core reset clears every ``smp_*`` output as soon as ``core_rst_n`` falls,
 without a ``core_clk`` edge. A burst that the reset cuts keeps the samples given

@@ -222,11 +222,11 @@ Coefficients
 
 A coefficient packet is accepted only while every carrier is idle: disabled in
 its active bank, with no tail slot left (see Enable and disable), and with no
-processed slot whose filter pass has not ended. Otherwise the
-whole packet is read and dropped. A header read while a load is being decided is
-judged on the state that the load leaves. Once accepted, the set is marked not valid at
-the header, each tap is written as it arrives, and the set is valid again after
-the last tap. A set cut by a reset or a header stays not valid. No carrier-symbol
+processed slot whose filter pass has not ended. Otherwise the whole packet is
+read and dropped. A header read while a load is being decided is accepted only
+if every carrier is idle both before that load and after it. Once accepted, the
+set is marked not valid at the header, each tap is written as it arrives, and
+the set is valid again after the last tap. A set cut by a reset or a header stays not valid. No carrier-symbol
 is processed while the set is not valid, so every burst uses one complete set.
 Because an accepted packet needs every carrier idle, a coefficient write never
 meets a filter pass.
@@ -572,8 +572,9 @@ or either flush is active.
      - memory contents (never read before rewritten)
    * - ``coder_rst_n``
      - both sides of the FIFO (the core side by its flush), the parser
-     - the schedule, ``S``, settings, coefficients, the ring, past blocks,
-       outputs
+     - the schedule, ``S``, settings, coefficients (unless the reset cuts a
+       coefficient packet, which leaves the set not valid), the ring, past
+       blocks, outputs
    * - both
      - everything that either clears
      -
@@ -590,10 +591,12 @@ Minimum reset length
 
 Every flip-flop that holds state clears asynchronously with the reset of its own
 domain, and the write side of the FIFO also with the core reset's flush, so a
-reset acts there as soon as it is asserted. The coder reset acts on the read side
-of the FIFO and the parser through the synchronous flush, within three
-``core_clk`` edges. The length is set by the slowest
-clock that must see it: each synchronizer must take at least one edge with the
+reset acts there as soon as it is asserted. The one exception is the first stage
+of the core domain's flush synchronizer, which only ``coder_rst_n`` clears and
+which holds 1 from the first ``core_clk`` edge of a core reset. The coder reset
+acts on the read side of the FIFO and the parser through the synchronous flush,
+within three ``core_clk`` edges. The length is set by the slowest clock that
+must see it: each synchronizer must take at least one edge with the
 reset low so that its chain is full when the reset is released, and the handshake
 on ``cin`` must be seen stalled by the coder. We therefore specify each reset at
 three cycles of the slower clock in the mode: 60 ns in ``func`` (``coder_clk``,
