@@ -405,6 +405,13 @@ header, at an edge from 6 before to 8 after the edge that first samples
      - before the decision only
    * - decided carrier enabled and then disabled, so the decision leaves a tail
      - at no edge
+   * - decided carrier enabled with no set valid and then disabled, so the decision ends its last tail
+     - from 3 edges after the decision
+
+In the last case neither tail is processed, so the load leaves every carrier
+idle. A header sampled up to 2 edges after the decision still reads the idle flag
+from before the load, because the scheduler answers one edge after the decision
+and registers the flag at the next.
 
 Before the configuration judged a header on the state that the load leaves, the
 RTL dropped a header sampled at the decision edge and at the two after it in each

@@ -10,6 +10,7 @@ module txm_coefficient_window_check;
   localparam int SYMBOL_EDGES = 33000;
   localparam int FIRST_OFFSET = -6;          // header edge less the edge that first samples decision_valid
   localparam int LAST_OFFSET = 8;
+  localparam int IDLE_SHOWN_OFFSET = 3;      // first header edge that reads the idle flag a decision leaves
   localparam int SETTLE_EDGES = 12;
   localparam logic [1:0] PACKET_SETTINGS = 2'd1;
   localparam logic [1:0] PACKET_COEFFICIENTS = 2'd3;
@@ -20,7 +21,8 @@ module txm_coefficient_window_check;
   localparam int IDLE_AFTER_TAILS = 2;
   localparam int ENABLING = 3;
   localparam int TAIL = 4;
-  localparam int KINDS = 5;
+  localparam int LAST_TAIL_NO_SET = 5;
+  localparam int KINDS = 6;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -325,7 +327,8 @@ module txm_coefficient_window_check;
       IDLE_WITH_SET: return "idle with a set in place";
       IDLE_AFTER_TAILS: return "idle after tails";
       ENABLING: return "decision that enables";
-      default: return "decision that leaves a tail";
+      TAIL: return "decision that leaves a tail";
+      default: return "decision that ends the last tail, no set valid";
     endcase
   endfunction
 
@@ -333,6 +336,7 @@ module txm_coefficient_window_check;
     case (kind)
       ENABLING: return header_offset < 0;
       TAIL: return 1'b0;
+      LAST_TAIL_NO_SET: return header_offset >= IDLE_SHOWN_OFFSET;
       default: return 1'b1;
     endcase
   endfunction
@@ -361,15 +365,16 @@ module txm_coefficient_window_check;
     bit wanted;
 
     core_reset();
-    if (kind != IDLE_AFTER_RESET) begin
+    if (kind != IDLE_AFTER_RESET && kind != LAST_TAIL_NO_SET) begin
       load_set(seed + 1000);
     end
-    if (kind == ENABLING || kind == TAIL || kind == IDLE_AFTER_TAILS) begin
+    if (kind != IDLE_AFTER_RESET && kind != IDLE_WITH_SET) begin
       send_settings(carrier, 0, 1'b1);
     end
 
     // Earlier schedules: the carrier is disabled from symbol 1 and has its tails in symbols 1 and 2.
-    schedules = kind == TAIL ? 2 : kind == IDLE_AFTER_TAILS ? 4 : 1;
+    // With no set valid neither tail is processed, so the load of symbol 2 leaves every carrier idle.
+    schedules = kind == TAIL ? 2 : kind == LAST_TAIL_NO_SET ? 3 : kind == IDLE_AFTER_TAILS ? 4 : 1;
     strobe_edge = edge_count + 4;
     for (int schedule = 0; schedule < schedules - 1; schedule++) begin
       pulse_strobe(strobe_edge);
