@@ -478,12 +478,21 @@ proc relink_scan_out {chain last} {
     set net [$bterm getNet]
     if {[link_source $net] eq $last} return
     set new_net [link_net $last]
+    # The new link joins below the deepest cell that serves the pin alone with an even
+    # number of inverters between it and the pin. Joined below the second cell of an
+    # inverter pair whose first cell also fed logic, chain 2 came out inverted.
     set exclusive ""
+    set inverters 0
     while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} break
-        set exclusive [$driver getInst]
-        set net [[$exclusive findITerm A] getNet]
+        if {[regexp {__(clk)?inv_} [[[$driver getInst] getMaster] getName]]} {
+            incr inverters
+        }
+        if {$inverters % 2 == 0} {
+            set exclusive [$driver getInst]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$exclusive eq ""} {
         set old_net [$bterm getNet]
