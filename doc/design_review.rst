@@ -421,8 +421,8 @@ for the reading. It gave H1 to H8, before the layout work.
    * - H8
      - Review row G4 added a byte compare of the level ECO's routed DEF with the 1.3 build. The new layout cannot match it, and nothing would take its place after this release.
      - minor
-     - From the release after 1.5, make compares the level ECO's routed DEF with the 1.5 build.
-     - That compare in the next release run.
+     - Each release record compares the sha256 of every routed DEF of the release run with that of its development run. Release 1.6 lays every design out again from the mended RTL, so no layout of it can match the 1.5 build.
+     - The release record.
 
 Flush and coefficient window review
 -----------------------------------

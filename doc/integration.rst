@@ -4,9 +4,20 @@ Vanderhoof-TXM integration notes
 Vanderhoof-TXM is one flat sky130hd block that lies in the chip between the
 channel coder to the north and the up-converter to the south. The chip places it
 as a hard macro from the hand-off views listed at the end. Unless a section says
-otherwise, the figures come from the frozen layout of the release 1.1 run
-(Runs, Release 1.1). The ECO layout has the same outline, pins, macros,
-grid and scan chains.
+otherwise, the figures come from the frozen layout of the development runs of
+release 1.6 (runs, New layouts from the mended RTL). The ECO layout has the same
+outline, pins, macros, grid and scan chains.
+
+Every layout of release 1.6 is new, with new cells, wires, parasitics and views,
+while the abstract that chip integration holds stays as it was. That is the
+abstract of release 1.1 for the eight-carrier block, the kit ECO and the level
+ECO, and that of release 1.2 for the derivative. Sign-off's frozen check
+compares the ports, pins, pin order and outline of the frozen block and of the
+derivative with the routed DEF that the release commit builds, and the pin and
+macro tables below, read again from each of those layouts, must equal the
+committed ones. The kit ECO is held to the frozen layout and the level ECO to
+the kit ECO by the same frozen check and by the ECO check of macros, pins,
+outline and grid.
 
 Outline and layers
 ------------------
@@ -39,25 +50,25 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 55.2%
      - 56.0%
    * - met1
-     - 21.3%
-     - 21.3%
+     - 21.2%
+     - 21.2%
      - 21.4%
      - 21.4%
    * - met2
+     - 9.9%
      - 10.0%
      - 10.0%
      - 10.1%
-     - 10.0%
    * - met3
      - 5.8%
      - 5.7%
-     - 6.0%
+     - 5.9%
      - 5.9%
    * - met4
-     - 9.3%
      - 9.2%
-     - 9.4%
-     - 9.7%
+     - 9.2%
+     - 9.3%
+     - 9.8%
    * - met5
      - 0%
      - 0%
@@ -65,10 +76,11 @@ met1 to met4 and at 76% on met5, and all four layouts pass them without fill:
      - 0%
 
 The figures are the deck's own (one minus the figure that its log prints for
-each layer), from the release 1.4 run (Runs, Release 1.4). The highest
-layer is li1, 4.0 points under its bound on the derivative, and all of it lies in the cells and the SRAMs, since the
-router uses met1 to met4 only. The deck checks no lower bound
-and no density in windows, so a chip rule of either kind is not covered here.
+each layer), from the development runs of release 1.6 (runs, New layouts from
+the mended RTL). The highest layer is li1, 4.0 points under its bound on the
+derivative, and all of it lies in the cells and the SRAMs, since the router uses
+met1 to met4 only. The deck checks no lower bound and no density in windows, so
+a chip rule of either kind is not covered here.
 
 The abstract closes met1 to met4 over the whole outline, so a fill tool that
 works from the LEF puts nothing on those layers inside the block, and met3 stays
@@ -152,11 +164,28 @@ block. The met4 straps are the block's supply pins in the abstract.
 
 The chip must run met5 straps of both nets across the block at a pitch of
 180 um, the first at y = 90 um, with a via stack to every met4 strap of the same
-net that they cross. The block's static IR drop was computed with its feed
-points at exactly those crossings and came to 0.39% (7.1 mV) in the release 1.1
-run. That figure rests on the specified SRAM powers, so it is an
-estimate. The drops of block and chip add, so the chip must keep its own drop
-down to met5 within the 2.6% that is left of the 3% per rail.
+net that they cross. Sign-off computes the block's static IR drop with its feed
+points at exactly those crossings. The drops of block and chip add, and of the
+specification's 3% per rail the block's share is 0.4% per rail, so the chip must
+keep its own drop down to met5 within the 2.6% that is left. The development
+runs of release 1.6 read the following drops on the worse rail (the level ECO's
+from the release run, on the same layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - static IR drop
+   * - ``vanderhoof_txm``
+     - 0.394% (7.08 mV)
+   * - kit ECO
+     - 0.394% (7.09 mV)
+   * - level ECO
+     - 0.394% (7.09 mV)
+   * - ``vanderhoof_txm6``
+     - 0.356% (6.41 mV)
+
+The figures rest on the specified SRAM powers, so they are estimates.
 
 Clocks
 ------
@@ -171,14 +200,15 @@ insertion delay below.
 
 The insertion delay runs from the clock pin to the register clock pins. The
 table gives the late arrival as the clock arrival check
-(``scripts/check_clock_arrival.tcl``) reads it in the release 1.1 run, with the
-5% derate and a buf_4 driving the clock pin, over 6,433 clock pins of
-``core_clk`` and 279 of ``coder_clk``. Each SRAM clock pin lies within 0.21 ns of
-the registers that capture its read data (0.23 ns in the ECO). The sign-off command's own mean for
-``core_clk`` at ss, on its own extraction, is 3.96 ns. The timing views carry
-the tree's delay as a function of the slew at the pin.
+(``scripts/check_clock_arrival.tcl``) reads it in the development runs of
+release 1.6, with the 5% derate and a buf_4 driving the clock pin, over 6,433
+clock pins of ``core_clk`` and 279 of ``coder_clk``. Each SRAM clock pin lies
+within 0.28 ns of the registers that capture its read data (0.27 ns in the ECO).
+The sign-off command's own mean for ``core_clk`` at ss, on its own extraction,
+is 3.73 ns. The timing views carry the tree's delay as a function of the slew at
+the pin.
 
-.. list-table:: Clock insertion delay in ns (release 1.1 run, frozen design)
+.. list-table:: Clock insertion delay in ns (development runs of release 1.6, frozen design)
    :header-rows: 1
 
    * - corner
@@ -189,31 +219,31 @@ the tree's delay as a function of the slew at the pin.
      - ``coder_clk`` mean
      - ``coder_clk`` max
    * - ss_100C_1v60
-     - 3.911
-     - 4.053
-     - 4.204
-     - 1.349
-     - 1.355
-     - 1.360
+     - 3.776
+     - 3.916
+     - 4.122
+     - 1.444
+     - 1.449
+     - 1.454
    * - tt_025C_1v80
-     - 2.082
-     - 2.198
+     - 2.048
+     - 2.175
      - 2.290
-     - 0.765
-     - 0.768
-     - 0.772
+     - 0.825
+     - 0.828
+     - 0.832
    * - ff_n40C_1v95
-     - 1.355
-     - 1.436
-     - 1.495
-     - 0.516
-     - 0.519
-     - 0.522
+     - 1.328
+     - 1.420
+     - 1.477
+     - 0.558
+     - 0.561
+     - 0.564
 
 The ECO keeps the structure, with its drive-1 clock buffers swapped, and the
 10% of wire capacitance makes it slower. Its clock arrival check reads a mean of
-4.219 ns for ``core_clk`` and 1.405 ns for ``coder_clk`` at ss, 2.288 and 0.797
-ns at tt, and 1.489 and 0.536 ns at ff, so the chip balances against the figures
+4.086 ns for ``core_clk`` and 1.501 ns for ``coder_clk`` at ss, 2.271 and 0.858
+ns at tt, and 1.478 and 0.580 ns at ff, so the chip balances against the figures
 of the design that it takes.
 
 ``core_clk`` is distributed by a structure of the block's own, shown here with
@@ -294,7 +324,7 @@ held past that edge.
      - held at 0
      - held at 1
 
-The block was signed off with a buf_4 driving each input and 20 fF on each
+Sign-off times the block with a buf_4 driving each input and 20 fF on each
 output. The timing views carry the real pin loads and output drives, so the
 chip times its own side of every port with them.
 
@@ -414,7 +444,7 @@ writes the pin and macro tables above from another DEF than the final one.
 
 Each view is held to the block's own timing by ``scripts/check_timing_views.tcl``
 (``make check-timing-views``), which ``make signoff`` and ``make release`` run
-on all three layouts. At each corner the routed netlist with its parasitics and
+on all four layouts. At each corner the routed netlist with its parasitics and
 a wrapper holding one instance of the view are timed under the constraints of
 ``func`` and of ``shift``, and the worst setup and hold slack are compared port
 by port. Both modes read the same view, which is written from the functional
@@ -423,22 +453,23 @@ constraints. ``func`` compares the functional ports and the resets, and
 budgets. A port fails where the two differ by more than 20 ps, however long its
 path. The check refuses three altered views: the typical view with the arc of
 ``smp_valid`` made 100 ps later, the slow view with that arc 30 ps later (within
-2% of its 5.6 ns path), and the fast view with the arc of ``scan_out[3]`` 100 ps
-later, which only ``shift`` compares. In the wrapper each port budget counts
-from the clock edge plus the flat layout's reference-register arrival, since the
-view's clock-to-output arcs already hold the launch insertion and its setup and
-hold arcs have the capture insertion taken off.
+2% of its path of 5.3 to 6.0 ns), and the fast view with the arc of
+``scan_out[3]`` 100 ps later, which only ``shift`` compares. In the wrapper each
+port budget counts from the clock edge plus the flat layout's reference-register
+arrival, since the view's clock-to-output arcs already hold the launch insertion
+and its setup and hold arcs have the capture insertion taken off.
 
 The view's setup and hold arcs already hold the 5% derates, and its
 clock-to-output arcs hold none, so the chip should derate the block's instance
 by ``-cell_delay`` as it does its own cells and add no ``-cell_check`` derate on
-it. Without the derates the outputs read up to 0.46 ns better at ss. The resets
+it. Without the derates the outputs read up to 0.48 ns better at ss. The resets
 are compared on their recovery arcs with clock latency counted. A view cannot
 carry the 20 ns ``-ignore_clock_latency`` bound on the reset pins, and under that
-bound it reads the reset slack 0.43 to 1.24 ns higher than the block, so the
+bound it reads the reset slack 0.43 to 1.77 ns higher than the block, so the
 chip should time the block's reset pins by the view's recovery arcs. In the
-release 1.2.1 run no port differed by more than 10 ps on any of the three
-layouts:
+development runs of release 1.6 no port differed by more than 16 ps in either
+mode on any of the four layouts (the level ECO's ``scan_out[5]`` in ``shift`` at
+ss):
 
 .. list-table:: Largest difference, view minus flat, in ns
    :header-rows: 1
@@ -451,26 +482,33 @@ layouts:
      - ff setup
      - ff hold
    * - ``vanderhoof_txm``
-     - -0.007
-     - -0.007
-     - -0.005
+     - -0.011
+     - +0.004
      - -0.006
-     - -0.002
-     - -0.006
+     - -0.003
+     - -0.003
+     - -0.001
    * - ECO
+     - -0.011
+     - -0.006
      - -0.010
-     - -0.005
-     - -0.005
+     - -0.003
      - -0.004
-     - -0.003
-     - -0.006
-   * - ``vanderhoof_txm6``
+     - -0.002
+   * - level ECO
+     - -0.016
+     - +0.005
      - -0.009
+     - -0.004
      - -0.006
-     - -0.005
-     - -0.002
+     - +0.002
+   * - ``vanderhoof_txm6``
+     - -0.010
+     - -0.004
+     - -0.006
      - -0.002
      - -0.003
+     - +0.001
 
 The check compares only the worst path of each port and side, so an error on
 another edge of the same port can hide within the margin. Pulse-width and
@@ -480,123 +518,20 @@ change of ``scan_en`` between shift and capture is not compared. In ``shift``
 the resets are left out. With ``test_mode`` at 1 the reset pins reach every
 clear pin past the synchronizers, but the view holds only the reset arcs to the
 synchronizers. Under the 20 ns bound the view reads the reset slack in
-``shift`` 2.3 to 10.9 ns higher than the block (the check on the release 1.2.1
-layouts), so the chip should not time the reset pins in ``shift`` from the
+``shift`` 0.81 to 9.10 ns higher than the block (the check on the layouts of
+release 1.6), so the chip should not time the reset pins in ``shift`` from the
 view. The block holds them to that bound in its own sign-off.
 
-From release 1.5 (tag v1.5, runs, Release 1.5) every block's parasitics and
+Since release 1.5 (tag v1.5, runs, Release 1.5) every block's parasitics and
 timing views come from OpenRCX on the routed DEF, with the block's own rules at
-each corner, as sign-off extracts. The derivative's have come from OpenRCX
-since release 1.4 and are unchanged, since its layout is. The frozen block's and the kit ECO's layouts are unchanged, and their
-new SPEF and timing views replace those of release 1.1, which release 1.4
-still shipped. Up to 1.4 those came from the router's own extraction, which
-read setup at ss 0.14 to 0.39 ns below sign-off and hold up to 61 ps above it.
-The flow's timing on the new parasitics reads within 1 ps of sign-off's at
-every corner in both modes on both layouts (``make timing-correlation``).
+each corner, as sign-off extracts. The flow's timing on those parasitics reads
+within 1 ps of sign-off's at every corner in both modes on every layout
+(``make timing-correlation``).
 
-The views moved as follows against those of release 1.4, measured once by
-``make view-changes VIEW_CHANGES_OLD=DIR/build/vanderhoof_txm/handoff`` (and with
-``HANDOFF_BUILD=build/vanderhoof_txm_eco`` for the kit ECO), where ``DIR`` is a
-clone of the v1.4 commit (05a4419) built with ``make handoff`` and
-``make handoff HANDOFF_BUILD=build/vanderhoof_txm_eco HANDOFF_LIB_DIR=build/kit``.
-The index points of each table follow the port's own load and limits and moved
-with the extraction on 560 of the 564 arcs, so the new tables are read at the
-old points, linear between and beyond them. Each entry is the largest change
-over every point of every arc, in ns, with its port. At each table's first
-point (least transition and load) the figures are within 2 ps of these. The
-second table leaves out the scan ports and ``test_mode``
-(``VIEW_CHANGES_SKIP="scan_* test_mode"``).
-
-.. list-table:: Largest change of the timing views against release 1.4, in ns
-   :header-rows: 1
-
-   * - block and corner
-     - output arrival
-     - setup
-     - hold
-   * - ``vanderhoof_txm``, ss_100C_1v60
-     - +0.171 (``scan_out[2]``)
-     - -0.324 (``scan_in[5]``)
-     - +0.314 (``scan_in[5]``)
-   * - ``vanderhoof_txm``, tt_025C_1v80
-     - +0.165 (``scan_out[2]``)
-     - -0.158 (``scan_in[1]``)
-     - +0.164 (``scan_in[1]``)
-   * - ``vanderhoof_txm``, ff_n40C_1v95
-     - +0.111 (``scan_out[6]``)
-     - -0.089 (``scan_in[1]``)
-     - +0.093 (``scan_in[1]``)
-   * - kit ECO, ss_100C_1v60
-     - +0.184 (``smp_i[1]``, early arc)
-     - -0.350 (``scan_in[5]``)
-     - +0.339 (``scan_in[5]``)
-   * - kit ECO, tt_025C_1v80
-     - +0.182 (``scan_out[2]``)
-     - -0.165 (``scan_in[1]``)
-     - +0.172 (``scan_in[1]``)
-   * - kit ECO, ff_n40C_1v95
-     - +0.120 (``scan_out[6]``)
-     - -0.093 (``scan_in[1]``)
-     - +0.098 (``scan_in[1]``)
-
-.. list-table:: Largest change of the functional ports' timing views against release 1.4, in ns
-   :header-rows: 1
-
-   * - block and corner
-     - output arrival
-     - setup
-     - hold
-   * - ``vanderhoof_txm``, ss_100C_1v60
-     - +0.162 (``smp_q[11]``, early arc)
-     - -0.230 (``sym_strobe``)
-     - +0.217 (``sym_strobe``)
-   * - ``vanderhoof_txm``, tt_025C_1v80
-     - +0.136 (``smp_q[11]``, early arc)
-     - -0.129 (``coder_rst_n``)
-     - +0.137 (``sym_strobe``)
-   * - ``vanderhoof_txm``, ff_n40C_1v95
-     - +0.086 (``smp_q[11]``, early arc)
-     - -0.074 (``coder_rst_n``)
-     - +0.079 (``sym_strobe``)
-   * - kit ECO, ss_100C_1v60
-     - +0.184 (``smp_i[1]``, early arc)
-     - -0.246 (``sym_strobe``)
-     - +0.235 (``sym_strobe``)
-   * - kit ECO, tt_025C_1v80
-     - +0.156 (``smp_i[1]``, early arc)
-     - -0.141 (``coder_rst_n``)
-     - +0.147 (``sym_strobe``)
-   * - kit ECO, ff_n40C_1v95
-     - +0.096 (``smp_i[1]``)
-     - -0.082 (``coder_rst_n``)
-     - +0.085 (``sym_strobe``)
-
-The largest changes are on the scan ports, whose first flops sit far from their
-pins. OpenRCX reads the long met3 and met4 clock wires heavier than the router's
-extraction did (runs, Flow timing against sign-off), which fits what the
-tables show: setup requirements ease and hold requirements grow by about as
-much, and clock-to-output arcs grow. A chip that timed the block from the 1.4
-views must time it again from these.
-
-Two ports were traced on the frozen block at ss, in flat timing on the same
-netlist with the 1.4 build's parasitics and then with these
-(``scripts/endpoint_paths.tcl``, the worst path from the port):
-
-* ``scan_in[5]`` in shift mode, into
-  ``u_limiter.g_lane[1].u_lane.sideband_stage[6][15]``. From the port to the
-  flop the path is 0.218 ns faster (2.192 against 2.410 ns): its four inverters
-  drive long wires that OpenRCX reads 5 to 16% lighter (0.047 against
-  0.056 pF at the first, 0.236 against 0.262 pF at the third). The flop's clock
-  comes 0.099 ns later (3.834 against 3.735 ns), since the clock trunk reads
-  heavier (``clock_run_driver_0`` drives 0.514 against 0.491 pF). Less setup
-  time at the flop adds 4 ps. Together, 0.321 ns on this path, against the
-  view's largest change of 0.324 ns over all its points.
-* ``sym_strobe`` in func mode, into the scheduler's clock gate. The port's
-  path is 0.114 ns faster, the gate's clock 0.072 ns later and its setup time
-  0.019 ns less, 0.205 ns on this path against the view's 0.230 ns; the rest
-  lies in arcs that were not traced.
-
-The other ports' changes were not traced one by one.
+Every view of release 1.6 is new with its layout, and replaces the one that
+release 1.5 shipped for the same design. Their changes against the views of
+release 1.5 were not measured, so a chip that timed the block from the 1.5 views
+must time it again from these.
 
 Level ECO
 ---------
@@ -609,7 +544,8 @@ macro, GDS cell, netlist module and timing library keep the name
 ``vanderhoof_txm``, so it replaces the kit ECO's views one for one and cannot
 stand on one chip beside it.
 
-Everything above holds for it as for the kit ECO. The outline, macros, pins,
+Everything above holds for it as for the kit ECO, except where this section
+says otherwise. The outline, macros, pins,
 pin order, supply grid and abstract are unchanged, which ``make signoff-eco2``
 shows by the ECO check against the kit ECO's DEF and by comparing the two
 abstracts. Ports, port budgets, clocks, modes and resets are the eight-carrier
@@ -618,22 +554,22 @@ the same sample registers. The new logic stands by the configuration banks and
 by the filter, on the existing gated clocks of the banks and of the filter.
 
 The timing views are new, since the new logic and its repair moved the paths
-inside the block. Every port's view agrees with the block's own flat timing
-within 20 ps at every corner in both modes (``make check-timing-views``). The
-scan chains keep their ports: chain 0 is unchanged, and chains 1 to 7 keep the
-released order with the new flops beside their nearest neighbours, cut again
-into seven chains of equal length, so a test program must take the new chain
-contents from this netlist.
+inside the block. Every port's view agrees with flat timing within 16 ps at every
+corner in both modes (``scan_out[5]``, shift, ss). A buffer stands beside each
+scan input pin of chains 1 to 7, since most of those chains start in mid-strip.
 
-Release 1.5 builds the level ECO again on sign-off's extraction, with a clock
-trim after detailed routing, so its layout, netlist, SPEF and timing views are
-new and replace those of release 1.3, which 1.4 still shipped. The abstract
-stays the kit ECO's: macros, pins, pin order, outline and grid are unchanged,
-and the LEF differs from the kit ECO's only in the antenna figures of
-``scan_en`` and ``scan_in[2]`` to ``scan_in[6]``. The chain contents are those
-of this netlist (944 or 945 flops on chains 1 to 7). The record (runs, Level ECO
-on sign-off's extraction) gives the figures, which come from the development
-run that recorded them:
+The scan chains keep their ports: chain 0 is unchanged, and chains 1 to 7 keep
+the kit ECO's order with the new flops beside their nearest neighbours, cut
+again into seven chains of 944 or 945 flops, so a test program must take the new
+chain contents from this netlist. All eight shift intact in the scan shift
+check.
+
+The level ECO is built on the kit ECO's layout of release 1.6, with a clock trim
+after detailed routing, so its layout, netlist, SPEF and timing views are new.
+The abstract stays the kit ECO's: macros, pins, pin order, outline and grid are
+unchanged, and the LEF differs from the kit ECO's only in antenna figures (262
+antenna lines in the release run's compare). The figures come from the
+development runs of release 1.6 (runs, New layouts from the mended RTL):
 
 .. list-table::
    :header-rows: 1
@@ -642,31 +578,31 @@ run that recorded them:
      - kit ECO
      - level ECO
    * - setup at ss, hold at ff
-     - +0.508 ns, +0.101 ns
-     - +0.514 ns, +0.051 ns
+     - +0.598 ns, +0.107 ns
+     - +0.616 ns, +0.072 ns
    * - ``core_clk`` mean insertion at ss (sign-off)
-     - 4.13 ns
-     - 4.24 ns
+     - 3.89 ns
+     - 3.91 ns
    * - ``core_clk`` insertion at ss, earliest to latest register (own check)
-     - 4.09 to 4.46 ns
-     - 4.21 to 4.66 ns
+     - 3.91 to 4.30 ns
+     - 3.95 to 4.30 ns
    * - clock skew (sign-off)
-     - 0.349 ns
-     - 0.427 ns
+     - 0.353 ns
+     - 0.334 ns
    * - port-register skew, clock-pin slew at tt
-     - 0.120 ns, 125.2 ps
-     - 0.207 ns, 130.6 ps
+     - 0.155 ns, 122.3 ps
+     - 0.136 ns, 133.9 ps
    * - power at the workload, of it clock
-     - 60.45 mW, 6.64 mW
-     - 60.87 mW, 6.72 mW
+     - 59.65 mW, 5.88 mW
+     - 59.93 mW, 5.91 mW
    * - static IR drop
-     - 0.39%
-     - 0.39%
+     - 0.394%
+     - 0.394%
 
-The spread over all registers, 0.448 ns at ss, stays within the clock arrival
+The spread over all registers, 0.351 ns at ss, stays within the clock arrival
 check's 0.5 ns at every corner on the parasitics that sign-off reads. The port
 budgets count from the mean arrival, and the port registers' own skew is
-0.207 ns.
+0.136 ns.
 
 Six-carrier derivative
 ----------------------
@@ -681,13 +617,13 @@ and parasitics come from the derived Liberty and extraction rules.
 
 From release 1.4 its function changes: it reads the output level from bits 15:8
 of carrier settings word 1 on carriers 0 to 5, as ``vanderhoof_txm_eco2`` does
-(interface note, Output level). The abstract is that of release 1.2: outline,
-pins, pin order, macro placement and the grid are unchanged, and the LEF differs
-from the 1.2 one in antenna figures only. The cells, wires, netlist, parasitics
-and timing views are new and must replace those of 1.2. Its parasitics are
-OpenRCX's, as sign-off extracts them. Its layout and views are unchanged in
-release 1.5, and its figures come from its development run of release 1.4
-(Runs, Derivative with the output level).
+(interface note, Output level). The abstract is that of release 1.2. Sign-off's
+frozen check holds the outline, pins and pin order to the routed DEF of the 1.2
+commit, and the macro and pin tables below, read again from the layout, must
+equal the committed ones. The cells, wires, netlist, parasitics and timing views
+of release 1.6 are new and replace those of release 1.5. Its parasitics are
+OpenRCX's, as sign-off extracts them. Its figures come from the development runs
+of release 1.6 (runs, New layouts from the mended RTL).
 
 The die is 5,310 x 1,061 um, with the core at 5,299.66 x 1,049.92 um. The eight
 SRAMs stand in the two rows as follows, and the pins on the three edges as the
@@ -700,8 +636,8 @@ second table gives. Both tables are generated from the derivative's DEF by
 
 The grid is the eight-carrier block's: met4 straps 27.14 um apart for each net,
 the first ``vccd1`` strap at x = 32.2 um, and the chip's met5 straps at a pitch
-of 180 um from y = 90 um as above. Fed at those crossings, the static IR drop is
-0.36% (6.4 mV), an estimate that rests on the specified SRAM powers.
+of 180 um from y = 90 um as above. Its static IR drop, fed at those crossings,
+is given under Supplies and IR drop.
 
 .. list-table:: Clock insertion delay of the derivative in ns (own clock arrival check)
    :header-rows: 1
@@ -714,29 +650,29 @@ of 180 um from y = 90 um as above. Fed at those crossings, the static IR drop is
      - ``coder_clk`` mean
      - ``coder_clk`` max
    * - ss_100C_1v60
-     - 3.990
-     - 4.222
-     - 4.461
-     - 1.301
-     - 1.309
-     - 1.316
+     - 3.986
+     - 4.236
+     - 4.414
+     - 1.246
+     - 1.252
+     - 1.258
    * - tt_025C_1v80
-     - 2.135
-     - 2.336
-     - 2.485
-     - 0.745
-     - 0.749
-     - 0.754
+     - 2.137
+     - 2.341
+     - 2.478
+     - 0.713
+     - 0.717
+     - 0.722
    * - ff_n40C_1v95
-     - 1.387
-     - 1.517
-     - 1.610
-     - 0.507
-     - 0.511
-     - 0.514
+     - 1.391
+     - 1.522
+     - 1.615
+     - 0.487
+     - 0.490
+     - 0.493
 
-The sign-off command's own mean for ``core_clk`` at ss is 4.021 ns, over 6,664
-clock pins. Port-register skew is 0.180 ns. Scan chain 0 holds the 279
+The sign-off command's own mean for ``core_clk`` at ss is 4.034 ns, over 6,664
+clock pins. Port-register skew is 0.211 ns. Scan chain 0 holds the 279
 ``coder_clk`` flops and chains 1 to 7 hold 909 or 910 ``core_clk`` flops each.
 
 The derivative's views come from ``make handoff DESIGN=vanderhoof_txm6`` into
