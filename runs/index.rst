@@ -237,6 +237,86 @@ that rest on the macros' typical-only views are estimates.
      - 0, 0, not read, 0
      - 0
      - released layouts identical; the level ECO's routed DEF its development run's; own clock arrival 0.320, 0.367, 0.448 and 0.471 ns at ss
+   * - mended RTL, frozen block, first build at 6 threads (not signed off)
+     - GDS
+     - +0.519 (flow)
+     - 0
+     - +0.103 at ff (flow)
+     - 0
+     - not run
+     - layout of another thread count than the release's, replaced
+   * - mended RTL, frozen block (flow of 244c83f, RTL of e3fbdd2)
+     - GDS, whole sign-off with ``--record`` (SIGNOFF FAIL on mutants alone, 29 passed), own checks
+     - +0.728
+     - 0
+     - +0.103 at ff
+     - 0
+     - 0
+     - 35,457 placed cells, 45.07% of the core; IR drop 0.394%; mutants 25 of 30, under the bar, before the new bench runs
+   * - mended RTL, kit ECO
+     - GDS, whole sign-off with ``--record`` (SIGNOFF FAIL on mutants alone, 29 passed), own checks
+     - +0.598
+     - 0
+     - +0.107 at ff
+     - not read
+     - 0
+     - 3,036 cells swapped, 0 added or removed; IR drop 0.394%
+   * - mended RTL, level ECO, first patch
+     - clock trim (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 72 ring joins
+     - core_clk 0.528 ns apart at ss after the trim, over 0.5: bank level registers 500 to 900 um from their gates
+   * - mended RTL, level ECO, new flops beside their clock (flow of 244c83f)
+     - GDS, whole sign-off with ``--record`` (SIGNOFF FAIL on mutants alone, 29 passed), own checks
+     - +0.567
+     - 0
+     - +0.069 at ff
+     - not read
+     - 72 ring joins
+     - 1,815 added, 165 removed, 11 resized (5.62%); trim spread 0.356 ns at ss; timing view check failed in shift (scan_in[5], 31 ps over 20)
+   * - mended RTL, level ECO, buffers beside the scan input pins (flow of 6af2fff)
+     - GDS, timing view check (passes), scan shift check (chain 2 inverted)
+     - +0.546 (flow)
+     - 0
+     - +0.069 at ff (flow)
+     - not read
+     - 72 ring joins
+     - 1,826 added, 165 removed, 11 resized (5.65%); trim spread 0.350 ns at ss; largest view difference 15 ps
+   * - mended RTL, level ECO, scan output link by inverter parity (flow of 954e0c2)
+     - GDS, sign-off with ``--record`` over the checks that give the recorded figures, own checks
+     - +0.616
+     - 0
+     - +0.072 at ff
+     - not read
+     - 72 ring joins
+     - 1,824 added, 166 removed, 13 resized (5.65%); all eight chains shift intact; timing view check passes (16 ps)
+   * - mended RTL, derivative, first build at 6 threads
+     - global route (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - 53 clock roots 0.404 ns apart on global routes, over the flow's 0.30 ns
+   * - mended RTL, derivative (8 threads)
+     - GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed), own checks
+     - +1.150
+     - 0
+     - +0.094 at ff
+     - 0
+     - 0
+     - 37,636 placed cells, 44.81% of the core; IR drop 0.356%; roots 0.250 ns apart on global routes
+   * - release 1.6, all four designs (commit b047225)
+     - to GDS, whole sign-off with the release bars and the density rules (SIGNOFF PASS four times), own checks
+     - +0.728, +0.598, +0.616, +1.150
+     - 0
+     - +0.103, +0.107, +0.072, +0.094 at ff
+     - 0, 0, not read, 0
+     - 0
+     - every routed DEF its development run's; IR drop 0.394%, 0.394%, 0.394% and 0.356% of 0.4%; own clock arrival 0.346, 0.392, 0.351 and 0.428 ns at ss
 
 Records
 -------
@@ -261,3 +341,5 @@ Records
 * Level ECO on sign-off's extraction (release 1.5: cause of the spread, clock trim, repairs and cells, timing against release 1.3, picture)
 * Release 1.5, first run (with the report's verdict lines and the density deck's lines beside it, and the derivative's part run again)
 * Release 1.5 (with the report's verdict lines and the density deck's lines beside it)
+* New layouts from the mended RTL (release 1.6: frozen block, kit ECO, level ECO clock reach, scan inputs and scan output link, derivative clock roots, mutants)
+* Release 1.6 (with the report's verdict lines and the density deck's lines beside it)
