@@ -14,7 +14,7 @@ DEFs of the release 1.1 and 1.2 commits for the frozen tables of the frozen
 block and the derivative.
 
 The run took 162 minutes (08:00 to 10:42) and ended with exit 0. Tag v1.6 is
-set on the commit that records it. The verdict lines, the status of every check
+set on the commit that records it (606c0f0). The verdict lines, the status of every check
 and the density deck's lines are in ``release_1_6_report.txt``, which
 ``scripts/release_excerpt.py`` wrote from the run's log and reports. The four
 layouts and the 1.1 and 1.2 builds were done by 08:02. The four sign-offs then
