@@ -120,7 +120,7 @@ Second review
    * - S6
      - A core reset that falls near a ``coder_clk`` edge in mid-packet: nothing says whether the word at that edge is taken, and a ``cin_ready`` that followed the core reset only through its synchronized flush would take words at the next two coder edges while the core side is in reset.
      - minor
-     - Either reset clears ``cin_ready`` through clear pins alone. A word on offer at an edge after the fall waits for the release, a word taken before the fall is lost with the cut packet, a fall within the coder's output budget of the edge may give either, and ``cin_ready`` returns at the fourth or fifth coder edge after the release, one later where a synchronizer resolves late.
+     - Either reset clears ``cin_ready`` through clear pins alone. A word on offer at an edge after the fall waits for the release, a word taken before the fall is lost with the cut packet, a fall within the coder's output budget of the edge may give either, and the interface gives the ``coder_clk`` edge after the release at which ``cin_ready`` returns (Vanderhoof-TXM interface, section Resets at the stream).
      - ``reset_phase``: eleven falls across one coder period, 0.1 ns after and before the edges, with the next header taken first after each release; ``reset_core``.
 
 Clock structure review

@@ -334,11 +334,12 @@ Resets
 ``core_rst_n`` and ``coder_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain,
 so the chip may drive it from any clock. Each reset must be held low for at
-least 60 ns in ``func`` and 120 ns in ``shift``, which is three cycles of the
-slower clock of the mode (Vanderhoof-TXM plan and specification, section
-Minimum reset length). ``cin_ready`` is 0 while either reset is active, and a
-strobe is taken from the third ``core_clk`` edge after ``core_rst_n`` rises, and
-``sym_strobe`` must not be 1 at both the second and the third edge.
+least three cycles of the slower clock of the mode: 60 ns in ``func`` with
+``coder_clk`` at 50 MHz, and 120 ns in ``shift`` (Vanderhoof-TXM plan and
+specification, section Minimum reset length). ``cin_ready`` is 0 while either
+reset is active, and a strobe is taken from the third ``core_clk`` edge after
+``core_rst_n`` rises, and ``sym_strobe`` must not be 1 at both the second and the
+third edge.
 
 With ``test_mode`` at 1 the reset pins drive the clear inputs of the flops
 directly, past the synchronizers. The block holds those paths to 20 ns, half the
@@ -381,7 +382,8 @@ What the chip provides
   most 2.6% per rail down to met5.
 * Clock trees balanced against the mean insertion delay of each clock at each
   corner.
-* Resets held low for at least 60 ns in ``func`` and 120 ns in ``shift``.
+* Resets held low for at least three cycles of the slower clock of the mode (see
+  Resets).
 * ``scan_en`` and ``test_mode`` held at 0 outside test.
 * No wiring of its own on met1 to met4 inside the outline. Pins are reached from
   outside on their own layers.

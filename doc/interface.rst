@@ -169,11 +169,11 @@ or taken whole after it.
 
 After ``core_rst_n`` rises, ``cin_ready`` stays 0 until the core side has left
 reset and the FIFO's running flag has crossed back to the coder domain. It rises
-at the fourth or fifth ``coder_clk`` edge after the rise, or one edge later
-where a synchronizer resolves late, so a word held on offer through the release
-is taken at the fifth, sixth or seventh edge. After ``coder_rst_n`` rises,
-``cin_ready`` rises at the fifth ``coder_clk`` edge, or one edge later where a
-synchronizer resolves late.
+at the third to fifth ``coder_clk`` edge after the rise (the fourth or fifth at
+50 MHz), or one edge later where a synchronizer resolves late, so a word held on
+offer through the release is taken at the fourth to seventh edge (the fifth to
+seventh at 50 MHz). After ``coder_rst_n`` rises, ``cin_ready`` rises at the fifth
+``coder_clk`` edge, or one edge later where a synchronizer resolves late.
 
 A coder reset may lose every packet that had a word among the last nine taken on
 ``cin`` (the FIFO's eight entries and its output register), and the coder sends

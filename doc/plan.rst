@@ -599,11 +599,11 @@ within three ``core_clk`` edges. The length is set by the slowest clock that
 must see it: each synchronizer must take at least one edge with the
 reset low so that its chain is full when the reset is released, and the handshake
 on ``cin`` must be seen stalled by the coder. We therefore specify each reset at
-three cycles of the slower clock in the mode: 60 ns in ``func`` (``coder_clk``,
-20 ns) and 120 ns in ``shift``. The first transfer after a reset can be made at the
-first ``coder_clk`` edge at which ``cin_ready`` is 1, and a strobe is accepted from
-the third ``core_clk`` edge after ``core_rst_n`` rises, and ``sym_strobe`` must not
-be 1 at both the second and the third edge.
+three cycles of the slower clock in the mode: 60 ns in ``func`` with ``coder_clk``
+at 50 MHz (20 ns), and 120 ns in ``shift``. The first transfer after a reset can be
+made at the first ``coder_clk`` edge at which ``cin_ready`` is 1, and a strobe is
+accepted from the third ``core_clk`` edge after ``core_rst_n`` rises, and
+``sym_strobe`` must not be 1 at both the second and the third edge.
 
 Clocks and modes
 ----------------

@@ -289,8 +289,9 @@ window.
 At every ``coder_clk`` edge the testbench fails if ``cin_ready`` is 1 while a
 reset that fell before the edge is still low. After a core reset that is the
 last reset to fall and to rise, it also fails unless the word on offer is taken
-at the fifth, sixth or seventh ``coder_clk`` edge after the release, and prints
-that edge (Vanderhoof-TXM interface, section Resets at the stream).
+at the fifth, sixth or seventh ``coder_clk`` edge after the release, the edges
+that the interface gives at the bench's 50 MHz, and prints that edge
+(Vanderhoof-TXM interface, section Resets at the stream).
 
 Assertions in the RTL cover the rules that the ports cannot show:
 
