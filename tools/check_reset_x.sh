@@ -68,8 +68,9 @@ mkdir -p "$build_dir" || refuse "cannot make $build_dir"
 # RUNS
 # Four-state runs in which registers and memories start unknown. Flops of the kit's cell
 # models get a unit delay on their outputs, so that a flop behind a clock gate still takes
-# its neighbour's old value. Both resets last the minimum length of 60 ns and 1 ns more,
-# so that their release does not fall on the coder_clk edge at 60 ns.
+# its neighbour's old value. Both resets last the minimum length at the bench's 50 MHz
+# coder_clk, 60 ns, and 1 ns more, so that their release does not fall on the coder_clk
+# edge at 60 ns.
 reset_ns=61
 run() {
   local name=$1
